@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice before design work. Each finding below is a failing
+case worked through the plan, with its severity, the fix that the
+specification (doc/plan.rst) now carries, and the bench run or flow run that
+covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A run over columns 15-24 joins previous runs A (14-16) and B (20-25).
+       B is absorbed at column 20, but columns 21-23 were already resolved to
+       B by the look-ahead, so B is merged again and its entry added twice.
+       The ``u_equiv_mem`` read of B can meet its write in one cycle.
+     - serious
+     - Every merge is forwarded into each look-ahead stage and the left
+       neighbour loop. A colliding ``u_equiv_mem`` read is discarded and the
+       held merge-table entry gives the root.
+     - ``+test=shapes`` (Y-joins at several offsets); labeler assertion on
+       colliding reads
+   * - R2
+     - Merge chains in one line: B absorbed into A, then A into C. A later run
+       on B's other column resolves B to the dead A, so C's record is short and
+       A can come out as a phantom record.
+     - serious
+     - Merge table in flops, flattened on every merge, with write-back of each
+       absorbed label's final root before the table entry is dropped.
+     - ``+test=shapes`` (two- and three-step chains, U inside U)
+   * - R3
+     - A line with about 54 merging runs leaves about 100 port cycles queued
+       when a lone object closes, so its record leaves after 130-146 cycles.
+     - serious
+     - Legal stream stated per window (w + 48 port cycles), queue sized from
+       it, absorbs folded into the survivor's run update, closing reads ahead
+       of queued work.
+     - ``+test=latency`` with a merge burst beside the closing object
+   * - R4
+     - With a register on ``ctl_clk_en`` the block's ctl_clk rises one core
+       cycle after the AXI4-Lite master's clock, leaving 0.5 ns of a 6.6 ns
+       input, while the SDC times the in-phase case.
+     - serious
+     - The clock gate is enabled straight from ``ctl_clk_en``. The enable
+       convention is stated in the specification.
+     - bench clock generator with an edge-coincidence assertion; ``+test=axil``
+   * - R5
+     - With ``rec_tready`` low for about three lines the label pool runs out,
+       a dropped run leaves no trace, and a later run of the same object
+       starts a new object whose record is wrong without a flag.
+     - serious
+     - Lost marker in the ``u_label_mem`` word, lost flag carried into every
+       object that touches it, ``ERR_LOST`` counter.
+     - ``+test=pool_exhaustion``
+   * - R6
+     - A BIST start at column 100 corrupts the coefficient read, drops 156
+       beats and overwrites about 200 live labels.
+     - serious
+     - BIST start only with the stream disabled and the pipeline idle
+       (SLVERR otherwise), MEN and BIST_MEN low around BIST_EN changes, table
+       initialization again after BIST.
+     - ``+test=mbist`` (refused start mid-stream, then BIST, then a clean
+       stream)
+   * - R7
+     - Arms starting at lines 2^30-2 and 1 merge; a plain minimum keeps line 1
+       and every converted y moment is wrong.
+     - serious
+     - First line merged by age against the current line; line counter
+       writable over AXI4-Lite while the stream is idle.
+     - ``+test=wrap``
+   * - R8
+     - A core reset at beat 3 withdraws ``rec_tvalid``, and the classifier
+       joins those beats to the next record.
+     - minor
+     - The open record is completed with filler beats (bit 63 only) and
+       ``rec_tlast`` before the record stage is reset.
+     - ``+test=reset_core`` in mid-record
+   * - R9
+     - Four facing pairs with every halo need about 1,570 um of core height;
+       a lower outline over-fills the channels.
+     - minor
+     - Channel defined as 90 um of rows between 20 um halos; the column turns
+       R90 across the east half if the core is too low.
+     - floorplan check in CI; first placement run record
+   * - R10
+     - The plan left 1.4 ns after clock to DOUT; with the worst macro, OCV,
+       uncertainty and setup about 1.2 ns is left.
+     - minor
+     - DOUT goes straight into a flop at the macro.
+     - placed timing at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The mask of line y-1 is known only while line y arrives, but only the
+       selected channel was kept for two lines. An object on lines 10 to 12
+       would sum the intensities of lines 11 to 13.
+     - serious
+     - Three moment channels (the accepted lower figure). The freed 256x64
+       macro becomes ``u_pix_delay``, a one-line delay of channels 0 to 2
+       with two columns per word, and four bits a column go into
+       ``u_line_buf``. The block keeps 13 macros.
+     - every bench run compares intensity sums with the model
+   * - S2
+     - Forty nested arches: one run absorbs 39 labels and the common root is
+       final only at the last merge. The write-backs of the final roots start
+       at the line end, and the next line reads the outer labels before their
+       write-back, getting a dead label.
+     - serious
+     - Merge-table entries stay in the look-up path until their own
+       write-back has completed, also during the next line, and leave the
+       table one by one. The table holds 128 entries, above the bound of the
+       specification.
+     - ``+test=shapes`` (40 nested arches); labeler assertion on table
+       overflow
+   * - S3
+     - An asynchronous reset assertion changes the coefficient macro inputs
+       inside their setup window while the stream reads them, and changes
+       core flops next to a running ctl_clk edge.
+     - serious
+     - Both reset edges pass the two-flop synchronizer, so the internal reset
+       asserts on a clock edge and is timed. Shadow registers in the core take
+       the threshold and channel select only at line starts, and a control
+       reset stops the stream at a line boundary.
+     - ``+test=reset_core``, ``+test=reset_ctl``, ``+test=reset_both``;
+       recovery and removal checks in the timing sign-off
+   * - S4
+     - The entry has no last line. An object that waits in the pool with the
+       record link stalled would get the current line as its last line.
+     - serious
+     - ``last_line`` modulo 256 in the entry, written by every run and merged
+       by age. The three-channel entry uses 442 of 448 bits.
+     - ``+test=pool_exhaustion`` and ``+test=peak_workload`` compare height
+       with the model

@@ -1,0 +1,141 @@
+Mitosis-EVP interface
+=====================
+
+This is what is seen at the ports and registers of ``mitosis_evp``. The
+arithmetic, the record format and the reset rules are in the specification
+(doc/plan.rst).
+
+Ports
+-----
+
+=================== ===== ======= ========== ================================================
+port                dir   width   clock      function
+=================== ===== ======= ========== ================================================
+core_clk            in    1                  136 MHz core clock
+ctl_clk_en          in    1       core_clk   high in the core cycle before each ctl_clk edge
+core_rst_n          in    1       async      core reset, active low
+ctl_rst_n           in    1       async      control reset, active low
+pix_tvalid          in    1       core_clk   pixel beat valid
+pix_tready          out   1       core_clk   pixel beat accepted
+pix_tdata           in    64      core_clk   channel k in [12k+11:12k], [63:48] zero
+pix_tlast           in    1       core_clk   column 255
+rec_tvalid          out   1       core_clk   record beat valid
+rec_tready          in    1       core_clk   record beat accepted
+rec_tdata           out   64      core_clk   record beat
+rec_tlast           out   1       core_clk   beat 7
+axil_awvalid        in    1       ctl_clk    AXI4-Lite write address
+axil_awready        out   1       ctl_clk
+axil_awaddr         in    16      ctl_clk
+axil_wvalid         in    1       ctl_clk    AXI4-Lite write data
+axil_wready         out   1       ctl_clk
+axil_wdata          in    32      ctl_clk
+axil_wstrb          in    4       ctl_clk
+axil_bvalid         out   1       ctl_clk    AXI4-Lite write response
+axil_bready         in    1       ctl_clk
+axil_bresp          out   2       ctl_clk    OKAY (0) or SLVERR (2)
+axil_arvalid        in    1       ctl_clk    AXI4-Lite read address
+axil_arready        out   1       ctl_clk
+axil_araddr         in    16      ctl_clk
+axil_rvalid         out   1       ctl_clk    AXI4-Lite read data
+axil_rready         in    1       ctl_clk
+axil_rdata          out   32      ctl_clk
+axil_rresp          out   2       ctl_clk    OKAY (0) or SLVERR (2)
+scan_clk            in    1                  25 MHz shift clock
+test_mode           in    1       static     selects scan_clk, bypasses reset synchronizers
+scan_en             in    1       scan_clk   shift enable
+scan_in             in    8       scan_clk   chain inputs
+scan_out            out   8       scan_clk   chain outputs (0 until the chains are stitched)
+=================== ===== ======= ========== ================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Pixel stream
+------------
+
+``pix_tready`` is high when the core is out of reset, initialization has ended,
+``CTRL.STREAM_EN`` is 1 and no BIST runs, except in the cases below. A beat is
+taken when ``pix_tvalid`` and ``pix_tready`` are both high.
+
+====================================== =============================================================
+case                                   outcome
+====================================== =============================================================
+legal line                             256 beats, ``pix_tlast`` on the 256th; never stalled
+``pix_tlast`` before column 255        the rest of the line is filled with zero pixels while
+                                       ``pix_tready`` is low; ``ERR_SHORT`` counts the line
+no ``pix_tlast`` on column 255         beats after column 255 are taken and discarded up to and
+                                       including the next ``pix_tlast``; ``ERR_LONG`` counts the line
+fewer than 16 idle cycles after a line ``pix_tready`` is low until 16 cycles have passed since the
+                                       line's last beat; ``ERR_BLANK`` counts the event
+``STREAM_EN`` cleared mid-line          the line is taken to its end, then ``pix_tready`` falls
+====================================== =============================================================
+
+Record stream
+-------------
+
+Records follow AXI4-Stream rules: ``rec_tdata`` and ``rec_tlast`` hold while
+``rec_tvalid`` is high and ``rec_tready`` low, and ``rec_tvalid`` does not
+fall before the beat is taken, also across a core reset (the record is then
+completed with filler beats). With ``rec_tready`` high, a record's beats are
+consecutive and a new record starts at most every 8 cycles.
+
+Registers
+---------
+
+Byte addresses on 16 bits, 32-bit registers. Accesses other than whole
+aligned words to an unmapped address end with SLVERR. ``axil_wstrb`` is honoured
+in the coefficient window and ignored (all bytes written) elsewhere.
+
+======== ============= ====== ===============================================================
+address  name          access fields
+======== ============= ====== ===============================================================
+0x0000   ID            RO     0x4556_5031
+0x0004   CTRL          RW     [0] STREAM_EN, [2:1] SEG_CHANNEL
+0x0008   STATUS        RO     [0] INIT_DONE, [1] IDLE (no line in the pipeline, queues and
+                              pending closings empty, no record open), [2] BIST_BUSY,
+                              [3] CORE_RESET (core in reset)
+0x000C   THRESHOLD     RW     [15:0] threshold of the 3x3 sum
+0x0010   LINE_COUNT    RW     [29:0] number of the next input line
+0x0014   ERR_SHORT     RC     [15:0] short lines
+0x0018   ERR_LONG      RC     [15:0] long lines
+0x001C   ERR_BLANK     RC     [15:0] short blanking events
+0x0020   ERR_LOST      RC     [15:0] lost runs
+0x0024   ERR_DROP      RC     [15:0] dropped feature operations
+0x0028   REC_COUNT     RC     [15:0] records sent
+0x0030   BIST_CTRL     RW     [0] START (write 1), [1] INJECT, [7:4] INJECT_SEL (0 to 12)
+0x0034   BIST_STATUS   RO     [0] DONE, [1] BUSY, [28:16] FAIL (bit per macro, index below)
+0x1000   COEF          RW     4096 bytes: word at 0x1000 + 16 x column + 4 x channel,
+                              [11:0] offset, [27:12] gain
+======== ============= ====== ===============================================================
+
+RC: read as the count, cleared by a write of any value. Counters saturate at
+0xFFFF. Reset values are 0 apart from ID.
+
+Macro index for BIST: 0 ``u_ff_coef0``, 1 ``u_ff_coef1``, 2 ``u_line_buf``,
+3 ``u_pix_delay``, 4 ``u_label_mem``, 5 ``u_equiv_mem``, 6 to 12 ``u_feat0`` to
+``u_feat6``.
+
+Requests that meet
+------------------
+
+==================================================== =====================================================
+requests                                             outcome
+==================================================== =====================================================
+AXI4-Lite read and write pending in the same cycle    the write is done first; the read returns the new
+                                                     value
+coefficient write while the stream reads the macro   the write waits for a cycle without a column read
+                                                     (line blanking) and is then done; ``axil_bvalid``
+                                                     follows it. A read of the window waits likewise
+coefficient access during a core reset               SLVERR, nothing written
+``LINE_COUNT`` write while ``STATUS.IDLE`` is 0 or    SLVERR, nothing written
+``STREAM_EN`` is 1
+``THRESHOLD`` or ``SEG_CHANNEL`` write mid-line       taken by the core at the next line start
+BIST start while ``STREAM_EN`` is 1 or ``IDLE`` is 0   SLVERR, BIST does not start
+BIST start while BIST runs                           SLVERR
+``STREAM_EN`` set while BIST runs                    stored; ``pix_tready`` rises after BIST and the
+                                                     table initialization
+closing read against queued operations of other      the closing read goes first; a closing label never
+labels                                               has queued operations of its own
+run operation or absorb against a full queue         the operation is dropped, the survivor's dropped
+                                                     flag is set, ``ERR_DROP`` counts it
+no free label at a new run                           the run is lost, ``ERR_LOST`` counts it
+==================================================== =====================================================

@@ -1,0 +1,501 @@
+Mitosis-EVP specification
+=========================
+
+Mitosis-EVP is the event processor of the imaging flow cytometer. It takes one
+column of four 12-bit channels per cycle from the camera deserializer, corrects
+every pixel for flat field, smooths and thresholds one selected channel, labels
+8-connected objects run by run, folds each run into a feature entry, and sends
+each finished object east to the sort classifier as an eight-beat record. It is
+one flat block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
+
+This document is the specification. Ports and registers are listed in the
+interface description (doc/interface.rst), and the findings of the plan reviews
+in doc/design_review.rst.
+
+Normal operation
+----------------
+
+After reset the block initializes its labeler tables (256 cycles) and then
+raises ``pix_tready`` once software sets ``CTRL.STREAM_EN``. A line is 256
+beats on ``pix_*`` (column 0 to 255, ``pix_tlast`` on column 255) followed by at
+least 16 idle cycles, so a line takes at least 272 cycles. Nothing in the block
+ever stalls a legal stream.
+
+Each line passes these steps, one column per cycle:
+
+1. ``evp_pixel_in`` counts columns and lines, checks line length and blanking,
+   and tags each column with the 30-bit line number.
+2. ``evp_flat_field`` corrects all four channels with per-column offset and
+   gain read one column ahead from ``u_ff_coef0`` and ``u_ff_coef1``.
+3. ``evp_smooth`` keeps the two previous lines of the selected channel in
+   ``u_line_buf``, forms the 3x3 sum for the previous line and compares it
+   with the threshold. It also delays channels 0 to 2 by one line in
+   ``u_pix_delay``, so that the mask of line y-1 leaves together with the
+   corrected intensities of line y-1.
+4. ``evp_run_detect`` drops runs of one pixel and marks run starts and ends.
+5. ``evp_labeler`` gives each run a label (continue, new or merging) with one
+   look-up of the previous line's label per column, and finds the objects that
+   close at the end of each segmented line.
+6. ``evp_run_sums`` sums area, x, x squared, the y moments and per channel the
+   intensity sum, sum of squares and peak over each run.
+7. ``evp_feature_store`` folds each run (and each absorbed entry) into the
+   survivor's entry in seven 256x64 macros, and reads closing entries.
+8. ``evp_record_out`` converts the y moments to moments about the first line
+   and sends the eight-beat record, then frees the label.
+
+Arithmetic
+----------
+
+The reference model (model/evp_model.py) is bit-exact to these rules.
+
+Flat field
+~~~~~~~~~~
+
+For channel k at column x, with offset ``off`` (12 bits) and gain ``g``
+(16 bits, 12 fraction bits, so 0x1000 is unity)::
+
+    c = min(4095, (max(0, p - off) * g + 2048) >> 12)
+
+Smoothing and threshold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let s(x, y) be the corrected pixel of the selected channel (``CTRL.SEG_CHANNEL``).
+The smoothed value of line y-1 is formed while line y arrives::
+
+    S(x, y-1) = sum over dx, dy in {-1, 0, 1} of w(dx) * w(dy) * s(x+dx, y-1+dy)
+    w(-1) = 1, w(0) = 2, w(1) = 1
+
+Columns -1 and 256 read as zero. The mask is ``S >= THRESHOLD`` (16 bits, S is
+at most 65,520). The first input line after the stream is enabled (after reset,
+after BIST, or after ``STREAM_EN`` was 0 at a line start) produces no segmented
+line, and the line before it reads as zero, so the first segmented line is that
+first input line. Segmented line y-1 carries the line number of input line
+y-1. A core reset clears the line counter, the pipeline and every open object,
+so objects open at a core reset are never reported.
+
+A segmented line is known only when the next input line arrives, so an object
+on the last line of a burst closes only after two more lines. Software flushes
+the pipeline with two blank lines (all pixels below threshold) before it
+disables the stream. Objects still open at a disable are otherwise continued
+on the first segmented line after the stream is enabled again.
+
+Runs and objects
+~~~~~~~~~~~~~~~~
+
+A run is a maximal horizontal span of set mask bits in one segmented line. Runs
+of one pixel are dropped as noise, and their pixels belong to no object. An
+object is an 8-connected component of the pixels of kept runs. Two runs on
+adjacent lines are connected when their column spans, each widened by one
+column on both sides, overlap.
+
+Features
+~~~~~~~~
+
+For an object with pixels (x, y), first line f (its top line, modulo 2^30) and
+corrected intensities v0 to v2 of channels 0 to 2 at the same pixel:
+
+=============== ===== ===============================================
+field           bits  value
+=============== ===== ===============================================
+area            14    number of pixels
+x_min, x_max    8, 8  column bounds
+first_line      30    f modulo 2^30
+height_m1       8     (last line - f) modulo 256
+sum_x           22    sum of x
+sum_x2          30    sum of x^2
+sum_y           30    sum of (y - f)
+sum_y2          30    sum of (y - f)^2
+sum_xy          30    sum of x * (y - f)
+sum_k           26    sum of v_k, k = 0, 1, 2
+sumsq_k         38    sum of v_k^2
+peak_k          12    largest v_k
+=============== ===== ===============================================
+
+The widths hold every object of at most 16,383 pixels and 256 lines. A larger
+object sets the overflow flag, and its other fields are then undefined.
+
+Only channels 0 to 2 carry intensity moments (``MOMENT_CHANNELS`` = 3, see
+`Sizing`_). Channel 3 is corrected and can be segmented, but it has no
+features.
+
+Record
+~~~~~~
+
+A record is eight 64-bit beats, beat 0 first, ``rec_tlast`` on beat 7. Bit 63
+of every beat of a normal record is 0.
+
+==== =========================================================================
+beat fields (bit ranges)
+==== =========================================================================
+0    area [13:0], x_min [21:14], x_max [29:22], height_m1 [37:30],
+     flags [41:38]: lost [38], overflow [39], dropped [40], reserved [41] (0)
+1    first_line [29:0], sum_x [51:30]
+2    sum_x2 [29:0], sum_y [59:30]
+3    sum_y2 [29:0], sum_xy [59:30]
+4    sum_0 [25:0], sumsq_0 [63:26]
+5    sum_1 [25:0], sumsq_1 [63:26]
+6    sum_2 [25:0], sumsq_2 [63:26]
+7    peak_0 [11:0], peak_1 [23:12], peak_2 [35:24]
+==== =========================================================================
+
+Unused bits are 0. Flags:
+
+* lost: a run of the object had no label (label pool empty), or touched such a
+  run. The record holds only part of the object.
+* overflow: the object had more than 16,383 pixels or more than 256 lines.
+* dropped: a feature operation of the object was dropped because the stream
+  broke the legal-stream bound (`Feature port`_).
+
+The order of records that close in the same segmented line is free. Records of
+objects that close in different lines leave in line order.
+
+Labeling
+--------
+
+The labeler works column by column on the segmented line, one column per
+cycle, with these tables:
+
+* ``u_label_mem`` (two-port 256x16): word x holds the label of column x of
+  the previous segmented line. Bits [7:0] label, [8] valid (a kept run covers
+  the column), [9] lost (the run had no label). Port A reads, port B writes.
+* ``u_equiv_mem`` (two-port 256x16): word L holds the root that label L had at
+  the end of the line in which L was absorbed, or L itself. Port A reads,
+  port B writes.
+* The merge table (flops, 128 entries): pairs of absorbed label and current
+  root, flattened on every merge.
+* Label state (flops, one set per label): free, live, absorbed or closing, the
+  seen-in-previous-line and seen-in-current-line bits, and the pending-close
+  bit.
+
+Look-ahead
+~~~~~~~~~~
+
+For each column c of the previous line, ``u_label_mem`` word c is read, its
+label is read in ``u_equiv_mem``, and the result passes the merge table. The
+resolved label Q(c) reaches the decision stage when the current column is
+c - 1, so the decision sees Q(x-1), Q(x) and Q(x+1) for current column x. Every
+merge decided after a label left the merge table is forwarded into that label
+in each later stage (the absorbed label is replaced by the survivor), so every
+label that the decision stage sees is a live root.
+
+``u_equiv_mem`` can see a read and a write of one address in one cycle: a
+write-back of an absorbed label A that coincides with the look-up of A. The
+read data is then discarded and the merge-table entry of A, which is still held
+(see `Merge table`_), gives the root. An assertion in the labeler checks that
+colliding read data is never used.
+
+On ``u_label_mem`` a read and a write of one address never meet: word c is read
+when the current column is c - 2 or earlier, and written when the current
+column is c plus the decision latency, so the read address always leads the
+write address by at least three. The bench asserts it on the macro pins.
+
+Decision
+~~~~~~~~
+
+The run label RL is a register (the left-neighbour loop). At the first column
+s of a run, RL takes the first of Q(s-1), Q(s), Q(s+1) that is valid, and if a
+second, different label is among them it is merged. At each later column x
+of the run, a valid Q(x+1) different from RL is merged. A merge absorbs the
+touching label into RL, so RL never changes inside a run once set. Kept runs
+are at least two pixels long with at least one column between them, so merges
+are at least three cycles apart.
+
+If none of Q(s-1), Q(s), Q(s+1) is valid, RL takes a new label from the pool at
+column s; a later touching label is then absorbed into the new label. If the
+pool is empty, the run is lost: RL is invalid, its words get the lost bit, and
+any run that touches a lost word carries the lost flag into its own entry (or
+is lost itself).
+
+Each column of the run writes {lost, valid, RL} to ``u_label_mem``; columns
+outside runs write 0.
+
+Every merge sends an absorb operation (absorbed label, survivor) to the
+feature store at once, and every run sends one run operation at its last
+column: survivor label, whether the label is new, the lost flag, and whether
+the run is lost. Run operations and the addends from ``evp_run_sums`` pair up
+one to one, in run order.
+
+Merge table
+~~~~~~~~~~~
+
+A merge of A into S adds the entry (A, S) and changes every entry whose root is
+A to root S. A look-up of label L in the table gives the root of the entry whose
+absorbed label is L, or L. Entries absorbed during line k are written back to
+``u_equiv_mem`` (word A gets the entry's root at that moment) only after line k
+has ended, one per free write cycle, and an entry leaves the table only after
+its write-back and after every ``u_equiv_mem`` read issued before that write
+has passed the table. So a label of line k's words resolves in line k+1 with
+one memory read and one table look-up: the memory gives its root at the end of
+line k (or the entry is still in the table), and the table gives any merge of
+line k+1.
+
+Entries of line k that are still waiting for write-back stay in the table
+during line k+1 (the nested arches of design review case S2: 39 merges that all
+move to one root at the end of the line). The bound: at most 84 merges a line
+(each absorbs a different label of the previous line, which has at most 85), the
+write port drains one entry a cycle with priority over the other writes, and
+merges are three cycles apart, so at most 84 + (84 + 16) / 3 < 128 entries are
+held at once. A full table would drop the merge and flag the survivor; the
+bound says that never happens, and an assertion checks it.
+
+Closure
+~~~~~~~
+
+At the end of each segmented line k (the decision stage has passed column 255
+and the last operation of the line has been sent), one cycle computes for every
+label::
+
+    close[L] = live[L] and seen_prev[L] and not seen_cur[L]
+
+then seen_prev takes seen_cur and seen_cur clears. seen_cur[L] is set when L is
+the survivor of a run. The closing labels become closing, and a priority
+encoder hands them one per cycle to the feature store as closing reads. A
+closing label has no operation of its own in the feature queue: its last run
+operation was sent during line k-1, at least 272 cycles before, and the queue
+holds at most 48 cycles of work (`Feature port`_).
+
+Label pool
+~~~~~~~~~~
+
+Labels 0 to 255 are all usable. A free label is found by a pipelined priority
+encoder over the free states. An absorbed label is freed at the end of the line
+after the one in which it was absorbed (no word or table entry can name it
+then), once its ``u_equiv_mem`` word has been rewritten to itself (a write of
+the lowest priority). A closing label is freed when ``evp_record_out`` has sent
+its last beat.
+
+The pool holds the previous line's labels (85 at most), the current line's
+(85), absorbed labels of the last two lines, and the closing backlog. With
+two-pixel runs the first three shares add to at most 255 minus the absorbed
+labels, since every absorbed label was a live label of one of the two lines.
+A stalled record link backs up into the pending-close vector and then the
+pool, and runs are then lost and flagged.
+
+Feature port
+------------
+
+Entry layout
+~~~~~~~~~~~~
+
+The entry is seven 64-bit words, one in each of ``u_feat0`` to ``u_feat6``,
+all at the label's address. No field crosses a word, so each
+``evp_feature_slice`` works on its own word.
+
+==== ========================================================================
+word fields (bit ranges)
+==== ========================================================================
+0    first_line [29:0], sum_x [51:30], peak_2 [63:52]
+1    sum_x2 [29:0], sum_y [59:30] (modulo 2^30, y absolute), flags [63:60]
+2    sum_y2 [29:0], sum_xy [59:30] (modulo 2^30, y absolute)
+3    area [13:0], x_min [21:14], x_max [29:22], last_line [37:30] (modulo
+     256), peak_0 [49:38], peak_1 [61:50]
+4    sum_0 [25:0], sumsq_0 [63:26]
+5    sum_1 [25:0], sumsq_1 [63:26]
+6    sum_2 [25:0], sumsq_2 [63:26]
+==== ========================================================================
+
+The entry keeps y moments about line 0 modulo 2^30. Every polynomial moment is
+exact in modular arithmetic as long as its object-relative value fits in 30
+bits, so the record output converts them at emission::
+
+    sum_y(rel)  = sum_y - area * f
+    sum_y2(rel) = sum_y2 - 2 * f * sum_y + area * f^2
+    sum_xy(rel) = sum_xy - f * sum_x            (all modulo 2^30)
+
+Merging two entries adds the sums (area saturates at 16,383 and sets
+overflow), takes min and max of the x bounds, max of the peaks, OR of the
+flags, the older first line by age ((current line - first line) modulo 2^30,
+the larger age wins), and the newer last line by age modulo 256. A run update
+is the merge with the run's own entry (first line and last line are the run's
+line). Overflow is also set when the age of the first line exceeds 255.
+
+Operations
+~~~~~~~~~~
+
+The feature store queues absorb and run operations in order, and serves
+closing reads ahead of them.
+
+=================== ============================== ================
+operation           port cycles                    when
+=================== ============================== ================
+run, new label      write                          1
+run, continue       read, write                    2
+absorb              read of the absorbed entry     1
+closing             read                           1
+=================== ============================== ================
+
+An absorb that comes before the run operation of the same survivor folds into
+that run's update, so a run that absorbs k labels costs k + 2 cycles (k + 1 with
+a new label). A read is issued at edge E1, DOUT is registered at E2, the merge
+runs from E2 to E3 and the write is at E3. The port cycle between a read and its
+write takes the next operation's read. If that read names the entry in flight,
+its data comes from the merge result by bypass, not from DOUT.
+
+Legal stream and queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port demand is counted in port cycles as in the table above, at the time the
+labeler sends each operation, plus one cycle per closing read at the end of
+each segmented line. The stream is legal when the demand of every window of w
+cycles is at most w + 48, and of every line at most 272. The backlog of a legal
+stream is at most 48 port cycles, so no operation waits longer. Kept runs end
+at most once every three cycles and merges come at most once every three
+cycles, so 48 cycles of backlog hold at most 32 operations and 16 run addends.
+The queue holds exactly that: 32 operations and 16 addends.
+
+Beyond the bound an operation that finds the queue full is dropped, the
+survivor's dropped flag is set in a 256-bit vector that travels with merges
+and is ORed into the record, and ``ERR_DROP`` counts it. Other objects are not
+affected.
+
+Records and latency
+-------------------
+
+Latency is counted from the cycle of the last beat of input line L+2, where L
+is the object's last line, to the cycle of the record's last beat, when no
+other object closes in that line and ``rec_tready`` is high.
+
+==================================== ======
+step                                 cycles
+==================================== ======
+flat field, smoothing, run detection 9
+labeler to the end of the line       6
+closure vector and encoder           3
+wait at the feature port (bound)     48
+entry read and record buffer         4
+y-moment conversion                  6
+eight beats                          8
+total                                84
+==================================== ======
+
+The budget of 96 leaves 12 cycles. The latency run measures the figure with a
+merge burst beside the closing object.
+
+Records leave at most one every 8 cycles. With ``rec_tready`` low the closing
+labels wait in the pending-close vector, and when the pool runs out new runs
+are lost (flagged, never silently wrong).
+
+Clocks and resets
+-----------------
+
+``core_clk`` (136 MHz, 7.353 ns) enters on the south edge, passes the scan
+clock mux ``evp_clock_mux`` (``test_mode`` selects ``scan_clk``) and drives one
+tree. ``ctl_clk`` (68 MHz) is core_clk through ``evp_clock_gate``, enabled
+directly by the port ``ctl_clk_en``. The chip's clock generator drives
+``ctl_clk_en`` high in the core cycle before each ctl_clk rising edge, as for its
+own gate for the AXI4-Lite master, so both ctl_clk edges rise on the same
+core_clk edge. A register on the enable would put ctl_clk one core cycle behind
+the master and leave 0.5 ns for a 6.6 ns input. Paths between the two clocks
+are synchronous and timed in full. In shift mode every flop and macro runs on
+``scan_clk`` and the gate's test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ctl_rst_n`` are asserted and released through
+``evp_reset_sync`` in their own clock (two flops), so both edges of the
+internal reset fall on a clock edge and every macro input changes cleanly.
+``test_mode`` bypasses the synchronizers.
+
+============ ========================== =====================================
+reset        minimum length             effect
+============ ========================== =====================================
+core_rst_n   4 core_clk cycles          Clears the core pipeline, labeler,
+                                        pool and feature queue, and starts
+                                        the 256-cycle table initialization.
+                                        ``pix_tready`` stays low until it
+                                        ends. Coefficient and feature memory
+                                        contents are kept.
+ctl_rst_n    4 ctl_clk cycles           Clears the registers and counters of
+                                        the control domain, so the stream is
+                                        disabled at the next line boundary.
+                                        AXI4-Lite ready and valid outputs
+                                        are low while it lasts.
+============ ========================== =====================================
+
+The rules at the ports:
+
+* No port accepts a transfer while the logic behind it is in reset. During a
+  core reset ``pix_tready`` is low, and a coefficient access ends with SLVERR.
+  During a control reset every AXI4-Lite ready is low.
+* A core reset during a record does not leave a short packet. The record
+  output stage finishes the open record with filler beats, each with only bit
+  63 set, ``rec_tlast`` on the eighth beat, and is reset only after that.
+  The classifier drops a record that has any filler beat.
+* A control reset alone stops the stream at the next line boundary (the
+  enable is sampled at line starts) and leaves the core running to that
+  point. Core shadow copies of the threshold and channel select change only at
+  line starts.
+* The first transfer after a reset ends is accepted in the first cycle in which
+  the ready is high. ``pix_tready`` rises after initialization and
+  ``CTRL.STREAM_EN``, the AXI4-Lite readies in the first ctl_clk cycle after
+  the synchronized release.
+
+Memory BIST
+-----------
+
+``evp_mbist`` runs March C- over all 13 macros (both ports of each two-port
+macro) through their BIST ports. Each wrapper holds a collar that expands the
+data background (all zeros or all ones, per element of the march), drives the
+BIST pins, compares read data locally and keeps a sticky fail bit. The inject
+bit of ``BIST_CTRL`` inverts the expected data of the macro that
+``BIST_CTRL.INJECT_SEL`` names, so that a failing compare is seen.
+
+A start is accepted only while ``CTRL.STREAM_EN`` is 0 and the pipeline has
+drained (``STATUS.IDLE``), else the write ends with SLVERR. The collars hold
+MEN and BIST_MEN low for one cycle around every change of BIST_EN, as the macro
+datasheet requires. After BIST the labeler tables are initialized again before
+``pix_tready`` can rise. BIST overwrites the coefficients, so software loads
+them again afterwards.
+
+Sizing
+------
+
+The plan counted four channels with full intensity moments in eight feature
+macros. The segmented line is one line behind the input (the 3x3 window), so the
+intensities of that line must be delayed by one line: 256 x 36 bits for three
+channels. We take the accepted figure of three moment channels, which frees one
+256x64 macro for the delay (``u_pix_delay``, two columns per word, read and
+written on alternate cycles), and keep the last four bits of each column in
+``u_line_buf`` (24 of its 32 bits hold the two previous lines of the selected
+channel). The block keeps 13 macros: two coefficient macros, the line buffer,
+the two labeler tables, seven feature macros and the pixel delay.
+
+Four moment channels would need 48 bits of delay a column and an eighth feature
+word, one macro over the 13, so ``MOMENT_CHANNELS`` is fixed at 3.
+
+Cell counts are recorded in runs/ from the first synthesis onwards.
+
+Peak workload
+-------------
+
+The peak workload (``+test=peak_workload``) is the densest legal stream: every
+line has two-pixel runs with one-pixel gaps (85 runs), 34 objects close in every
+line, merges occur on every line, and pixels are full-scale random. It is the
+power workload, and it measures ``pixel_stall_cycles`` and
+``record_interval_cycles``.
+
+Floorplan
+---------
+
+The outline is 1.3:1, long side west to east, at 56% utilization. Data flows
+west to east: pixel pins on the west edge beside the flat-field pair, record
+pins at mid-height on the east edge, control, clock, reset and test pins on the
+south edge. The seven feature macros and ``u_pix_delay`` form one column of
+four facing pairs at the east side (upper macro R0 with pins down, lower MX
+with pins up, 20 um halos, a 90 um channel of rows between), and each channel
+holds the slices of its pair. West of them: the flat-field pair at the north,
+``u_equiv_mem`` facing down and ``u_line_buf`` with ``u_label_mem`` facing up
+around the middle region (smoothing, run detection, labeler, run sums), and
+control, BIST and the clock root along the south.
+
+Power grid
+----------
+
+Signals use Metal1 to TopMetal1, and TopMetal2 carries power only. Metal1
+follow-pin rails, TopMetal1 straps north to south, TopMetal2 straps west to
+east, Metal5 straps over every macro joined to its VDD!, VDDARRAY! and VSS!
+pins, and TopMetal2 tap landings at five feed points per rail (three north, two
+south). The static drop limit is 1.6% at the peak-workload power (2% at 1.25
+times that power), and strap and via current density at most 70% of the
+technology LEF's limit at 1.25 times that power.
