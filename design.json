@@ -23,25 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.353, "target_ns": 7.353},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.353,
+      "target_ns": 7.353
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mitosis_evp_tb",
-    "files": ["tb/mitosis_evp_tb.sv"],
+    "files": [
+      "tb/mitosis_evp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=peak_workload"]
+    "plusargs": [
+      "+test=peak_workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=reset_both",
+      "+test=axil",
+      "+test=wrap",
+      "+test=pool_exhaustion",
+      "+test=stream_errors",
+      "+test=shapes"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/evp_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_record_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_record_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

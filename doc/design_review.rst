@@ -81,7 +81,7 @@ First review
      - A core reset at beat 3 withdraws ``rec_tvalid``, and the classifier
        joins those beats to the next record.
      - minor
-     - The open record is completed with filler beats (bit 63 only) and
+     - The open record is completed with all-ones filler beats and
        ``rec_tlast`` before the record stage is reset.
      - ``+test=reset_core`` in mid-record
    * - R9

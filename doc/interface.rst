@@ -52,6 +52,11 @@ In functional mode ``test_mode`` and ``scan_en`` are 0.
 Pixel stream
 ------------
 
+The deserializer sends the 256 beats of a line in consecutive cycles:
+``pix_tvalid`` does not fall inside a line. A gap inside a line is outside the
+protocol; the content of that line is then undefined and the block recovers at
+the next line.
+
 ``pix_tready`` is high when the core is out of reset, initialization has ended,
 ``CTRL.STREAM_EN`` is 1 and no BIST runs, except in the cases below. A beat is
 taken when ``pix_tvalid`` and ``pix_tready`` are both high.
@@ -133,6 +138,9 @@ BIST start while ``STREAM_EN`` is 1 or ``IDLE`` is 0   SLVERR, BIST does not sta
 BIST start while BIST runs                           SLVERR
 ``STREAM_EN`` set while BIST runs                    stored; ``pix_tready`` rises after BIST and the
                                                      table initialization
+coefficient access while BIST runs                   SLVERR, nothing written
+core reset before a coefficient access is done       SLVERR
+write to a read-only register                        OKAY, ignored
 closing read against queued operations of other      the closing read goes first; a closing label never
 labels                                               has queued operations of its own
 run operation or absorb against a full queue         the operation is dropped, the survivor's dropped

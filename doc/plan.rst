@@ -121,8 +121,10 @@ features.
 Record
 ~~~~~~
 
-A record is eight 64-bit beats, beat 0 first, ``rec_tlast`` on beat 7. Bit 63
-of every beat of a normal record is 0.
+A record is eight 64-bit beats, beat 0 first, ``rec_tlast`` on beat 7. No beat
+of a normal record is all ones: beats 0 to 3 and 7 have zero top bits, and the
+26-bit intensity sum of beats 4 to 6 is at most 16,383 x 4,095, below 2^26 - 1.
+An all-ones beat is therefore a filler beat (`Resets`_).
 
 ==== =========================================================================
 beat fields (bit ranges)
@@ -147,7 +149,11 @@ Unused bits are 0. Flags:
   broke the legal-stream bound (`Feature port`_).
 
 The order of records that close in the same segmented line is free. Records of
-objects that close in different lines leave in line order.
+objects that close in different lines leave in line order while the record link
+keeps up, that is while the closings of each line have left the pending-close
+vector before the next line's closings join it. When the link stalls longer,
+the closings of the lines that wait together leave in label order. Each record
+carries its first line and height, so the classifier can still place it.
 
 Labeling
 --------
@@ -419,9 +425,12 @@ The rules at the ports:
   core reset ``pix_tready`` is low, and a coefficient access ends with SLVERR.
   During a control reset every AXI4-Lite ready is low.
 * A core reset during a record does not leave a short packet. The record
-  output stage finishes the open record with filler beats, each with only bit
-  63 set, ``rec_tlast`` on the eighth beat, and is reset only after that.
-  The classifier drops a record that has any filler beat.
+  output stage finishes the open record with filler beats, each all ones,
+  ``rec_tlast`` on the eighth beat, and is reset only after that.
+  The classifier drops a record that has any filler beat. When both resets
+  are asserted together (as at power-up, when the classifier is reset too), the
+  record stage is reset at once, because its open-record state cannot be
+  trusted then.
 * A control reset alone stops the stream at the next line boundary (the
   enable is sampled at line starts) and leaves the core running to that
   point. Core shadow copies of the threshold and channel select change only at
@@ -469,11 +478,19 @@ Cell counts are recorded in runs/ from the first synthesis onwards.
 Peak workload
 -------------
 
-The peak workload (``+test=peak_workload``) is the densest legal stream: every
-line has two-pixel runs with one-pixel gaps (85 runs), 34 objects close in every
-line, merges occur on every line, and pixels are full-scale random. It is the
-power workload, and it measures ``pixel_stall_cycles`` and
-``record_interval_cycles``.
+The peak workload (``+test=peak_workload``) is the densest legal stream that
+has two-pixel runs, as many closings as the record link carries, merges on
+every line and full-scale random pixels. It is the power workload, and it
+measures ``pixel_stall_cycles`` and ``record_interval_cycles``.
+
+The three aims pull against each other. A line full of two-pixel runs with
+one-pixel gaps (85 runs) touches every run of the line above, so nothing closes
+under it, and the 3x3 smoothing cannot separate objects that are only one blank
+line apart. An object closes only under a gap of its own width plus the
+8-connected margin. The densest pattern found by tools/gen_cases.py has 50
+runs, 33 closings and one merge per line, about 100 port cycles a line and a
+largest backlog of 32 port cycles. Intensity channels 0 to 2 carry full-scale
+random pixels and channel 3 carries the designed segmentation pattern.
 
 Floorplan
 ---------
