@@ -6,6 +6,7 @@ module evp_feature_slice
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // run addend in this word's layout
   input  logic [63:0]           addend_word,
@@ -47,12 +48,13 @@ module evp_feature_slice
   output logic                  bist_fail
 );
 
-  // Bits of the word that a run addend can set
+  // Bits of the word that the addend queue keeps. The run area is not kept,
+  // because a run is contiguous and its area follows from the x bounds.
   localparam logic [63:0] ADDEND_MASK =
       (WORD == 0) ? {12'hfff, 6'h00, 16'hffff, 30'h0} :
       (WORD == 1) ? {4'h0, 30'h3fffffff, 6'h00, 24'hffffff} :
       (WORD == 2) ? {4'h0, 30'h3fffffff, 30'h3fffffff} :
-      (WORD == 3) ? {2'b00, 12'hfff, 12'hfff, 8'h00, 8'hff, 8'hff, 5'h00, 9'h1ff} :
+      (WORD == 3) ? {2'b00, 12'hfff, 12'hfff, 8'h00, 8'hff, 8'hff, 5'h00, 9'h000} :
                     {6'h00, 32'hffffffff, 6'h00, 20'hfffff};
 
   localparam int LINE_SHORT_W = 8;
@@ -178,7 +180,9 @@ module evp_feature_slice
   // a final's write takes the port edge that the new label would need.
   logic [63:0] addend_queue [ADDEND_QUEUE_DEPTH];
   logic [63:0] addend;                 // addend of the write or merge in progress
+  logic [63:0] addend_next;
   logic        addend_load;
+  logic        addend_clock;
   logic [3:0]  addend_read_slot;
 
   always_ff @(posedge clk) begin
@@ -190,19 +194,58 @@ module evp_feature_slice
   assign addend_load = plan_write | s2_addend_valid;
   assign addend_read_slot = plan_write ? plan_slot : s2_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < ADDEND_QUEUE_DEPTH; i++) begin
-        addend_queue[i] <= '0;
+  // Each slot has its own clock gate and needs no hold path.
+  for (genvar i = 0; i < ADDEND_QUEUE_DEPTH; i++) begin : g_slot
+    logic        slot_enable;
+    logic        slot_clock;
+    logic [63:0] slot_data;
+
+    assign slot_enable = addend_write & (addend_write_slot == 4'(i));
+
+    evp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_enable),
+      .test_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_data <= '0;
+      end else begin
+        slot_data <= addend_word & ADDEND_MASK;
       end
+    end
+
+    assign addend_queue[i] = slot_data;
+  end
+
+  evp_clock_gate u_addend_gate (
+    .clk     (clk),
+    .en      (addend_load),
+    .test_en (scan_en),
+    .gclk    (addend_clock)
+  );
+
+  // Written as an OR over a decoded select, which synthesis maps to about
+  // half the cells of the index form.
+  always_comb begin
+    addend_next = '0;
+    for (int i = 0; i < ADDEND_QUEUE_DEPTH; i++) begin
+      if (addend_read_slot == 4'(i)) begin
+        addend_next = addend_next | addend_queue[i];
+      end
+    end
+    if (WORD == 3) begin
+      addend_next[RUN_AREA_W-1:0] = RUN_AREA_W'(addend_next[29:22]) - RUN_AREA_W'(addend_next[21:14]) + RUN_AREA_W'(1);
+    end
+  end
+
+  always_ff @(posedge addend_clock or negedge rst_n) begin
+    if (!rst_n) begin
       addend <= '0;
     end else begin
-      if (addend_write) begin
-        addend_queue[addend_write_slot] <= addend_word & ADDEND_MASK;
-      end
-      if (addend_load) begin
-        addend <= addend_queue[addend_read_slot];
-      end
+      addend <= addend_next;
     end
   end
 
@@ -267,16 +310,42 @@ module evp_feature_slice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_data <= '0;
-      acc <= '0;
-      entry_word <= '0;
     end else begin
       mem_data <= mem_dout;
-      if (s3_merge) begin
-        acc <= merge_result;
-      end
-      if (s3_close) begin
-        entry_word <= mem_data;
-      end
+    end
+  end
+
+  // MERGE AND ENTRY REGISTERS
+  logic acc_clock;
+  logic entry_clock;
+
+  evp_clock_gate u_acc_gate (
+    .clk     (clk),
+    .en      (s3_merge),
+    .test_en (scan_en),
+    .gclk    (acc_clock)
+  );
+
+  evp_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (s3_close),
+    .test_en (scan_en),
+    .gclk    (entry_clock)
+  );
+
+  always_ff @(posedge acc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      acc <= '0;
+    end else begin
+      acc <= merge_result;
+    end
+  end
+
+  always_ff @(posedge entry_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_word <= '0;
+    end else begin
+      entry_word <= mem_data;
     end
   end
 

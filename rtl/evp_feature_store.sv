@@ -119,7 +119,6 @@ module evp_feature_store
     addend_words[1][59:30] = ad_sum_y;
     addend_words[2][29:0] = ad_sum_y2;
     addend_words[2][59:30] = ad_sum_xy;
-    addend_words[3][8:0] = ad_area;
     addend_words[3][21:14] = ad_x_min;
     addend_words[3][29:22] = ad_x_max;
     addend_words[3][49:38] = ad_peak[0 +: PIX_W];
@@ -312,7 +311,9 @@ module evp_feature_store
 
     // The port edge of this slot carries the write of the slot two before
     port_reserved = d1_final;
-    entry_busy = ent_valid | plan_close | d1_close | d2_close | d3_close;
+    // The next closing read can start in the cycle in which the entry is
+    // taken, because its data reaches the entry register four edges later.
+    entry_busy = (ent_valid & ~ent_ready) | plan_close | d1_close | d2_close | d3_close;
     same_group = group_open & (group_id == head.group);
     fuse = second_valid & second.run & second.is_new & (second.group == head.group) & addend_ready;
     read_label = head.run ? head.label : head.absorbed;
@@ -489,11 +490,44 @@ module evp_feature_store
                      - (ADDEND_PTR_W+1)'(d2_pop) - (ADDEND_PTR_W+1)'(addend_skip);
   end
 
+  // Every arriving operation is written into the free slot at the write
+  // pointer, which only moves on when the operation is queued. The slot clock
+  // gates then need only registered enables.
+  logic op_slot_free;
+  logic arrival_tag;
+  op_t  arrival;
+
+  assign op_slot_free = ~op_count[OP_PTR_W];
+  assign arrival_tag = line_tag ^ (in_op_line != line_table[line_tag]);
+  assign arrival = {in_op_run, in_op_label, in_op_absorbed, in_op_new, in_op_lost, arrival_tag, in_group};
+
+  for (genvar i = 0; i < OP_QUEUE_DEPTH; i++) begin : g_op_slot
+    logic slot_enable;
+    logic slot_clock;
+    op_t  slot_data;
+
+    assign slot_enable = in_op_valid & op_slot_free & (op_write_ptr == OP_PTR_W'(i));
+
+    evp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_enable),
+      .test_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_data <= '0;
+      end else begin
+        slot_data <= arrival;
+      end
+    end
+
+    assign op_queue[i] = slot_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < OP_QUEUE_DEPTH; i++) begin
-        op_queue[i] <= '0;
-      end
       op_read_ptr <= '0;
       op_write_ptr <= '0;
       op_count <= '0;
@@ -514,7 +548,6 @@ module evp_feature_store
                        - (OP_PTR_W+1)'(ops_taken > 2'd1 && second.line_tag == 1'(t));
       end
       if (op_push) begin
-        op_queue[op_write_ptr] <= {in_op_run, in_op_label, in_op_absorbed, in_op_new, in_op_lost, push_tag, in_group};
         op_write_ptr <= op_write_ptr + OP_PTR_W'(1);
       end
       op_read_ptr <= op_read_ptr + OP_PTR_W'(ops_taken);
@@ -579,10 +612,47 @@ module evp_feature_store
 
   // DROPPED FLAGS
   // The flag of a new label is cleared by its run operation and keeps what the
-  // absorbs of the same group brought in.
+  // absorbs of the same group brought in. The flags sit in sixteen rows of
+  // sixteen, and a run operation clocks only the row of its label.
+  localparam int DROP_ROWS = LABELS / 16;
+
+  logic dropped_write;
+  logic dropped_set;
+
+  assign dropped_write = in_run & ~in_op_run_lost;
+  assign dropped_set = group_dropped | run_drop;
+
+  for (genvar r = 0; r < DROP_ROWS; r++) begin : g_drop_row
+    logic        row_enable;
+    logic        row_clock;
+    logic [15:0] row;
+
+    assign row_enable = dropped_write & (in_op_label[7:4] == 4'(r));
+
+    evp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (row_enable),
+      .test_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        row <= '0;
+      end else begin
+        for (int j = 0; j < 16; j++) begin
+          if (in_op_label[3:0] == 4'(j)) begin
+            row[j] <= (row[j] & ~in_op_new) | dropped_set;
+          end
+        end
+      end
+    end
+
+    assign dropped[16*r +: 16] = row;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dropped <= '0;
       group_dropped <= 1'b0;
       err_drop <= 1'b0;
     end else begin
@@ -592,9 +662,6 @@ module evp_feature_store
       end
       if (in_run) begin
         group_dropped <= 1'b0;
-        if (!in_op_run_lost) begin
-          dropped[in_op_label] <= (dropped[in_op_label] & ~in_op_new) | group_dropped | run_drop;
-        end
       end
     end
   end
@@ -756,8 +823,12 @@ module evp_feature_store
       assert (!(verdict_push && !verdict_pop && verdict_count == ($clog2(VERDICT_DEPTH)+1)'(VERDICT_DEPTH)));
       // the queue holds operations of at most two segmented lines
       assert (!(line_switch && line_users[push_tag] != 0));
+      // a queued operation always finds its slot free
+      assert (!(op_push && !op_slot_free));
       // a kept addend always finds its slot free
       assert (!(addend_store && !addend_room));
+      // the slices rebuild the run area from the x bounds
+      assert (!(ad_valid && ad_area != RUN_AREA_W'(ad_x_max) - RUN_AREA_W'(ad_x_min) + RUN_AREA_W'(1)));
       // a run and its own addend name the same line
       assert (!(pair_direct && ad_line != in_op_line));
       // a read after a final merge starts a new group

@@ -80,318 +80,219 @@ module evp_run_sums
     return rows;
   endfunction
 
-  // INPUT REGISTER
-  logic [COL_W-1:0]                    s1_col;
-  logic                                s1_first;
-  logic [LINE_W-1:0]                   s1_line;
-  logic                                s1_mask;
-  logic                                s1_start;
-  logic                                s1_end;
-  logic [MOMENT_CHANNELS*PIX_W-1:0]    s1_pix;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_col <= '0;
-      s1_first <= 1'b0;
-      s1_line <= '0;
-      s1_mask <= 1'b0;
-      s1_start <= 1'b0;
-      s1_end <= 1'b0;
-      s1_pix <= '0;
-    end else begin
-      s1_col <= rd_col;
-      s1_first <= rd_valid & rd_first;
-      s1_line <= rd_line;
-      s1_mask <= rd_valid & rd_mask;
-      s1_start <= rd_valid & rd_start;
-      s1_end <= rd_valid & rd_end;
-      s1_pix <= rd_pix;
-    end
-  end
-
-  // SQUARES, CARRY-SAVE STAGE
-  rows_t pix_rows [MOMENT_CHANNELS];
-  rows_t pix_reduced [MOMENT_CHANNELS];
-  rows_t col_rows;
-  rows_t col_reduced;
+  // COLUMN TERMS
+  // The columns of a line arrive in order from column 0. x^2 and x * y are
+  // kept as running values that grow by 2x + 1 and by y from one column to
+  // the next, with no multiplier.
+  logic                     mask;
+  logic                     start;
+  logic [PIX_W-1:0]         pixel [MOMENT_CHANNELS];
+  logic [COL_SQUARE_W-1:0]  col_square_run;
+  logic [MOM_W-1:0]         col_line_run;
+  logic [COL_SQUARE_W-1:0]  col_square;              // x^2 of this column
+  logic [MOM_W-1:0]         col_line;                // x * y of this column, modulo 2^30
 
   always_comb begin
+    mask = rd_valid & rd_mask;
+    start = rd_valid & rd_start;
     for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-      pix_rows[k] = square_rows(row_t'(s1_pix[PIX_W*k +: PIX_W]), PIX_W);
-      pix_reduced[k] = compress(pix_rows[k], PIX_W, 2);
+      pixel[k] = rd_pix[PIX_W*k +: PIX_W];
     end
-    col_rows = square_rows(row_t'(s1_col), COL_W);
-    col_reduced = compress(col_rows, COL_W, 2);
-  end
-
-  logic [COL_W-1:0]                    s2_col;
-  logic                                s2_mask;
-  logic                                s2_start;
-  logic                                s2_end;
-  logic [LINE_W-1:0]                   s2_line;
-  logic [MOMENT_CHANNELS*PIX_W-1:0]    s2_pix;
-  logic [SQUARE_W-1:0]                 s2_pix_sum [MOMENT_CHANNELS];
-  logic [SQUARE_W-1:0]                 s2_pix_carry [MOMENT_CHANNELS];
-  logic [COL_SQUARE_W-1:0]             s2_col_sum;
-  logic [COL_SQUARE_W-1:0]             s2_col_carry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_col <= '0;
-      s2_mask <= 1'b0;
-      s2_start <= 1'b0;
-      s2_end <= 1'b0;
-      s2_line <= '0;
-      s2_pix <= '0;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        s2_pix_sum[k] <= '0;
-        s2_pix_carry[k] <= '0;
-      end
-      s2_col_sum <= '0;
-      s2_col_carry <= '0;
-    end else begin
-      s2_col <= s1_col;
-      s2_mask <= s1_mask;
-      s2_start <= s1_start;
-      s2_end <= s1_end;
-      s2_line <= s1_line;
-      s2_pix <= s1_pix;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        s2_pix_sum[k] <= SQUARE_W'(pix_reduced[k][0]);
-        s2_pix_carry[k] <= SQUARE_W'(pix_reduced[k][1]);
-      end
-      s2_col_sum <= COL_SQUARE_W'(col_reduced[0]);
-      s2_col_carry <= COL_SQUARE_W'(col_reduced[1]);
-    end
-  end
-
-  // SQUARES, CARRY STAGE
-  logic [COL_W-1:0]                    s3_col;
-  logic                                s3_mask;
-  logic                                s3_start;
-  logic                                s3_end;
-  logic [LINE_W-1:0]                   s3_line;
-  logic [MOMENT_CHANNELS*PIX_W-1:0]    s3_pix;
-  logic [SQUARE_W-1:0]                 s3_pix_square [MOMENT_CHANNELS];
-  logic [COL_SQUARE_W-1:0]             s3_col_square;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_col <= '0;
-      s3_mask <= 1'b0;
-      s3_start <= 1'b0;
-      s3_end <= 1'b0;
-      s3_line <= '0;
-      s3_pix <= '0;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        s3_pix_square[k] <= '0;
-      end
-      s3_col_square <= '0;
-    end else begin
-      s3_col <= s2_col;
-      s3_mask <= s2_mask;
-      s3_start <= s2_start;
-      s3_end <= s2_end;
-      s3_line <= s2_line;
-      s3_pix <= s2_pix;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        s3_pix_square[k] <= s2_pix_sum[k] + s2_pix_carry[k];
-      end
-      s3_col_square <= s2_col_sum + s2_col_carry;
-    end
-  end
-
-  // LINE SQUARE
-  // y^2 modulo 2^30 is formed once per line from the line number at column 0,
-  // and is ready when column 0 reaches the accumulators. Rows from 15 up lie
-  // above bit 29.
-  rows_t line_rows;
-  rows_t line_reduced;
-  logic [MOM_W-1:0] line_part [2];
-  logic [MOM_W-1:0] line_square;
-  logic             line_part_valid;
-
-  always_comb begin
-    line_rows = square_rows(s1_line, LINE_W / 2);
-    line_reduced = compress(line_rows, LINE_W / 2, 2);
+    col_square = rd_first ? '0 : col_square_run;
+    col_line = rd_first ? '0 : col_line_run;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_part[0] <= '0;
-      line_part[1] <= '0;
-      line_part_valid <= 1'b0;
-      line_square <= '0;
-    end else begin
-      line_part_valid <= s1_first;
-      if (s1_first) begin
-        line_part[0] <= line_reduced[0];
-        line_part[1] <= line_reduced[1];
-      end
-      if (line_part_valid) begin
-        line_square <= line_part[0] + line_part[1];
-      end
+      col_square_run <= '0;
+      col_line_run <= '0;
+    end else if (rd_valid) begin
+      col_square_run <= col_square + COL_SQUARE_W'({rd_col, 1'b0}) + COL_SQUARE_W'(1);
+      col_line_run <= col_line + rd_line;
     end
   end
 
-  // RUN ACCUMULATION
-  // y and y^2 are summed per column, which gives area * y and area * y^2
-  // modulo 2^30 without a multiplier.
+  // FIRST STAGE SUMS
+  // These totals are final one edge after the run's last column and stay in
+  // place for two cycles, because the next kept run starts at least two
+  // columns later.
   logic [RUN_AREA_W-1:0]    area_acc;
   logic [COL_W-1:0]         x_min_acc;
+  logic [COL_W-1:0]         x_max_acc;
+  logic [LINE_W-1:0]        line_acc;
   logic [RUN_SUMX_W-1:0]    sum_x_acc;
   logic [RUN_SUMX2_W-1:0]   sum_x2_acc;
-  logic [RUN_SUM_W-1:0]     sum_acc [MOMENT_CHANNELS];
-  logic [RUN_SUMSQ_W-1:0]   sumsq_acc [MOMENT_CHANNELS];
-  logic [PIX_W-1:0]         peak_acc [MOMENT_CHANNELS];
   logic [MOM_W-1:0]         sum_y_acc;
-  logic [MOM_W-1:0]         sum_y2_acc;
-
-  logic [RUN_AREA_W-1:0]    area_next;
-  logic [COL_W-1:0]         x_min_next;
-  logic [RUN_SUMX_W-1:0]    sum_x_next;
-  logic [RUN_SUMX2_W-1:0]   sum_x2_next;
-  logic [RUN_SUM_W-1:0]     sum_next [MOMENT_CHANNELS];
-  logic [RUN_SUMSQ_W-1:0]   sumsq_next [MOMENT_CHANNELS];
-  logic [PIX_W-1:0]         peak_next [MOMENT_CHANNELS];
-  logic [PIX_W-1:0]         pixel [MOMENT_CHANNELS];
-  logic [MOM_W-1:0]         sum_y_next;
-  logic [MOM_W-1:0]         sum_y2_next;
-
-  always_comb begin
-    for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-      pixel[k] = s3_pix[PIX_W*k +: PIX_W];
-    end
-    if (s3_start) begin
-      area_next = RUN_AREA_W'(1);
-      x_min_next = s3_col;
-      sum_x_next = RUN_SUMX_W'(s3_col);
-      sum_x2_next = RUN_SUMX2_W'(s3_col_square);
-      sum_y_next = s3_line;
-      sum_y2_next = line_square;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        sum_next[k] = RUN_SUM_W'(pixel[k]);
-        sumsq_next[k] = RUN_SUMSQ_W'(s3_pix_square[k]);
-        peak_next[k] = pixel[k];
-      end
-    end else begin
-      area_next = area_acc + RUN_AREA_W'(1);
-      x_min_next = x_min_acc;
-      sum_x_next = sum_x_acc + RUN_SUMX_W'(s3_col);
-      sum_x2_next = sum_x2_acc + RUN_SUMX2_W'(s3_col_square);
-      sum_y_next = sum_y_acc + s3_line;
-      sum_y2_next = sum_y2_acc + line_square;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        sum_next[k] = sum_acc[k] + RUN_SUM_W'(pixel[k]);
-        sumsq_next[k] = sumsq_acc[k] + RUN_SUMSQ_W'(s3_pix_square[k]);
-        peak_next[k] = (pixel[k] > peak_acc[k]) ? pixel[k] : peak_acc[k];
-      end
-    end
-  end
+  logic [MOM_W-1:0]         sum_xy_acc;
+  logic [RUN_SUM_W-1:0]     sum_acc [MOMENT_CHANNELS];
+  logic [PIX_W-1:0]         peak_acc [MOMENT_CHANNELS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       area_acc <= '0;
       x_min_acc <= '0;
+      x_max_acc <= '0;
+      line_acc <= '0;
       sum_x_acc <= '0;
       sum_x2_acc <= '0;
       sum_y_acc <= '0;
-      sum_y2_acc <= '0;
+      sum_xy_acc <= '0;
       for (int k = 0; k < MOMENT_CHANNELS; k++) begin
         sum_acc[k] <= '0;
-        sumsq_acc[k] <= '0;
         peak_acc[k] <= '0;
       end
-    end else if (s3_mask) begin
-      area_acc <= area_next;
-      x_min_acc <= x_min_next;
-      sum_x_acc <= sum_x_next;
-      sum_x2_acc <= sum_x2_next;
-      sum_y_acc <= sum_y_next;
-      sum_y2_acc <= sum_y2_next;
-      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-        sum_acc[k] <= sum_next[k];
-        sumsq_acc[k] <= sumsq_next[k];
-        peak_acc[k] <= peak_next[k];
-      end
-    end
-  end
-
-  // RUN TOTALS
-  // The totals stay in place until the addend leaves, two cycles later, because
-  // kept runs end at least three columns apart.
-  logic                     total_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_valid <= 1'b0;
-      ad_area <= '0;
-      ad_x_min <= '0;
-      ad_x_max <= '0;
-      ad_line <= '0;
-      ad_sum_x <= '0;
-      ad_sum_x2 <= '0;
-      ad_sum_y <= '0;
-      ad_sum_y2 <= '0;
-      ad_sum <= '0;
-      ad_sumsq <= '0;
-      ad_peak <= '0;
-    end else begin
-      total_valid <= s3_end;
-      if (s3_end) begin
-        ad_area <= area_next;
-        ad_x_min <= x_min_next;
-        ad_x_max <= s3_col;
-        ad_line <= s3_line;
-        ad_sum_x <= sum_x_next;
-        ad_sum_x2 <= sum_x2_next;
-        ad_sum_y <= sum_y_next;
-        ad_sum_y2 <= sum_y2_next;
+    end else if (mask) begin
+      x_max_acc <= rd_col;
+      line_acc <= rd_line;
+      if (start) begin
+        area_acc <= RUN_AREA_W'(1);
+        x_min_acc <= rd_col;
+        sum_x_acc <= RUN_SUMX_W'(rd_col);
+        sum_x2_acc <= RUN_SUMX2_W'(col_square);
+        sum_y_acc <= rd_line;
+        sum_xy_acc <= col_line;
         for (int k = 0; k < MOMENT_CHANNELS; k++) begin
-          ad_sum[RUN_SUM_W*k +: RUN_SUM_W] <= sum_next[k];
-          ad_sumsq[RUN_SUMSQ_W*k +: RUN_SUMSQ_W] <= sumsq_next[k];
-          ad_peak[PIX_W*k +: PIX_W] <= peak_next[k];
+          sum_acc[k] <= RUN_SUM_W'(pixel[k]);
+          peak_acc[k] <= pixel[k];
+        end
+      end else begin
+        area_acc <= area_acc + RUN_AREA_W'(1);
+        sum_x_acc <= sum_x_acc + RUN_SUMX_W'(rd_col);
+        sum_x2_acc <= sum_x2_acc + RUN_SUMX2_W'(col_square);
+        sum_y_acc <= sum_y_acc + rd_line;
+        sum_xy_acc <= sum_xy_acc + col_line;
+        for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+          sum_acc[k] <= sum_acc[k] + RUN_SUM_W'(pixel[k]);
+          if (pixel[k] > peak_acc[k]) begin
+            peak_acc[k] <= pixel[k];
+          end
         end
       end
     end
   end
 
-  // X-Y PRODUCT
-  rows_t sum_x_line_rows;
-  rows_t sum_x_line_reduced;
+  // SQUARES
+  // Pixel squares and y^2 modulo 2^30 leave this stage in carry-save form and
+  // are added in the second stage. Rows of y^2 from 15 up lie above bit 29.
+  rows_t            pix_rows [MOMENT_CHANNELS];
+  rows_t            pix_reduced [MOMENT_CHANNELS];
+  rows_t            line_rows;
+  rows_t            line_reduced;
+  logic             mask_late;
+  logic             start_late;
+  logic [SQUARE_W-1:0]  pix_square_sum [MOMENT_CHANNELS];
+  logic [SQUARE_W-1:0]  pix_square_carry [MOMENT_CHANNELS];
+  logic [MOM_W-1:0]     line_square_sum;
+  logic [MOM_W-1:0]     line_square_carry;
 
   always_comb begin
-    for (int j = 0; j < ROWS; j++) begin
-      sum_x_line_rows[j] = '0;
+    for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+      pix_rows[k] = square_rows(row_t'(pixel[k]), PIX_W);
+      pix_reduced[k] = compress(pix_rows[k], PIX_W, 2);
     end
-    for (int j = 0; j < RUN_SUMX_W; j++) begin
-      sum_x_line_rows[j] = ad_sum_x[j] ? (ad_line << j) : '0;
-    end
-    sum_x_line_reduced = compress(sum_x_line_rows, RUN_SUMX_W, 2);
+    line_rows = square_rows(rd_line, LINE_W / 2);
+    line_reduced = compress(line_rows, LINE_W / 2, 2);
   end
-
-  logic             product_valid;
-  logic [MOM_W-1:0] sum_xy_part [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      ad_valid <= 1'b0;
-      for (int j = 0; j < 2; j++) begin
-        sum_xy_part[j] <= '0;
+      mask_late <= 1'b0;
+      start_late <= 1'b0;
+      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+        pix_square_sum[k] <= '0;
+        pix_square_carry[k] <= '0;
       end
-      ad_sum_xy <= '0;
+      line_square_sum <= '0;
+      line_square_carry <= '0;
     end else begin
-      product_valid <= total_valid;
-      ad_valid <= product_valid;
-      if (total_valid) begin
-        for (int j = 0; j < 2; j++) begin
-          sum_xy_part[j] <= sum_x_line_reduced[j];
-        end
+      mask_late <= mask;
+      start_late <= start;
+      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+        pix_square_sum[k] <= SQUARE_W'(pix_reduced[k][0]);
+        pix_square_carry[k] <= SQUARE_W'(pix_reduced[k][1]);
       end
-      if (product_valid) begin
-        ad_sum_xy <= sum_xy_part[0] + sum_xy_part[1];
+      line_square_sum <= line_reduced[0];
+      line_square_carry <= line_reduced[1];
+    end
+  end
+
+  // SECOND STAGE SUMS
+  logic [RUN_SUMSQ_W-1:0]   sumsq_acc [MOMENT_CHANNELS];
+  logic [MOM_W-1:0]         sum_y2_acc;
+  logic [RUN_SUMSQ_W-1:0]   sumsq_base [MOMENT_CHANNELS];
+  logic [MOM_W-1:0]         sum_y2_base;
+
+  always_comb begin
+    for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+      sumsq_base[k] = start_late ? '0 : sumsq_acc[k];
+    end
+    sum_y2_base = start_late ? '0 : sum_y2_acc;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+        sumsq_acc[k] <= '0;
       end
+      sum_y2_acc <= '0;
+    end else if (mask_late) begin
+      for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+        sumsq_acc[k] <= sumsq_base[k] + RUN_SUMSQ_W'(pix_square_sum[k]) + RUN_SUMSQ_W'(pix_square_carry[k]);
+      end
+      sum_y2_acc <= sum_y2_base + line_square_sum + line_square_carry;
+    end
+  end
+
+  // ADDEND
+  // The addend leaves two cycles after the run's last column, when both stages
+  // hold the run's totals.
+  logic end_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_late <= 1'b0;
+      ad_valid <= 1'b0;
+    end else begin
+      end_late <= rd_valid & rd_end;
+      ad_valid <= end_late;
+    end
+  end
+
+  always_comb begin
+    ad_area = area_acc;
+    ad_x_min = x_min_acc;
+    ad_x_max = x_max_acc;
+    ad_line = line_acc;
+    ad_sum_x = sum_x_acc;
+    ad_sum_x2 = sum_x2_acc;
+    ad_sum_y = sum_y_acc;
+    ad_sum_y2 = sum_y2_acc;
+    ad_sum_xy = sum_xy_acc;
+    for (int k = 0; k < MOMENT_CHANNELS; k++) begin
+      ad_sum[RUN_SUM_W*k +: RUN_SUM_W] = sum_acc[k];
+      ad_sumsq[RUN_SUMSQ_W*k +: RUN_SUMSQ_W] = sumsq_acc[k];
+      ad_peak[PIX_W*k +: PIX_W] = peak_acc[k];
+    end
+  end
+
+  // CHECKS
+  // The running column terms need the columns of a line in order from 0, and
+  // the totals need the next run to start at least two columns after an end.
+  logic [COL_W-1:0] last_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_col <= '0;
+    end else if (rd_valid) begin
+      last_col <= rd_col;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_valid && (rd_first != (rd_col == '0))));
+      assert (!(rd_valid && !rd_first && rd_col != last_col + COL_W'(1)));
+      assert (!(start && end_late));
     end
   end
 
