@@ -1,5 +1,6 @@
 include = "signoff/mitosis_evp.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/mitosis_evp/synth.v"
@@ -25,3 +26,28 @@ sdc = ["constraints/shift.sdc"]
 
 [power]
 workload = "test=peak_workload"
+# The five TopMetal2 landings of each rail that flow/pdn.tcl draws (build/mitosis_evp/reports/power_taps.txt),
+# three north and two south, for the outline of the current floorplan
+sources.VDD = [["TopMetal2", 486.815, 2163.340], ["TopMetal2", 1440.000, 2163.340], ["TopMetal2", 2393.185, 2163.340], ["TopMetal2", 725.040, 46.540], ["TopMetal2", 2154.960, 46.540]]
+sources.VSS = [["TopMetal2", 512.015, 2188.540], ["TopMetal2", 1465.200, 2188.540], ["TopMetal2", 2418.385, 2188.540], ["TopMetal2", 750.240, 21.340], ["TopMetal2", 2180.160, 21.340]]
+
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asserted and released outside the block; each reset reaches only the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers in shift, and the tester holds both resets steady on scan_clk"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and are stitched into eight chains after global placement"

@@ -1,0 +1,119 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+if {$::env(PLACE_STEP) eq "global"} {
+  # PORT BUFFERS
+  # buffer_ports passes over test_mode and scan_en, which the constraints hold by case analysis.
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+  foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $port] getNet] getName] \
+      -buffer_name ${port}_input_buffer
+  }
+
+  # GLOBAL PLACEMENT
+  global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+  estimate_parasitics -placement
+
+  # LANDING CHECKS
+  # The flow stops on an unconstrained endpoint, a macro that is off the grid, outside the core or
+  # overlapping another, and (in pdn.tcl) on an unconnected supply.
+  # The reset synchronizers' first stages count as unconstrained for hold, which their false path
+  # removes on purpose; an endpoint fails here only if no setup or max-delay path reaches it.
+  tee -quiet -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+  foreach line [split $unconstrained "\n"] {
+    set endpoint [string trim $line]
+    if {$endpoint eq "" || [string match Warning* $endpoint]} continue
+    set object [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
+    if {![llength [find_timing_paths -to $object -path_delay max]]} {
+      error "unconstrained endpoint $endpoint"
+    }
+  }
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+      error "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macros [$inst getName] and $other overlap"
+      }
+    }
+    lappend boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  report_worst_slack -max
+  report_tns
+} else {
+  # REPAIR
+  # Slews, loads and fanout first, then setup at the slow corner. Hold is reported at the fast corner
+  # and repaired after the clock tree, since ideal clocks say little about it.
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+
+  # Repair strings long chains of rebuffer cells on paths that it then fails to fix (45 in a row on
+  # a feature-slice merge). They are removed, and a second round repairs without them.
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      lappend chains [$inst getName]
+    }
+  }
+  if {[llength $chains]} {
+    remove_buffers {*}$chains
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+  }
+
+  # DETAILED PLACEMENT
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  estimate_parasitics -placement
+
+  # REPORTS
+  set report $::env(BUILD)/reports/place_timing.txt
+  report_worst_slack -max -digits 3 > $report
+  report_tns -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+  report_checks -path_delay max -digits 3 -fields {fanout} >> $report
+  report_design_area >> $report
+
+  # The ten worst endpoints with their logic depth (cells between the launching register and the
+  # endpoint) for the RTL owners
+  set summary [open $::env(BUILD)/reports/place_worst_paths.txt w]
+  set paths [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack]
+  set ranked {}
+  foreach path $paths {
+    lappend ranked [list [get_property $path slack] $path]
+  }
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+    set path [lindex $entry 1]
+    set outputs 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        incr outputs
+      }
+    }
+    set start [get_property $path startpoint]
+    set depth [expr {[get_property $start is_port] ? $outputs : $outputs - 1}]
+    puts $summary [format "%-60s %-60s %8.3f %3d" [get_full_name $start] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack] $depth]
+  }
+  close $summary
+}
+
+write_db $::env(OUTPUT)
