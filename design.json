@@ -30,7 +30,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -68,7 +68,8 @@
       "+test=wrap",
       "+test=pool_exhaustion",
       "+test=stream_errors",
-      "+test=shapes"
+      "+test=shapes",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,9 +24,11 @@ module mitosis_evp_tb;
   localparam logic [63:0] END_MARK   = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam int          LINE_MASK  = 32'h3FFF_FFFF;
   localparam int          INIT_CYCLES = 256;
+  localparam real         SCAN_PERIOD_NS = 40.0;
+  localparam int          SCAN_PULSE_CYCLES = 4000;   // longer than the longest scan chain
 
   // CASE FILES
-  localparam int STREAM_WORDS = 65536;
+  localparam int STREAM_WORDS = 131072;
   localparam int RECORD_WORDS = 16384;
   localparam int RECORDS      = 2048;
 
@@ -36,8 +38,17 @@ module mitosis_evp_tb;
   logic [31:0] coefficients [0:1023];
 
   // CLOCKS AND RESETS
+  // core_clk is the bench's own clock. It drives the core_clk port, or the
+  // scan_clk port in test mode.
   real     period_ns;
   logic    core_clk   = 1'b0;
+  logic    core_clk_pin;
+  logic    scan_clk_pin;
+  logic    clock_hold = 1'b0;       // stops the clock low
+  logic    enable_hold = 1'b0;      // holds ctl_clk_en low
+  logic    test_mode  = 1'b0;
+  logic    scan_en    = 1'b0;
+  logic [7:0] scan_in = 8'h00;
   logic    ctl_clk_en = 1'b0;
   logic    master_clk = 1'b0;     // the AXI4-Lite master's ctl_clk, from the same generator
   logic    core_rst_n = 1'b0;
@@ -76,7 +87,7 @@ module mitosis_evp_tb;
   logic [7:0]  scan_out;
 
   mitosis_evp dut (
-    .core_clk     (core_clk),
+    .core_clk     (core_clk_pin),
     .ctl_clk_en   (ctl_clk_en),
     .core_rst_n   (core_rst_n),
     .ctl_rst_n    (ctl_rst_n),
@@ -105,10 +116,10 @@ module mitosis_evp_tb;
     .axil_rready  (axil_rready),
     .axil_rdata   (axil_rdata),
     .axil_rresp   (axil_rresp),
-    .scan_clk     (1'b0),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
-    .scan_in      (8'h00),
+    .scan_clk     (scan_clk_pin),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
 
@@ -170,24 +181,33 @@ module mitosis_evp_tb;
   longint blank_acceptance = -1;
 
 
-  // Core clock, with ctl_clk_en high in the core cycle before each ctl_clk edge
+  // Core clock, with ctl_clk_en high in the core cycle before each ctl_clk edge.
+  // The test mode run clocks everything from scan_clk at its own period.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.353;
+    if ($test$plusargs("test=test_mode")) begin
+      period_ns = SCAN_PERIOD_NS;
+      test_mode = 1'b1;
+    end
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (!clock_hold || core_clk) core_clk = ~core_clk;
     end
   end
 
-  always @(negedge core_clk) ctl_clk_en <= ~ctl_clk_en;
+  assign core_clk_pin = test_mode ? 1'b0 : core_clk;
+  assign scan_clk_pin = test_mode ? core_clk : 1'b0;
+
+  always @(negedge core_clk) ctl_clk_en <= enable_hold ? 1'b0 : ~ctl_clk_en;
 
   // The master's ctl_clk rises on the core edges that sample ctl_clk_en high,
-  // as the chip's own gate makes it.
+  // as the chip's own gate makes it, and on every edge while scan_en forces
+  // the gate open.
   always @(posedge core_clk) begin
     cycle          = cycle + 1;
     core_rise_time = $realtime;
-    enable_at_rise = ctl_clk_en;
-    if (ctl_clk_en) master_clk = 1'b1;
+    enable_at_rise = ctl_clk_en | scan_en;
+    if (ctl_clk_en || scan_en) master_clk = 1'b1;
   end
 
   always @(negedge core_clk) begin
@@ -1495,6 +1515,110 @@ module mitosis_evp_tb;
     return lines;
   endfunction
 
+  // TEST MODE
+  // A read that gives up after a number of ctl_clk cycles without an answer.
+  task automatic axil_read_bounded(input logic [15:0] address, input int cycles,
+                                   output logic [31:0] data, output logic answered);
+    logic address_done;
+    address_done = 1'b0;
+    answered     = 1'b0;
+    data         = '0;
+    master_edge();
+    axil_arvalid = 1'b1;
+    axil_araddr  = address;
+    for (int k = 0; k < cycles && !answered; k++) begin
+      @(posedge master_clk);
+      if (axil_arvalid && axil_arready) address_done = 1'b1;
+      if (axil_rvalid && address_done) begin
+        answered = 1'b1;
+        data = axil_rdata;
+      end
+      @(negedge master_clk);
+      if (address_done) axil_arvalid = 1'b0;
+    end
+    axil_arvalid = 1'b0;
+  endtask
+
+  // Core reset with the clock stopped. Only the asynchronous reset can act
+  // then, and test_mode takes it around the synchronizers.
+  task automatic core_reset_clock_stopped();
+    @(negedge core_clk);
+    clock_hold = 1'b1;
+    #(2.0 * period_ns);
+    core_rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    #(2.0 * period_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    #(2.0 * period_ns);
+    clock_hold = 1'b0;
+  endtask
+
+  task automatic load_columns(input int columns);
+    for (int index = 0; index < 4 * columns; index++) begin
+      write_ok(COEF_ADDR + 16'(4 * index), coefficients[index]);
+    end
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+    logic        answered;
+    logic        chains;
+    power_up();
+    start_monitor();
+    wait_init();
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+
+    // a core reset cuts BIST once the label table holds ones
+    wait_idle();
+    write_expect(BIST_CTRL_ADDR, 32'h1, OKAY, "BIST start in test mode");
+    repeat (int'(param(1))) @(posedge core_clk);
+    core_reset_clock_stopped();
+    read_expect(BIST_STATUS_ADDR, 32'h0, 32'h2, "BIST_STATUS.BUSY after the core reset");
+
+    // short stream on the scan clock
+    wait_init();
+    load_columns(int'(param(0)));
+    configure();
+    stream_on();
+    drive_segment(0);
+    wait_idle();
+    finish_records();
+    check_counters(0, 0, 0, 1'b0);
+
+    // scan_en keeps ctl_clk running with ctl_clk_en low. Once the chains are
+    // stitched the AXI4-Lite flops shift instead, which scan_out shows, and the
+    // read is then not judged.
+    monitor_on = 1'b0;
+    @(negedge core_clk);
+    enable_hold = 1'b1;
+    repeat (4) @(negedge core_clk);
+    scan_en = 1'b1;
+    scan_in = 8'hFF;
+    chains  = 1'b0;
+    fork
+      axil_read_bounded(ID_ADDR, 64, data, answered);
+      repeat (SCAN_PULSE_CYCLES) begin
+        @(posedge core_clk);
+        if (scan_out != 8'h00) chains = 1'b1;
+      end
+    join
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    enable_hold = 1'b0;
+    if (chains) note("scan_out shifts with scan_en high, the read on the forced ctl_clk is not judged");
+    else if (!answered || data != ID_VALUE)
+      fail($sformatf("read with scan_en high and ctl_clk_en low: answered %0d, data %h", answered, data));
+
+    // both resets clear what the shift left
+    power_up();
+    start_monitor();
+    wait_init();
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after the scan_en pulse");
+    read_expect(STATUS_ADDR, 32'h3, 32'hF, "STATUS after the scan_en pulse");
+  endtask
+
   task automatic test_generic();
     bring_up();
     stream_on();
@@ -1521,6 +1645,7 @@ module mitosis_evp_tb;
       "pool_exhaustion": test_pool_exhaustion();
       "stream_errors":   test_stream_errors();
       "shapes":          test_generic();
+      "test_mode":       test_test_mode();
       default:           fail({"unknown test ", test_name});
     endcase
     note($sformatf("%0d core cycles, %0d stall cycles", cycle, stall_cycles));

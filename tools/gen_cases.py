@@ -127,8 +127,9 @@ class Canvas:
 
 class Case:
     def __init__(self, name, seed, threshold=THRESHOLD, seg_channel=3, line_count=0,
-                 design_channels=(3,)):
+                 design_channels=(3,), columns=COLUMNS):
         self.name = name
+        self.columns = columns
         self.random = random.Random(seed)
         self.threshold = threshold
         self.seg_channel = seg_channel
@@ -172,6 +173,8 @@ class Case:
             if other_values is not None:
                 for channel, values in other_values.items():
                     pixels[channel] = values[x]
+            if x >= self.columns:
+                pixels = [0] * 4
             raw.append(tuple(pixels))
         return raw
 
@@ -187,17 +190,19 @@ class Case:
         self.model.input_line(raw, model.LINE_BLANKING if model_idle is None else model_idle)
         self.line_ends.append(self.model.cycle)
 
-    def burst(self, masks, start=True, end=True, first_idle=0, count=None):
+    def burst(self, masks, start=True, end=True, first_idle=0, count=None, other_lines=None):
         """Design and send one burst; masks end with a blank line to flush.
 
         count cuts the burst after that many input lines, as a reset does.
+        other_lines maps an input line to raw values of other channels.
         """
         rows = design(masks, self.threshold)
         if start:
             self.model.start_burst()
         for index, row in enumerate(rows[:count]):
             idle = first_idle if (start and index == 0) else model.LINE_BLANKING
-            self.send_line(self.raw_line(row), idle=idle)
+            other = other_lines.get(index) if other_lines else None
+            self.send_line(self.raw_line(row, other), idle=idle)
         if end:
             self.model.end_burst()
         return rows
@@ -340,6 +345,76 @@ def random_objects(canvas, generator, top, bottom, count, columns=(0, COLUMNS - 
                 end = x + width - 1 - min(line, width - 3)
                 start = max(x, end - 3)
             canvas.run(y + line, start, end)
+
+
+def arch_units(canvas, generator, line, periods):
+    """Arches absorbed into an object under their crest, about 20 a line.
+
+    On the merge line one run continues the left leg of arch X and the next
+    run starts on the inner object and reaches the right leg, so X is absorbed
+    after words of that line were written with it. The next line reads those
+    words back through the merge write-back. Every second unit is three lines
+    later, so objects close on the merge lines of their neighbours.
+    """
+    for _ in range(periods):
+        canvas.grow(line + 10)
+        x = 0
+        unit = 0
+        # a lone label first now and then, so that absorbed labels change parity
+        if generator.random() < 0.5:
+            canvas.run(line, 0, 1)
+            x = 3
+        while True:
+            inner = generator.randrange(6, 12)
+            if x + inner + 1 > COLUMNS - 1:
+                break
+            top = line + 3 * (unit % 2)
+            canvas.run(top, x, x + inner + 1)
+            canvas.bar(x, x + 1, top + 1, top + 4)
+            canvas.bar(x + inner, x + inner + 1, top + 1, top + 2)
+            inside = generator.randrange(x + 3, x + inner - 2)
+            canvas.run(top + 2, inside, inside + 1)
+            canvas.run(top + 3, inside, x + inner + 1)
+            x += inner + 3
+            unit += 1
+        line += 6
+    return line + 3
+
+
+def combs(canvas, line, count, last=COLUMNS - 1):
+    """Teeth of new labels joined by a bar on the next line, then a blank line.
+
+    A full comb at a pitch of 3 absorbs 84 labels in one line, and the other
+    pitches vary the distance between merges.
+    """
+    for index in range(count):
+        pitch = (3, 3, 4, 3, 5)[index % 5]
+        canvas.grow(line + 4)
+        for x in range(0, last, pitch):
+            canvas.run(line, x, x + 1)
+        canvas.run(line + 1, 0, last)
+        line += 3
+    return line
+
+
+def zipper_comb(canvas, line):
+    """A zipper merges 57 bars while other objects close, then teeth continue it.
+
+    The zipper keeps the feature port busy in every cycle and the closing reads
+    add a backlog, so the run operations of the teeth, all on the zipper's
+    root, are served back to back and each reads the entry still in flight.
+    """
+    canvas.grow(line + 7)
+    for i in range(57):
+        canvas.bar(3 * i, 3 * i + 1, line, line + 3)
+    canvas.run(line + 3, 171, 200)
+    for j in range(9):
+        canvas.bar(204 + 6 * j, 205 + 6 * j, line, line + 2)
+    for i in range(57):
+        canvas.run(line + 4, 3 * i + 1, 3 * i + 2)
+    for x in range(172, 200, 3):
+        canvas.run(line + 4, x, x + 1)
+    return line + 7
 
 
 # CASES
@@ -544,14 +619,22 @@ def pool_exhaustion():
     low_line = 5
     high_line = 17
     lines = 44
-    canvas = peak_canvas(high_line + 2, slots=range(80), last=high_line)
+    canvas = peak_canvas(high_line + 2, slots=range(80), last=high_line - 3)
     canvas.grow(lines)
     # bars that start before, during and after the exhaustion and outlive it
     bars = [(240, 2), (243, 9), (246, 12), (249, 15), (252, 19)]
     for x, top in bars:
         canvas.bar(x, x + 1, top, 30)
+    # While the backlog drains, labels come free in label order. Short objects
+    # take them as they come and hold them behind the backlog, so that the
+    # combs after them absorb labels from higher up in the pool.
+    for x in range(0, 220, 5):
+        canvas.run(high_line, x, x + 1)
+    # one or two lines tall, so that the closings fall on two lines
+    for x in range(0, 220, 3):
+        canvas.bar(x, x + 1, high_line + 3, high_line + 3 + x % 2)
+    combs(canvas, high_line + 6, 2, last=230)
     generator = random.Random(191)
-    random_objects(canvas, generator, 21, 28, 6, columns=(0, 230))
     random_objects(canvas, generator, 33, lines - 3, 30)
     case.segment()
     case.burst(canvas.rows)
@@ -709,13 +792,58 @@ def shapes():
     canvas.grow(line + 14)
     generator = random.Random(211)
     random_objects(canvas, generator, line, line + 11, 45)
+    line += 14
+
+    # a run whose channel 1 sum of squares passes 2^31
+    bright = (40, 219)
+    canvas.grow(line + 4)
+    canvas.bar(bright[0], bright[1], line, line + 1)
+    for x in range(bright[0], bright[1] + 1):
+        gain = generator.randrange(0x1000, 0x1800)
+        case.coefficients[x][1] = (generator.randrange(0, 64), gain)
+        case.loaded_coefficients[x][1] = case.coefficients[x][1]
+    bright_lines = {line: {1: [model.PIXEL_MAX] * COLUMNS}}
+    line += 3
+
+    # label recycling: absorbed labels read back, combs, zippers
+    generator = random.Random(214)
+    line = arch_units(canvas, generator, line, 28)
+    line = combs(canvas, line, 6)
+    line = zipper_comb(canvas, line)
+    line = zipper_comb(canvas, line)
+    canvas.grow(line + 2)
+    case.segment()
+    case.burst(canvas.rows, other_lines=bright_lines)
+    case.write()
+
+
+def test_mode():
+    """A short stream on the scan clock, with coefficients for the first columns only.
+
+    A raw pixel of zero corrects to zero whatever the coefficients, so the other
+    columns stay blank without a full load. The first segmented line has a run
+    on column 0, which reads the u_label_mem word that the cut BIST left.
+    """
+    columns = 32
+    case = Case("test_mode", seed=22, columns=columns)
+    canvas = Canvas(10)
+    canvas.bar(0, 2, 0, 3)
+    canvas.bar(6, 7, 0, 3)
+    canvas.run(4, 0, 7)
+    canvas.bar(12, 13, 1, 5)
+    canvas.bar(17, 18, 1, 5)
+    canvas.run(3, 12, 18)
+    canvas.bar(23, 28, 2, 6)
+    canvas.bar(10, 11, 7, 8)
     case.segment()
     case.burst(canvas.rows)
+    case.params[0] = columns
+    case.params[1] = 500        # cycles of BIST before the core reset
     case.write()
 
 
 CASE_LIST = [peak_workload, latency, mbist, reset_core, reset_ctl, reset_both, axil, wrap,
-             pool_exhaustion, stream_errors, shapes]
+             pool_exhaustion, stream_errors, shapes, test_mode]
 
 
 def main():
