@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at the slow
+corner with 5% OCV and 220 ps setup uncertainty; before the clock tree the
+clocks are ideal and hold is not judged.
+
+===== ====================== ============== ======== ======== ========= ======== ===== ==================
+run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow DRC   area (cells, mm2)
+===== ====================== ============== ======== ======== ========= ======== ===== ==================
+001   001_first_placement    placement      -1.668   -44.5    -0.654    no route none  1.70 + 1.14 macros
+002   002_placement_adders   placement      -0.073   -0.157   -0.621    no route none  1.47 + 1.14 macros
+===== ====================== ============== ======== ======== ========= ======== ===== ==================
+
+Area is the synthesized cell area before scan and repair, plus the macros.
+Overflow and DRC counts come from routing, which no run has reached yet.
