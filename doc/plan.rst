@@ -364,18 +364,17 @@ other object closes in that line and ``rec_tready`` is high.
 ==================================== ======
 step                                 cycles
 ==================================== ======
-flat field, smoothing, run detection 9
-labeler to the end of the line       6
-closure vector and encoder           3
+flat field, smoothing, run detection 11
+labeler to the closing hand-over     12
 wait at the feature port (bound)     48
-entry read and record buffer         4
-y-moment conversion                  6
+entry read, conversion, first beat   10
 eight beats                          8
-total                                84
+total                                89
 ==================================== ======
 
-The budget of 96 leaves 12 cycles. The latency run measures the figure with a
-merge burst beside the closing object.
+The budget of 96 leaves 7 cycles at the bound of the legal stream. The latency
+run measures the figure with a merge burst beside the closing object: 50 cycles
+on the RTL of commit 94c96af.
 
 Records leave at most one every 8 cycles. With ``rec_tready`` low the closing
 labels wait in the pending-close vector, and when the pool runs out new runs
@@ -473,7 +472,27 @@ the two labeler tables, seven feature macros and the pixel delay.
 Four moment channels would need 48 bits of delay a column and an eighth feature
 word, one macro over the 13, so ``MOMENT_CHANNELS`` is fixed at 3.
 
-Cell counts are recorded in runs/ from the first synthesis onwards.
+Cell counts
+~~~~~~~~~~~
+
+========================= ============ ============
+figure                    run 001      run 002
+========================= ============ ============
+logic cells (no buffers)  90,674       69,113
+flops                     18,284       16,958
+cell area before scan     1.70 mm2     1.47 mm2
+placed instances          not counted  100,108
+========================= ============ ============
+
+The plan estimated about 31,000 placed instances. The design is over three
+times that, and ``MOMENT_CHANNELS`` is already at the lower accepted figure,
+so the lever that the plan names is used up. Most of the excess is flop
+storage that this specification sizes: the addend queue of 16 runs (16 x 338
+bits), the 128-entry merge table and the per-label state of the labeler
+(about 4,400 flops together with their pickers), and the pipeline of four
+flat-field multipliers. The cell count stays within the size bar of the
+locked limits (1.5 x 62,000 logic cells). We record the figure as a miss
+against the estimate, not as a change of the estimate.
 
 Peak workload
 -------------
@@ -495,7 +514,12 @@ random pixels and channel 3 carries the designed segmentation pattern.
 Floorplan
 ---------
 
-The outline is 1.3:1, long side west to east, at 56% utilization. Data flows
+The outline is 1.3:1, long side west to east, at 56% utilization. The core
+area is the cell area after scan replacement, with 15% added for the clock
+tree and repair, plus 1.14 mm2 of macros, over 0.56. Run 002 gives (1.81 x 1.15
++ 1.14) / 0.56 = 5.74 mm2, a core of 2,732 x 2,102 um. The feature column needs
+4 x 368 + 3 x 20 = 1,532 um of height, so it stands upright, and the placed
+utilization is 53.1% because repair used less than its margin. Data flows
 west to east: pixel pins on the west edge beside the flat-field pair, record
 pins at mid-height on the east edge, control, clock, reset and test pins on the
 south edge. The seven feature macros and ``u_pix_delay`` form one column of
@@ -516,3 +540,12 @@ pins, and TopMetal2 tap landings at five feed points per rail (three north, two
 south). The static drop limit is 1.6% at the peak-workload power (2% at 1.25
 times that power), and strap and via current density at most 70% of the
 technology LEF's limit at 1.25 times that power.
+
+The straps are sized from a first estimate of 60 mW at 1.2 V (50 mA a rail),
+to be replaced by the peak-workload power. TopMetal1 straps of 5 um and
+TopMetal2 straps of 10 um, both every 50.4 um, cover 10% and 20% of the area
+for each net. With feeds from both edges the grid's own drop is about 1 mV, the
+spreading from five taps about 2 mV, and the via stacks and rails below 1 mV,
+against 19.2 mV allowed. At 1.25 times the estimate a tap carries 16 mA, a fifth
+of what a 10 um TopMetal2 strap carries at 70% of its limit. These are hand
+estimates; the IR run of the routed design has not been made.
