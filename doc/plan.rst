@@ -364,15 +364,15 @@ other object closes in that line and ``rec_tready`` is high.
 ==================================== ======
 step                                 cycles
 ==================================== ======
-flat field, smoothing, run detection 11
+flat field, smoothing, run detection 12
 labeler to the closing hand-over     12
 wait at the feature port (bound)     48
-entry read, conversion, first beat   10
+entry read, conversion, first beat   12
 eight beats                          8
-total                                89
+total                                92
 ==================================== ======
 
-The budget of 96 leaves 7 cycles at the bound of the legal stream. The latency
+The budget of 96 leaves 4 cycles at the bound of the legal stream. The latency
 run measures the figure with a merge burst beside the closing object: 50 cycles
 on the RTL of commit 94c96af.
 
