@@ -169,9 +169,8 @@ cycle, with these tables:
   port B writes.
 * The merge table (flops, 128 entries): pairs of absorbed label and current
   root, flattened on every merge.
-* Label state (flops, one set per label): free, live, absorbed or closing, the
-  seen-in-previous-line and seen-in-current-line bits, and the pending-close
-  bit.
+* Label state (flops, three bits per label): free, live, absorbed (by age),
+  closing and its write-back steps, plus the seen-in-current-line bit.
 
 Look-ahead
 ~~~~~~~~~~
@@ -251,10 +250,12 @@ At the end of each segmented line k (the decision stage has passed column 255
 and the last operation of the line has been sent), one cycle computes for every
 label::
 
-    close[L] = live[L] and seen_prev[L] and not seen_cur[L]
+    close[L] = live[L] and not seen_cur[L]
 
-then seen_prev takes seen_cur and seen_cur clears. seen_cur[L] is set when L is
-the survivor of a run. The closing labels become closing, and a priority
+and seen_cur clears. seen_cur[L] is set when L is the survivor of a run, which
+includes every label allocated in line k. A live label that is not seen in
+line k was therefore seen in line k-1, so no seen-in-previous-line bit is
+needed. The closing labels become closing, and a priority
 encoder hands them one per cycle to the feature store as closing reads. A
 closing label has no operation of its own in the feature queue: its last run
 operation was sent during line k-1, at least 272 cycles before, and the queue

@@ -69,14 +69,13 @@ module evp_labeler
   } column_label_t;
 
   typedef enum logic [2:0] {
-    STATE_FREE         = 3'b000,
-    STATE_LIVE         = 3'b001,
-    STATE_ABSORBED     = 3'b011,   // absorbed in the current line
-    STATE_ABSORBED_OLD = 3'b010,   // absorbed in the previous line
-    STATE_REWRITE      = 3'b110,   // waiting for its equivalence word to be set back to itself
-    STATE_PENDING      = 3'b100,   // closed, in the batch being handed out
-    STATE_WAITING      = 3'b101,   // closed behind the pending batch
-    STATE_CLOSING      = 3'b111    // handed out, record not yet sent
+    STATE_FREE     = 3'b000,
+    STATE_LIVE     = 3'b001,
+    STATE_ABSORBED = 3'b011,   // absorbed in the current or the previous line
+    STATE_REWRITE  = 3'b010,   // waiting for its equivalence word to be set back to itself
+    STATE_PENDING  = 3'b100,   // closed, in the batch being handed out
+    STATE_WAITING  = 3'b101,   // closed behind the pending batch
+    STATE_CLOSING  = 3'b111    // handed out, record not yet sent
   } label_state_t;
 
   function automatic column_label_t forward(input column_label_t value,
@@ -162,12 +161,14 @@ module evp_labeler
 
   assign tables_ready = init_done;
 
-  // The request is registered before it clears the label state and the merge table.
+  // The request is registered before it clears the label state and the merge table. A reset
+  // holds the clear, so the gated ring pointers see clock edges during the reset. Their reset
+  // value then also holds in a simulation whose reset has no falling edge.
   logic table_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_clear <= 1'b0;
+      table_clear <= 1'b1;
     end else begin
       table_clear <= init_req;
     end
@@ -185,6 +186,7 @@ module evp_labeler
   logic               column_start;
   logic               column_stop;
   logic [LINE_W-1:0]  line_number;
+  logic               line_clock;
   logic               line_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,16 +196,27 @@ module evp_labeler
       delay_mask  <= '0;
       delay_start <= '0;
       delay_stop  <= '0;
-      line_number <= '0;
     end else begin
       delay_valid <= {delay_valid[DELAY-2:0], rd_valid};
       delay_last  <= {delay_last[DELAY-2:0], rd_valid & rd_last};
       delay_mask  <= {delay_mask[DELAY-2:0], rd_valid & rd_mask};
       delay_start <= {delay_start[DELAY-2:0], rd_valid & rd_start};
       delay_stop  <= {delay_stop[DELAY-2:0], rd_valid & rd_end};
-      if (rd_valid && rd_first) begin
-        line_number <= rd_line;
-      end
+    end
+  end
+
+  evp_clock_gate u_line_gate (
+    .clk     (clk),
+    .en      (rd_valid & rd_first),
+    .test_en (scan_en),
+    .gclk    (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      line_number <= '0;
+    end else begin
+      line_number <= rd_line;
     end
   end
 
@@ -419,32 +432,51 @@ module evp_labeler
     end
   end
 
-  // window and run registers
+  // window registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_left      <= '0;
-      window_centre    <= '0;
-      window_right     <= '0;
+      window_left   <= '0;
+      window_centre <= '0;
+      window_right  <= '0;
+    end else begin
+      window_left   <= forward(window_centre, merge_now, window_right.label, survivor);
+      window_centre <= forward(window_right, merge_now, window_right.label, survivor);
+      window_right  <= forward(ahead_merged, merge_now, window_right.label, survivor);
+    end
+  end
+
+  // run registers
+  logic run_clock;
+
+  evp_clock_gate u_run_gate (
+    .clk     (clk),
+    .en      (in_run),
+    .test_en (scan_en),
+    .gclk    (run_clock)
+  );
+
+  always_ff @(posedge run_clock or negedge rst_n) begin
+    if (!rst_n) begin
       run_label        <= '0;
       run_labeled      <= 1'b0;
       run_new          <= 1'b0;
       run_touched_lost <= 1'b0;
       run_words_lost   <= 1'b0;
-      column_index     <= '0;
     end else begin
-      window_left   <= forward(window_centre, merge_now, window_right.label, survivor);
-      window_centre <= forward(window_right, merge_now, window_right.label, survivor);
-      window_right  <= forward(ahead_merged, merge_now, window_right.label, survivor);
-      if (in_run) begin
-        run_label        <= next_run_label;
-        run_labeled      <= next_run_labeled;
-        run_new          <= next_run_new;
-        run_touched_lost <= next_run_touched_lost;
-        run_words_lost   <= next_run_words_lost;
-      end
-      if (column_valid) begin
-        column_index <= column_last ? '0 : column_index + 1'b1;
-      end
+      run_label        <= next_run_label;
+      run_labeled      <= next_run_labeled;
+      run_new          <= next_run_new;
+      run_touched_lost <= next_run_touched_lost;
+      run_words_lost   <= next_run_words_lost;
+    end
+  end
+
+  // column counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_index <= '0;
+    end else if (column_valid) begin
+      column_index <= column_last ? '0 : column_index + 1'b1;
     end
   end
 
@@ -503,6 +535,10 @@ module evp_labeler
   // OPERATIONS
   // A run operation goes out one column after the run's last column, so that it never meets an
   // absorb of the same column and still comes before the next run's first absorb.
+  // The line number changes only at the next line's first column, after the last operation of
+  // the line, so it serves as the operation's line without a register of its own.
+  assign op_line = line_number;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid    <= 1'b0;
@@ -512,9 +548,7 @@ module evp_labeler
       op_new      <= 1'b0;
       op_lost     <= 1'b0;
       op_run_lost <= 1'b0;
-      op_line     <= '0;
     end else begin
-      op_line <= line_number;
       if (merge_now) begin
         op_valid    <= 1'b1;
         op_kind     <= 1'b0;
@@ -569,10 +603,6 @@ module evp_labeler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      for (int i = 0; i < MERGE_DEPTH; i++) begin
-        entry_key[i]  <= '0;
-        entry_root[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < MERGE_DEPTH; i++) begin
         if (table_clear) begin
@@ -582,12 +612,43 @@ module evp_labeler
         end else if (retire_valid && retire_index == SLOT_W'(i)) begin
           entry_valid[i] <= 1'b0;
         end
-        if (entry_new[i]) begin
-          entry_key[i] <= merge_absorbed;
-        end
-        if (entry_new[i] || entry_match[i]) begin
-          entry_root[i] <= merge_survivor;
-        end
+      end
+    end
+  end
+
+  // Each row has its own gates, so the key and root flops need no enable mux. A flatten opens
+  // every row whose root matches, with the compare result as the gate enable.
+  for (genvar i = 0; i < MERGE_DEPTH; i++) begin : g_entry
+    logic key_clock;
+    logic root_clock;
+
+    evp_clock_gate u_key_gate (
+      .clk     (clk),
+      .en      (entry_new[i]),
+      .test_en (scan_en),
+      .gclk    (key_clock)
+    );
+
+    evp_clock_gate u_root_gate (
+      .clk     (clk),
+      .en      (entry_new[i] | entry_match[i]),
+      .test_en (scan_en),
+      .gclk    (root_clock)
+    );
+
+    always_ff @(posedge key_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_key[i] <= '0;
+      end else begin
+        entry_key[i] <= merge_absorbed;
+      end
+    end
+
+    always_ff @(posedge root_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_root[i] <= '0;
+      end else begin
+        entry_root[i] <= merge_survivor;
       end
     end
   end
@@ -613,76 +674,155 @@ module evp_labeler
     end
   end
 
+  // RING POINTERS
+  logic tail_clock;
+  logic tail_group_clock;
+  logic mark_clock;
+  logic head_clock;
+  logic head_group_clock;
+
+  evp_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (table_clear | merge_valid),
+    .test_en (scan_en),
+    .gclk    (tail_clock)
+  );
+
+  evp_clock_gate u_tail_group_gate (
+    .clk     (clk),
+    .en      (table_clear | (merge_valid & tail_slot[7])),
+    .test_en (scan_en),
+    .gclk    (tail_group_clock)
+  );
+
+  evp_clock_gate u_mark_gate (
+    .clk     (clk),
+    .en      (table_clear | line_end),
+    .test_en (scan_en),
+    .gclk    (mark_clock)
+  );
+
+  evp_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (table_clear | writeback_due),
+    .test_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  evp_clock_gate u_head_group_gate (
+    .clk     (clk),
+    .en      (table_clear | (writeback_due & head_slot[7])),
+    .test_en (scan_en),
+    .gclk    (head_group_clock)
+  );
+
+  always_ff @(posedge tail_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_tail <= '0;
+      tail_slot  <= 8'h01;
+    end else if (table_clear) begin
+      table_tail <= '0;
+      tail_slot  <= 8'h01;
+    end else begin
+      table_tail <= table_tail + 1'b1;
+      tail_slot  <= {tail_slot[6:0], tail_slot[7]};
+    end
+  end
+
+  always_ff @(posedge tail_group_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_group <= TABLE_GROUPS'(1);
+    end else if (table_clear) begin
+      tail_group <= TABLE_GROUPS'(1);
+    end else begin
+      tail_group <= {tail_group[TABLE_GROUPS-2:0], tail_group[TABLE_GROUPS-1]};
+    end
+  end
+
+  always_ff @(posedge mark_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_line_mark <= '0;
+    end else if (table_clear) begin
+      table_line_mark <= '0;
+    end else begin
+      table_line_mark <= table_tail;
+    end
+  end
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_head <= '0;
+      head_slot  <= 8'h01;
+    end else if (table_clear) begin
+      table_head <= '0;
+      head_slot  <= 8'h01;
+    end else begin
+      table_head <= table_head + 1'b1;
+      head_slot  <= {head_slot[6:0], head_slot[7]};
+    end
+  end
+
+  always_ff @(posedge head_group_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_group <= TABLE_GROUPS'(1);
+    end else if (table_clear) begin
+      head_group <= TABLE_GROUPS'(1);
+    end else begin
+      head_group <= {head_group[TABLE_GROUPS-2:0], head_group[TABLE_GROUPS-1]};
+    end
+  end
+
+  // WRITE-BACK PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_tail          <= '0;
-      table_head          <= '0;
-      table_line_mark     <= '0;
-      head_group          <= TABLE_GROUPS'(1);
-      head_slot           <= 8'h01;
-      tail_group          <= TABLE_GROUPS'(1);
-      tail_slot           <= 8'h01;
       writeback_valid     <= 1'b0;
-      writeback_index     <= '0;
-      writeback_address   <= '0;
-      writeback_root      <= '0;
       retire_first_valid  <= 1'b0;
-      retire_first_index  <= '0;
       retire_second_valid <= 1'b0;
-      retire_second_index <= '0;
       retire_valid        <= 1'b0;
-      retire_index        <= '0;
     end else if (table_clear) begin
-      table_tail          <= '0;
-      table_head          <= '0;
-      table_line_mark     <= '0;
-      head_group          <= TABLE_GROUPS'(1);
-      head_slot           <= 8'h01;
-      tail_group          <= TABLE_GROUPS'(1);
-      tail_slot           <= 8'h01;
       writeback_valid     <= 1'b0;
       retire_first_valid  <= 1'b0;
       retire_second_valid <= 1'b0;
       retire_valid        <= 1'b0;
     end else begin
-      if (merge_valid) begin
-        table_tail <= table_tail + 1'b1;
-        tail_slot  <= {tail_slot[6:0], tail_slot[7]};
-        if (tail_slot[7]) begin
-          tail_group <= {tail_group[TABLE_GROUPS-2:0], tail_group[TABLE_GROUPS-1]};
-        end
-      end
-      if (line_end) begin
-        table_line_mark <= table_tail;
-      end
-      if (writeback_due) begin
-        table_head <= table_head + 1'b1;
-        head_slot  <= {head_slot[6:0], head_slot[7]};
-        if (head_slot[7]) begin
-          head_group <= {head_group[TABLE_GROUPS-2:0], head_group[TABLE_GROUPS-1]};
-        end
-      end
       writeback_valid     <= writeback_due;
+      retire_first_valid  <= writeback_valid;
+      retire_second_valid <= retire_first_valid;
+      retire_valid        <= retire_second_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_index     <= '0;
+      writeback_address   <= '0;
+      writeback_root      <= '0;
+      retire_first_index  <= '0;
+      retire_second_index <= '0;
+      retire_index        <= '0;
+    end else begin
       writeback_index     <= table_head[SLOT_W-1:0];
       writeback_address   <= head_key;
       writeback_root      <= head_root;
-      retire_first_valid  <= writeback_valid;
       retire_first_index  <= writeback_index;
-      retire_second_valid <= retire_first_valid;
       retire_second_index <= retire_first_index;
-      retire_valid        <= retire_second_valid;
       retire_index        <= retire_second_index;
     end
   end
 
   // LABEL STATE
-  label_state_t        label_state [LABELS];
-  logic [LABELS-1:0]   seen_prev;
-  logic [LABELS-1:0]   seen_cur;
+  // The line bit of a live label is set when the label is seen in the current line. A live label
+  // that was not seen in the current line was always seen in the previous one, so it closes at
+  // the end of the line when its bit is clear. An absorbed label sets the bit in the line that
+  // absorbs it, so it goes to rewrite at the end of the following line.
+  logic [2:0]          label_state [LABELS];
+  logic [LABELS-1:0]   label_line;
+  logic [LABELS-1:0]   state_exit;       // live, absorbed or waiting label leaves its state
   logic [LABELS-1:0]   is_free;
   logic [LABELS-1:0]   is_pending;
   logic [LABELS-1:0]   is_rewrite;
   logic [LABELS-1:0]   is_waiting;
+  logic [GROUPS-1:0]   pending_groups;
   logic                any_pending;
   logic                pending_seen;      // a label was pending in the previous cycle
   logic                waiting_seen;      // a label was waiting in the previous cycle
@@ -693,14 +833,16 @@ module evp_labeler
   logic                rewrite_valid;
   logic [LABEL_W-1:0]  rewrite_label;
   logic                rewrite_take;
-  logic [LABELS-1:0]   alloc_hit;
-  logic [LABELS-1:0]   absorb_hit;
-  logic [LABELS-1:0]   rewrite_hit;
-  logic [LABELS-1:0]   close_hit;
-  logic [LABELS-1:0]   free_hit;
+  logic                release_valid;     // a rewrite or a freed record
+  logic [LABEL_W-1:0]  release_label;
   logic [LABELS-1:0]   seen_hit;
+  logic [LABELS-1:0]   absorb_hit;
+  logic [LABELS-1:0]   close_hit;
+  logic [LABELS-1:0]   release_hit;
 
-  assign alloc_hit   = decode_label(alloc_valid, alloc_label);
+  // An allocation is also a sighting of the new label, so one decoder serves both.
+  assign seen_hit = decode_label(seen_valid, seen_label);
+
   // The absorbed label reaches every entry of the merge table, so the state takes its own
   // decoded copy.
   always_comb begin
@@ -709,10 +851,13 @@ module evp_labeler
     end
   end
 
-  assign rewrite_hit = decode_label(rewrite_take, rewrite_label);
+  assign close_taken = close_valid & close_ready;
   assign close_hit   = decode_label(close_taken, close_label);
-  assign free_hit    = decode_label(free_valid, free_label);
-  assign seen_hit    = decode_label(seen_valid, seen_label);
+
+  // A rewrite waits for a cycle without a freed record, so the two share one decoder.
+  assign release_valid = free_valid | rewrite_take;
+  assign release_label = free_valid ? free_label : rewrite_label;
+  assign release_hit   = decode_label(release_valid, release_label);
 
   always_comb begin
     for (int l = 0; l < LABELS; l++) begin
@@ -723,8 +868,14 @@ module evp_labeler
     end
   end
 
-  assign any_pending = |is_pending;
-  assign close_taken = close_valid & close_ready;
+  // The close picker takes the same group terms.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      pending_groups[g] = |is_pending[GROUP_SIZE*g +: GROUP_SIZE];
+    end
+  end
+
+  assign any_pending = |pending_groups;
 
   // Closings wait until the pending batch is handed out, so that records leave in line order.
   // The flags are a cycle old, so no promotion follows one in the next cycle.
@@ -743,6 +894,16 @@ module evp_labeler
     end
   end
 
+  // The next state is formed bit by bit from the state codes. Each hit reaches only the states
+  // that take it (seen: free and live, absorb: live, close: pending, release: rewrite and
+  // closing), as the checks below hold, so the hits need no state terms.
+  always_comb begin
+    for (int l = 0; l < LABELS; l++) begin
+      state_exit[l] = (~label_state[l][2] & line_end & ~label_line[l] & (label_state[l][1] | close_direct))
+                    | (label_state[l][2] & ~label_state[l][1] & promote);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < LABELS; l++) begin
@@ -754,105 +915,87 @@ module evp_labeler
       end
     end else begin
       for (int l = 0; l < LABELS; l++) begin
-        case (label_state[l])
-          STATE_FREE: begin
-            if (alloc_hit[l]) begin
-              label_state[l] <= STATE_LIVE;
-            end
-          end
-          STATE_LIVE: begin
-            if (absorb_hit[l]) begin
-              label_state[l] <= STATE_ABSORBED;
-            end else if (line_end && seen_prev[l] && !seen_cur[l] && close_direct) begin
-              label_state[l] <= STATE_PENDING;
-            end else if (line_end && seen_prev[l] && !seen_cur[l]) begin
-              label_state[l] <= STATE_WAITING;
-            end
-          end
-          STATE_ABSORBED: begin
-            if (line_end) begin
-              label_state[l] <= STATE_ABSORBED_OLD;
-            end
-          end
-          STATE_ABSORBED_OLD: begin
-            if (line_end) begin
-              label_state[l] <= STATE_REWRITE;
-            end
-          end
-          STATE_REWRITE: begin
-            if (rewrite_hit[l]) begin
-              label_state[l] <= STATE_FREE;
-            end
-          end
-          STATE_PENDING: begin
-            if (close_hit[l]) begin
-              label_state[l] <= STATE_CLOSING;
-            end
-          end
-          STATE_WAITING: begin
-            if (promote) begin
-              label_state[l] <= STATE_PENDING;
-            end
-          end
-          STATE_CLOSING: begin
-            if (free_hit[l]) begin
-              label_state[l] <= STATE_FREE;
-            end
-          end
-          default: begin
-            label_state[l] <= STATE_FREE;
-          end
-        endcase
+        label_state[l][2] <= ~release_hit[l]
+                           & (label_state[l][2] | (line_end & ~label_line[l] & label_state[l][0] & ~label_state[l][1]));
+        label_state[l][1] <= ~release_hit[l] & (label_state[l][1] | absorb_hit[l] | close_hit[l]);
+        label_state[l][0] <= ~release_hit[l] & (seen_hit[l] | close_hit[l] | (label_state[l][0] & ~state_exit[l]));
       end
     end
   end
 
-  // The seen bits count only for live labels, so the table clear leaves them.
+  // The line bit counts only for live and absorbed labels, and both set it on entry, so the
+  // table clear leaves it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seen_prev <= '0;
-      seen_cur  <= '0;
+      label_line <= '0;
     end else if (line_end) begin
-      seen_prev <= seen_cur;
-      seen_cur  <= '0;
+      label_line <= '0;
     end else begin
-      seen_cur <= seen_cur | seen_hit;
+      label_line <= label_line | seen_hit | absorb_hit;
     end
   end
 
   // LABEL POOL
+  // The label taken by an allocation is still free in the cycle after it, when its sighting
+  // masks it. The picker result of that cycle is skipped, so the next offer is ready three
+  // cycles after the allocation, when the next run can start at the earliest.
   logic [LABELS-1:0]       pool_candidates;
   logic [GROUPS-1:0]       pool_group_any;
   logic [GROUPS-1:0][3:0]  pool_group_first;
   logic [LABEL_W:0]        pool_pick;
+  logic                    pool_settle;
 
-  // The first stage skips the label on offer and the one allocated in the previous cycle, which
-  // is still free in the state vector, so the offer can be refilled in the cycle after an
-  // allocation.
-  assign pool_candidates = is_free & ~decode_label(pool_valid, pool_label) & ~alloc_hit;
+  assign pool_candidates = is_free & ~seen_hit;
 
   assign pool_pick = pick_lowest(pool_group_any, pool_group_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pool_group_any   <= '0;
-      pool_group_first <= '0;
-      pool_valid       <= 1'b0;
-      pool_label       <= '0;
+      pool_group_any <= '0;
+      pool_valid     <= 1'b0;
+      pool_settle    <= 1'b0;
     end else if (table_clear) begin
       pool_group_any <= '0;
       pool_valid     <= 1'b0;
+      pool_settle    <= 1'b0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        pool_group_any[g]   <= |pool_candidates[GROUP_SIZE*g +: GROUP_SIZE];
-        pool_group_first[g] <= lowest_bit(pool_candidates[GROUP_SIZE*g +: GROUP_SIZE]);
+        pool_group_any[g] <= |pool_candidates[GROUP_SIZE*g +: GROUP_SIZE];
       end
+      pool_settle <= allocate_now;
       if (allocate_now) begin
         pool_valid <= 1'b0;
-      end else if (!pool_valid) begin
+      end else if (!pool_valid && !pool_settle) begin
         pool_valid <= pool_pick[LABEL_W];
-        pool_label <= pool_pick[LABEL_W-1:0];
       end
+    end
+  end
+
+  // The group indices load in every cycle, since a clear only has to empty the group flags.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_group_first <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        pool_group_first[g] <= lowest_bit(pool_candidates[GROUP_SIZE*g +: GROUP_SIZE]);
+      end
+    end
+  end
+
+  logic pool_clock;
+
+  evp_clock_gate u_pool_gate (
+    .clk     (clk),
+    .en      (~table_clear & ~pool_valid & ~pool_settle),
+    .test_en (scan_en),
+    .gclk    (pool_clock)
+  );
+
+  always_ff @(posedge pool_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_label <= '0;
+    end else begin
+      pool_label <= pool_pick[LABEL_W-1:0];
     end
   end
 
@@ -868,27 +1011,50 @@ module evp_labeler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_group_any   <= '0;
-      close_group_first <= '0;
-      close_valid       <= 1'b0;
-      close_label       <= '0;
-      close_settle      <= 1'b0;
+      close_group_any <= '0;
+      close_valid     <= 1'b0;
+      close_settle    <= 1'b0;
     end else if (table_clear) begin
       close_group_any <= '0;
       close_valid     <= 1'b0;
       close_settle    <= 1'b0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        close_group_any[g]   <= |is_pending[GROUP_SIZE*g +: GROUP_SIZE];
-        close_group_first[g] <= lowest_bit(is_pending[GROUP_SIZE*g +: GROUP_SIZE]);
+        close_group_any[g] <= pending_groups[g];
       end
       close_settle <= close_taken;
       if (close_taken) begin
         close_valid <= 1'b0;
       end else if (!close_valid && !close_settle) begin
         close_valid <= close_pick[LABEL_W];
-        close_label <= close_pick[LABEL_W-1:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_group_first <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        close_group_first[g] <= lowest_bit(is_pending[GROUP_SIZE*g +: GROUP_SIZE]);
+      end
+    end
+  end
+
+  logic close_clock;
+
+  evp_clock_gate u_close_gate (
+    .clk     (clk),
+    .en      (~table_clear & ~close_valid & ~close_settle),
+    .test_en (scan_en),
+    .gclk    (close_clock)
+  );
+
+  always_ff @(posedge close_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      close_label <= '0;
+    end else begin
+      close_label <= close_pick[LABEL_W-1:0];
     end
   end
 
@@ -902,27 +1068,50 @@ module evp_labeler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rewrite_group_any   <= '0;
-      rewrite_group_first <= '0;
-      rewrite_valid       <= 1'b0;
-      rewrite_label       <= '0;
-      rewrite_settle      <= 1'b0;
+      rewrite_group_any <= '0;
+      rewrite_valid     <= 1'b0;
+      rewrite_settle    <= 1'b0;
     end else if (table_clear) begin
       rewrite_group_any <= '0;
       rewrite_valid     <= 1'b0;
       rewrite_settle    <= 1'b0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        rewrite_group_any[g]   <= |is_rewrite[GROUP_SIZE*g +: GROUP_SIZE];
-        rewrite_group_first[g] <= lowest_bit(is_rewrite[GROUP_SIZE*g +: GROUP_SIZE]);
+        rewrite_group_any[g] <= |is_rewrite[GROUP_SIZE*g +: GROUP_SIZE];
       end
       rewrite_settle <= rewrite_take;
       if (rewrite_take) begin
         rewrite_valid <= 1'b0;
       end else if (!rewrite_valid && !rewrite_settle) begin
         rewrite_valid <= rewrite_pick[LABEL_W];
-        rewrite_label <= rewrite_pick[LABEL_W-1:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_group_first <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        rewrite_group_first[g] <= lowest_bit(is_rewrite[GROUP_SIZE*g +: GROUP_SIZE]);
+      end
+    end
+  end
+
+  logic rewrite_clock;
+
+  evp_clock_gate u_rewrite_gate (
+    .clk     (clk),
+    .en      (~table_clear & ~rewrite_valid & ~rewrite_settle),
+    .test_en (scan_en),
+    .gclk    (rewrite_clock)
+  );
+
+  always_ff @(posedge rewrite_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_label <= '0;
+    end else begin
+      rewrite_label <= rewrite_pick[LABEL_W-1:0];
     end
   end
 
@@ -941,7 +1130,7 @@ module evp_labeler
       equiv_write_en      = 1'b1;
       equiv_write_address = writeback_address;
       equiv_write_root    = writeback_root;
-    end else if (rewrite_valid) begin
+    end else if (rewrite_valid && !free_valid) begin
       equiv_write_en      = 1'b1;
       equiv_write_address = rewrite_label;
       equiv_write_root    = rewrite_label;
@@ -1003,6 +1192,13 @@ module evp_labeler
   );
 
   // STATUS
+  // The table holds entries between the head and the tail, and the written-back entries in the
+  // retire pipeline.
+  logic table_used;
+
+  assign table_used = (table_head != table_tail) | writeback_valid | retire_first_valid
+                    | retire_second_valid | retire_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_active <= 1'b0;
@@ -1013,15 +1209,21 @@ module evp_labeler
       end else if (line_end) begin
         line_active <= 1'b0;
       end
-      busy <= line_active | any_pending | waiting_seen | (|entry_valid) | init_active;
+      busy <= line_active | any_pending | waiting_seen | table_used | init_active;
     end
   end
 
   // CHECKS
+  // The checks hold in functional operation. With scan_en high every clock gate is open, so the
+  // gated registers load in each cycle as in a shift.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       // no columns during initialization
       assert (!rd_valid || init_done);
+      // a line starts after the last operation of the previous line
+      assert (!(rd_valid && rd_first && line_active));
+      // the table is used exactly when it holds a valid entry
+      assert (table_used == (|entry_valid));
       // u_label_mem never reads and writes one address in a cycle
       assert (!(rd_valid && label_write_en && rd_col == label_write_address));
       // colliding u_equiv_mem read data is never used
@@ -1029,6 +1231,8 @@ module evp_labeler
       assert ((lookup_hit & (lookup_hit - 1'b1)) == '0);
       // merges are at least two cycles apart
       assert (!(merge_now && merge_valid));
+      // run starts are at least three columns apart, which the pool offer relies on
+      assert (!(delay_start[DELAY-1] && (delay_start[DELAY-2] || delay_start[DELAY-3])));
       // the merge table never overflows
       assert (!(merge_valid && entry_valid[table_tail[SLOT_W-1:0]]));
       // every label in the window is a live root
@@ -1040,6 +1244,9 @@ module evp_labeler
       assert (!(merge_valid && label_state[merge_absorbed] != STATE_LIVE));
       assert (!(merge_valid && label_state[merge_survivor] != STATE_LIVE));
       assert (!(free_valid && label_state[free_label] != STATE_CLOSING));
+      assert (!(close_taken && label_state[close_label] != STATE_PENDING));
+      assert (!(rewrite_take && label_state[rewrite_label] != STATE_REWRITE));
+      assert (!(seen_valid && label_state[seen_label] != STATE_FREE && label_state[seen_label] != STATE_LIVE));
       assert (!(line_end && (merge_valid || alloc_valid || seen_valid)));
     end
   end
