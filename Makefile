@@ -8,12 +8,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD  := openroad -no_init -no_splash -exit
 YOSYS     := yosys -q
 
+PYTHON_EXE ?= python3
+
 export FLOW_HOME PDK_ROOT
 export BUILD RTL_FILES
 
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place early check-floorplan ci ci-flow cts route views gds signoff clean FORCE
+.PHONY: all synth floorplan scan pdn place image early check-floorplan ci ci-flow cts route views gds signoff clean FORCE
 all: place
 
 # INPUT HASHES
@@ -77,6 +79,13 @@ check-floorplan: $(BUILD)/3_place.odb
 	INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# Layout picture for runs/ and the README
+image: $(BUILD)/3_place.png
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/layout_image.py
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/3_place.odb $(BUILD)/3_place.def > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/3_place.def $@
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
 
@@ -86,21 +95,22 @@ ci-flow: $(BUILD)/3_gplace.odb
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: the locked limits, the design and the bench with its mutants,
-# the flow through global placement, the early sign-off of the placed database and the floorplan
-# check on it. The bench and the flow run side by side.
+# the flow through global placement, then stitching and detailed placement, the early sign-off of
+# the placed database and the floorplan check on it, which needs legal cells and stitched chains.
+# The bench and the flow run side by side.
 ci:
 	mkdir -p $(BUILD)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff_function \
 	  > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
-	$(MAKE) ci-flow > $(BUILD)/ci_flow.log 2>&1; flow_status=$$?; \
+	$(MAKE) ci-flow place > $(BUILD)/ci_flow.log 2>&1; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_flow.log; \
 	early_status=1; floorplan_status=1; \
 	if [ $$flow_status -eq 0 ]; then \
-	  signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_gplace.odb --out $(BUILD)/signoff_early 2>&1 | tee $(BUILD)/ci_early.log; \
+	  signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early 2>&1 | tee $(BUILD)/ci_early.log; \
 	  early_status=$${PIPESTATUS[0]}; \
-	  INPUT=$(BUILD)/3_gplace.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/ci_floorplan.log; \
+	  INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/ci_floorplan.log; \
 	  floorplan_status=$${PIPESTATUS[0]}; \
 	fi; \
 	passed=0; failed=0; \

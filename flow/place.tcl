@@ -92,7 +92,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   report_design_area >> $report
 
   # The ten worst endpoints with their logic depth (cells between the launching register and the
-  # endpoint) for the RTL owners
+  # endpoint, buffers left out) for the RTL owners
   set summary [open $::env(BUILD)/reports/place_worst_paths.txt w]
   set paths [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack]
   set ranked {}
@@ -104,7 +104,8 @@ if {$::env(PLACE_STEP) eq "global"} {
     set outputs 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] &&
+          ![string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]]} {
         incr outputs
       }
     }

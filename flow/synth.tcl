@@ -29,10 +29,12 @@ hierarchy -check -top mitosis_evp
 # COARSE SYNTHESIS
 # No generic ABC pass inside synth: it turned the Brent-Kung adders into ripple chains, 2 ns too
 # slow in the feature slices' merge (runs/002_placement_adders.rst).
-# Large modules keep their hierarchy through mapping, so that ABC works on each once (the seven
-# feature slices are one module) and in pieces of a size it handles. Everything is flattened after
+# Large modules keep their hierarchy through mapping, so that ABC works on pieces of a size it
+# handles (one call for the flat design did not end within 40 minutes). Everything is flattened after
 # mapping, and each instance keeps its path in its name (u_feature_store.u_slice0.u_feat.u_mem),
 # which the floorplan and the constraints query.
+# The platform's Kogge-Stone map (-extra-map lcu_kogge_stone.v) is left out: with it, synthesis of
+# a single 24x24 multiplier did not finish in a minute.
 synth -noabc -top mitosis_evp -run :fine
 setattr -mod -set gate_cost_equivalent 1 =A:liberty_cell
 keep_hierarchy -min_cost 2000

@@ -85,6 +85,22 @@ foreach inst $macros {
   verdict [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0 && [$inst isFixed]}] "[$inst getName] fixed on the manufacturing grid"
 }
 
+# Macros at least one halo apart (back-to-back pairs share it), hence never overlapping
+set close {}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    if {max($dx, $dy) < round($target_halo * 1000)} {
+      lappend close "[$first getName]/[$second getName]"
+    }
+  }
+}
+verdict [expr {[llength $close] == 0}] "macros at least 20 um apart $close"
+
 # No standard cell within a halo
 set crowded 0
 foreach inst [$block getInsts] {
@@ -215,6 +231,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
       set end "a fork or an open after $length flops"
       break
     }
+    set next [lindex $next 0]
     if {[string match scan_out* $next]} {
       set end $next
       break
