@@ -27,9 +27,9 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=peak_workload"
 # The five TopMetal2 landings of each rail that flow/pdn.tcl draws (build/mitosis_evp/reports/power_taps.txt),
-# three north and two south, for the outline of the current floorplan
-sources.VDD = [["TopMetal2", 486.815, 2163.340], ["TopMetal2", 1440.000, 2163.340], ["TopMetal2", 2393.185, 2163.340], ["TopMetal2", 725.040, 46.540], ["TopMetal2", 2154.960, 46.540]]
-sources.VSS = [["TopMetal2", 512.015, 2188.540], ["TopMetal2", 1465.200, 2188.540], ["TopMetal2", 2418.385, 2188.540], ["TopMetal2", 750.240, 21.340], ["TopMetal2", 2180.160, 21.340]]
+# three north and two south, for the current outline; the floorplan check holds them to the database
+sources.VDD = [["TopMetal2", 458.170, 2062.540], ["TopMetal2", 1354.080, 2062.540], ["TopMetal2", 2249.990, 2062.540], ["TopMetal2", 682.080, 46.540], ["TopMetal2", 2026.080, 46.540]]
+sources.VSS = [["TopMetal2", 483.370, 2037.340], ["TopMetal2", 1379.280, 2037.340], ["TopMetal2", 2275.190, 2037.340], ["TopMetal2", 707.280, 21.340], ["TopMetal2", 2051.280, 21.340]]
 
 
 # RESETS
