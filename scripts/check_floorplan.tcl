@@ -188,6 +188,38 @@ foreach net [$block getNets] {
 }
 verdict [expr {[llength $high] == 0}] "no signal wire above $signal_top_layer [lrange $high 0 9]"
 
+# SUPPLY LANDINGS
+# Five TopMetal2 landings a rail, three north and two south, and the sign-off configuration's power
+# sources on exactly those points, so that an outline change cannot leave the IR run fed elsewhere.
+set handle [open signoff/mitosis_evp.toml]
+set configuration [read $handle]
+close $handle
+foreach net_name {VDD VSS} {
+  set landings {}
+  set terminal [$block findBTerm $net_name]
+  if {$terminal ne "NULL"} {
+    foreach pin [$terminal getBPins] {
+      set box [$pin getBBox]
+      lappend landings [format "%.3f %.3f %s" [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [expr {[$box yMin] > [$die yCenter] ? "north" : "south"}]]
+    }
+  }
+  set north [llength [lsearch -all $landings *north]]
+  set south [llength [lsearch -all $landings *south]]
+  verdict [expr {$north == 3 && $south == 2}] "$net_name lands at $north north and $south south points"
+  set sources {}
+  if {[regexp -line "^sources\\.$net_name = \\\[(.*)\\\]\\s*$" $configuration -> list]} {
+    foreach {-> x y} [regexp -all -inline {"TopMetal2", ([-\d.]+), ([-\d.]+)} $list] {
+      lappend sources [format "%.3f %.3f" $x $y]
+    }
+  }
+  set points {}
+  foreach landing $landings {
+    lappend points [lrange $landing 0 1]
+  }
+  verdict [expr {[lsort $sources] eq [lsort $points]}] "power sources of $net_name in signoff/mitosis_evp.toml are its landings"
+}
+
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SCD and Q to a scan_out port, across the
 # buffers that repair may have put on the way.
