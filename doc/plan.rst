@@ -476,16 +476,16 @@ word, one macro over the 13, so ``MOMENT_CHANNELS`` is fixed at 3.
 Cell counts
 ~~~~~~~~~~~
 
-========================= ============ ============
-figure                    run 001      run 002
-========================= ============ ============
-logic cells (no buffers)  90,674       69,113
-flops                     18,284       16,958
-cell area before scan     1.70 mm2     1.47 mm2
-placed instances          not counted  100,108
-========================= ============ ============
+========================= ============ ============ ============
+figure                    run 001      run 002      run 003
+========================= ============ ============ ============
+logic cells (no buffers)  90,674       69,113       59,437
+flops                     18,284       16,958       16,664
+cell area before scan     1.70 mm2     1.47 mm2     1.38 mm2
+placed instances          not counted  100,108      88,805
+========================= ============ ============ ============
 
-The plan estimated about 31,000 placed instances. The design is over three
+The plan estimated about 31,000 placed instances. The design is nearly three
 times that, and ``MOMENT_CHANNELS`` is already at the lower accepted figure,
 so the lever that the plan names is used up. Most of the excess is flop
 storage that this specification sizes: the addend queue of 16 runs (16 x 338
@@ -517,10 +517,10 @@ Floorplan
 
 The outline is 1.3:1, long side west to east, at 56% utilization. The core
 area is the cell area after scan replacement, with 15% added for the clock
-tree and repair, plus 1.14 mm2 of macros, over 0.56. Run 002 gives (1.81 x 1.15
-+ 1.14) / 0.56 = 5.74 mm2, a core of 2,732 x 2,102 um. The feature column needs
+tree and repair, plus 1.14 mm2 of macros, over 0.56. Run 003 gives (1.71 x 1.15
++ 1.14) / 0.56 = 5.56 mm2, a core of 2,688 x 2,068 um. The feature column needs
 4 x 368 + 3 x 20 = 1,532 um of height, so it stands upright, and the placed
-utilization is 53.1% because repair used less than its margin. Data flows
+utilization is 52.9% because repair used less than its margin. Data flows
 west to east: pixel pins on the west edge beside the flat-field pair, record
 pins at mid-height on the east edge, control, clock, reset and test pins on the
 south edge. The seven feature macros and ``u_pix_delay`` form one column of

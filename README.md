@@ -7,7 +7,7 @@ labels 8-connected objects run by run, folds each run into a feature entry, and 
 each finished object to the sort classifier as an eight-beat record. It is one flat
 block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-![placed layout, run 002](runs/002_placement_adders.png)
+![placed layout, run 003](runs/003_labeler_cut.png)
 
 The block is **not signed off**. The RTL and its bench are complete and the design is
 placed on its floorplan; clock tree, routing, GDS and the whole sign-off run are still
@@ -17,15 +17,15 @@ to come. Open items stand in [signoff/pending](signoff/pending).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload`, commit 94c96af |
-| record interval while records wait | 8 cycles | 8.000 | bench `+test=peak_workload`, commit 94c96af |
-| record latency | 96 cycles | 50 | bench `+test=latency`, commit 94c96af |
-| setup, all clocks, slow corner with OCV | 0 ns | see run 002 (placement, ideal clocks) | runs/002_placement_adders.rst |
+| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload`, commit 94c96af (same on 17bd230) |
+| record interval while records wait | 8 cycles | 8.000 | bench `+test=peak_workload`, commit 94c96af (same on 17bd230) |
+| record latency | 96 cycles | 50 | bench `+test=latency`, commit 94c96af (same on 17bd230) |
+| setup, all clocks, slow corner with OCV | 0 ns | -0.020 ns at placement, ideal clocks (TNS -0.035) | runs/003_labeler_cut.rst |
 | hold, slow and fast corners | 0 ns | not measured (no clock tree yet) | |
 | static IR drop at 1.25 x peak power | 2% (1.6% at peak) | not measured | |
 | strap and via current density | 70% of the LEF limit | not measured | |
 | memory BIST on the final netlist | pass | RTL only: pass | bench `+test=mbist` |
-| placed instances | about 31,000 (estimate) | see run 002 | runs/002_placement_adders.rst |
+| placed instances | about 31,000 (estimate) | 88,805 | runs/003_labeler_cut.rst |
 
 The figures name the run or commit that made them. Bench figures come from
 `signoff run signoff/mitosis_evp.toml --only design,bench` on RTL.
@@ -53,7 +53,8 @@ Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flo
 scripts' platform files in `$FLOW_HOME`.
 
     make ci          # the test command: lock, design, bench and mutants, the flow through
-                     # global placement, signoff --early on it and the floorplan check
+                     # detailed placement, signoff --early and the floorplan check on it
+                     # (about 18 minutes on 15 cores, run 003)
     make place       # synthesis to detailed placement, databases in build/mitosis_evp/
     make check-floorplan
     make early
@@ -69,5 +70,5 @@ The later stages (`make cts route views gds signoff`) are not written yet and st
 - The feature entry holds the last line modulo 256 (S4).
 - The cell count is well above the plan's estimate of 31,000 instances. Most of it is flop
   storage that the specification sizes: the 16-run addend queue of the feature store, the
-  128-entry merge table and the per-label state of the labeler. Runs 001 and 002 give the
+  128-entry merge table and the per-label state of the labeler. Runs 001 to 003 give the
   counts.
