@@ -35,16 +35,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Core at 56% of cells after scan, a 15% margin for the clock tree and repair, and macros; 1.3:1
-# with the long side west to east.
-set utilization 0.56
-set repair_margin 1.15
-set aspect 1.3
-set core_needed [expr {(($cell_area + $scan_area) * $repair_margin + $macro_area) / $utilization}]
+# The outline is fixed since RTL freeze: the routed cells and macros of run 006 (3.298 mm2) at 56%
+# utilization and 1.3:1, long side west to east. The synthesized area above only goes to the log.
 set site_width 0.48
 set row_height 3.78
-set core_height [expr {$row_height * round(sqrt($core_needed / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
+set core_width [expr {5764 * $site_width}]
+set core_height [expr {563 * $row_height}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set core_x0 $margin_x

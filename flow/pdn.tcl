@@ -42,36 +42,85 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 pdngen
 
 # TAP LANDINGS
-# Each rail enters at five TopMetal2 landings, 20 um long, on its outermost straps: three on the
-# north side at a sixth, a half and five sixths of the width, two on the south side at a quarter
-# and three quarters. VSS lands half a strap pitch east of VDD. Each landing is a block pin.
+# Each rail enters at five TopMetal2 landings, 20 um wide: three on the north side at a sixth, a
+# half and five sixths of the width, two on the south side at a quarter and three quarters, VSS half
+# a strap pitch east of VDD. A landing runs from its rail's outermost strap to the die edge and is
+# the block pin there. Where the other rail's strap lies further out, that strap is cut 10 um either
+# side of the landing and loses its vias in the gap, so the chip ring reaches every landing on
+# TopMetal2 without crossing the other rail.
+set tech [ord::get_db_tech]
+set top_metal [$tech findLayer TopMetal2]
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / 1000.0}]
 set core_width [expr {[$core dx] / 1000.0}]
 set landing 20.0
-set report [open $::env(BUILD)/reports/power_taps.txt w]
-foreach net_name {VDD VSS} shift {0.0 25.2} {
-  set net [$block findNet $net_name]
+set clearance 10000
+
+proc top_straps {net} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-      lappend straps [list [$box yMin] [$box yMax]]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box getDX] > [$box getDY]} {
+        lappend straps [list [$box yMin] $box]
+      }
     }
   }
-  set straps [lsort -integer -index 0 $straps]
-  set south [lindex $straps 0]
-  set north [lindex $straps end]
+  return [lsort -integer -index 0 $straps]
+}
+
+set report [open $::env(BUILD)/reports/power_taps.txt w]
+foreach net_name {VDD VSS} other_name {VSS VDD} shift {0.0 25.2} {
+  set net [$block findNet $net_name]
+  set other [$block findNet $other_name]
   set terminal [odb::dbBTerm_create $net $net_name]
   $terminal setIoType INOUT
   $terminal setSigType [$net getSigType]
+  set stubs [odb::dbSWire_create $net ROUTED]
   foreach {fraction side} {0.1667 north 0.5 north 0.8333 north 0.25 south 0.75 south} {
     set center [expr {$core_x0 + $fraction * $core_width + $shift}]
-    lassign [set $side] y0 y1
     set x0 [expr {round(($center - $landing / 2) * 200) * 5}]
     set x1 [expr {$x0 + round($landing * 1000)}]
+    set straps [top_straps $net]
+    if {$side eq "north"} {
+      set strap [lindex $straps end 1]
+      set y0 [$strap yMin]
+      set y1 [$die yMax]
+    } else {
+      set strap [lindex $straps 0 1]
+      set y0 [$die yMin]
+      set y1 [$strap yMax]
+    }
+
+    # Gap in the other rail's strap on the way out
+    foreach entry [top_straps $other] {
+      set box [lindex $entry 1]
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      set swire [$box getSWire]
+      set gap_x0 [expr {$x0 - $clearance}]
+      set gap_x1 [expr {$x1 + $clearance}]
+      foreach via [$swire getWires] {
+        if {![$via isVia] || [$via xMax] <= $gap_x0 || [$via xMin] >= $gap_x1 ||
+            [$via yMax] <= [$box yMin] || [$via yMin] >= [$box yMax]} continue
+        set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+        if {[[$definition getTopLayer] getName] eq "TopMetal2"} {
+          odb::dbSBox_destroy $via
+        }
+      }
+      set left [list [$box xMin] [$box yMin] $gap_x0 [$box yMax]]
+      set right [list $gap_x1 [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbSBox_destroy $box
+      foreach piece [list $left $right] {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 > $px0} {
+          odb::dbSBox_create $swire $top_metal $px0 $py0 $px1 $py1 STRIPE
+        }
+      }
+    }
+
+    odb::dbSBox_create $stubs $top_metal $x0 $y0 $x1 $y1 STRIPE
     set pin [odb::dbBPin_create $terminal]
-    odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] $x0 $y0 $x1 $y1
+    odb::dbBox_create $pin $top_metal $x0 $y0 $x1 $y1
     $pin setPlacementStatus FIRM
     puts $report [format "%s TopMetal2 %.3f %.3f %s" $net_name [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}] $side]
   }

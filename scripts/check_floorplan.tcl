@@ -28,8 +28,9 @@ proc setting {file name} {
 }
 
 # TARGETS
-# Utilization of cells and macros over the core is 56% when the design is finished. The placed
-# database has no clock tree yet, so it may lie 4 points below and 2 above.
+# Utilization of cells and macros over the core is 56% when the design is finished, within 2 points.
+# Before the clock tree the cells are about a sixth smaller (tree, hold and repair buffers grew the
+# cell area by 20% from placement to routing in run 006), so a placed database may lie 8 points below.
 set target_utilization 0.56
 set target_aspect 1.3
 set target_halo 20.0
@@ -37,8 +38,6 @@ set target_channel 90.0
 set target_chains 8
 
 # FLOW SETTINGS
-verdict [expr {[setting flow/floorplan.tcl utilization] == $target_utilization}] "floorplan sizes the core at 56%"
-verdict [expr {[setting flow/floorplan.tcl aspect] == $target_aspect}] "floorplan sets the outline at 1.3:1"
 verdict [expr {[setting flow/floorplan.tcl halo] == $target_halo}] "floorplan keeps 20 um halos"
 set rows [setting flow/floorplan.tcl channel_rows]
 verdict [expr {$rows * 3.78 >= $target_channel}] "floorplan channels hold $rows rows ([expr {$rows * 3.78}] um)"
@@ -60,8 +59,16 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict [expr {$utilization >= $target_utilization - 0.04 && $utilization <= $target_utilization + 0.02}] \
-  [format "utilization %.1f%% (target 56%%, placed database allowed 52%% to 58%%)" [expr {100 * $utilization}]]
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match clknet* [$net getName]]} {
+    incr clock_buffers
+  }
+}
+set lowest [expr {$clock_buffers ? $target_utilization - 0.02 : $target_utilization - 0.08}]
+verdict [expr {$utilization >= $lowest && $utilization <= $target_utilization + 0.02}] \
+  [format "utilization %.1f%% (target 56%%, %s allowed %.0f%% to 58%%)" [expr {100 * $utilization}] \
+  [expr {$clock_buffers ? "database with its clock tree" : "placed database"}] [expr {100 * $lowest}]]
 
 # MACROS
 proc macro_named {pattern} {
@@ -149,6 +156,29 @@ verdict [expr {[[macro_named *u_labeler.u_equiv_mem.u_mem] getOrient] eq "R0"}] 
 verdict [expr {[[macro_named *u_labeler.u_label_mem.u_mem] getOrient] eq "MX"}] "u_label_mem faces up (MX)"
 verdict [expr {[[macro_named *u_smooth.u_line_buf.u_mem] getOrient] eq "MX"}] "u_line_buf faces up (MX)"
 
+# SRAM OUTPUTS
+# Each DOUT bit drives its capture register, or one buffer, within 50 um of the pin, so that the
+# macro's 64 fF and its read slack hold.
+set far 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink getInst] eq $macro || ![$sink isInputSignal]} continue
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [microns [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]]
+      if {$distance > 50.0} {
+        incr far
+        if {$far <= 5} {
+          puts "  [$macro getName]/[[$iterm getMTerm] getName] drives [[$sink getInst] getName] at $distance um"
+        }
+      }
+    }
+  }
+}
+verdict [expr {$far == 0}] "every SRAM output's loads within 50 um of the pin ($far found)"
+
 # PINS
 set misplaced {}
 foreach bterm [$block getBTerms] {
@@ -206,6 +236,29 @@ foreach net_name {VDD VSS} {
         [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [expr {[$box yMin] > [$die yCenter] ? "north" : "south"}]]
     }
   }
+  set blocked 0
+  if {$terminal ne "NULL"} {
+    set other_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set other [$block findNet $other_name]
+    foreach pin [$terminal getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMax] != [$die yMax] && [$box yMin] != [$die yMin]} {
+        incr blocked
+        puts "  $net_name landing at [microns [$box xMin]] [microns [$box yMin]] does not reach the die edge"
+      }
+      foreach swire [$other getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal2"} continue
+          if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] &&
+              [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+            incr blocked
+            puts "  $net_name landing at [microns [$box xMin]] [microns [$box yMin]] crosses $other_name TopMetal2"
+          }
+        }
+      }
+    }
+  }
+  verdict [expr {$terminal ne "NULL" && $blocked == 0}] "every $net_name landing reaches the die edge without crossing the other rail ($blocked found)"
   set north [llength [lsearch -all $landings *north]]
   set south [llength [lsearch -all $landings *south]]
   verdict [expr {$north == 3 && $south == 2}] "$net_name lands at $north north and $south south points"

@@ -82,3 +82,7 @@ max = 8
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 96
+
+[[goal]]
+figure = "die_area_um2"
+max = 6000000

@@ -27,9 +27,10 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=peak_workload"
 # The five TopMetal2 landings of each rail that flow/pdn.tcl draws (build/mitosis_evp/reports/power_taps.txt),
-# three north and two south, for the current outline; the floorplan check holds them to the database
-sources.VDD = [["TopMetal2", 458.170, 2062.540], ["TopMetal2", 1354.080, 2062.540], ["TopMetal2", 2249.990, 2062.540], ["TopMetal2", 682.080, 46.540], ["TopMetal2", 2026.080, 46.540]]
-sources.VSS = [["TopMetal2", 483.370, 2037.340], ["TopMetal2", 1379.280, 2037.340], ["TopMetal2", 2275.190, 2037.340], ["TopMetal2", 707.280, 21.340], ["TopMetal2", 2051.280, 21.340]]
+# three north and two south, each at the die edge where the chip ring joins it; the floorplan check
+# holds them to the database
+sources.VDD = [["TopMetal2", 471.290, 2129.380], ["TopMetal2", 1393.440, 2129.380], ["TopMetal2", 2315.590, 2129.380], ["TopMetal2", 701.760, 25.770], ["TopMetal2", 2085.120, 25.770]]
+sources.VSS = [["TopMetal2", 496.490, 2141.980], ["TopMetal2", 1418.640, 2141.980], ["TopMetal2", 2340.790, 2141.980], ["TopMetal2", 726.960, 13.170], ["TopMetal2", 2110.320, 13.170]]
 
 
 # DECKS
