@@ -15,7 +15,7 @@ export BUILD RTL_FILES
 
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds views signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final gds views signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
 all: place
 
 # INPUT HASHES
@@ -39,11 +39,13 @@ $(eval $(call inputs,stitch,$(BUILD)/3_gplace.odb $(SETUP) flow/scan.tcl))
 $(eval $(call inputs,place,$(BUILD)/3_stitch.odb $(SETUP) flow/place.tcl))
 $(eval $(call inputs,tree,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl scripts/clock_tree_report.tcl))
 $(eval $(call inputs,cts_slow,$(BUILD)/4_1_tree.odb $(SETUP) flow/cts.tcl scripts/clock_tree_report.tcl))
-$(eval $(call inputs,cts,$(BUILD)/4_2_slow.odb $(SETUP) flow/cts.tcl scripts/clock_tree_report.tcl))
+$(eval $(call inputs,cts_fast,$(BUILD)/4_2_slow.odb $(SETUP) flow/cts.tcl scripts/clock_tree_report.tcl))
+$(eval $(call inputs,cts,$(BUILD)/4_3_fast.odb $(SETUP) constraints/shift.sdc flow/cts.tcl scripts/clock_tree_report.tcl))
 $(eval $(call inputs,grt_slow,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,grt,$(BUILD)/5_1_slow.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl))
-$(eval $(call inputs,final,$(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
+$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl))
+$(eval $(call inputs,final,$(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
@@ -82,26 +84,30 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 	  $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 # CLOCK TREE
-# The tree is built once, then repaired at the slow corner and at the fast corner in sessions of
-# their own.
+# The tree is built once, then repaired with both corners loaded, with the fast corner alone, and
+# in shift mode, each in a session of its own.
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_1_tree.odb: $(BUILD)/tree.inputs
 	CTS_STEP=tree INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log
 
 $(BUILD)/4_2_slow.odb: $(BUILD)/cts_slow.inputs
-	CTS_STEP=slow CORNERS=slow INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/func.sdc OUTPUT=$@ \
+	CTS_STEP=slow CORNERS="slow fast" INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_2_slow.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+$(BUILD)/4_3_fast.odb: $(BUILD)/cts_fast.inputs
 	CTS_STEP=fast CORNERS=fast INPUT=$(BUILD)/4_2_slow.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_3_fast.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+	CTS_STEP=shift INPUT=$(BUILD)/4_3_fast.odb SDC=constraints/shift.sdc OUTPUT=$@ \
+	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_4_shift.log
 
 # ROUTING
 # Global routing with repair at each corner, then detailed routing with antenna repair.
 grt: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_slow.odb: $(BUILD)/grt_slow.inputs
-	ROUTE_STEP=slow CORNERS=slow INPUT=$(BUILD)/4_cts.odb SDC=constraints/func.sdc OUTPUT=$@ \
+	ROUTE_STEP=slow CORNERS="slow fast" INPUT=$(BUILD)/4_cts.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_slow.log
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
@@ -113,11 +119,19 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	ROUTE_STEP=detailed GLOBAL_ROUTE_LOG=$(LOGS)/5_1_grt.log INPUT=$(BUILD)/5_1_grt.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# ECO
+# The last misses are repaired on the routed database against its own extraction at both corners,
+# then routed again incrementally.
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
+	CORNERS="slow fast" INPUT=$(BUILD)/5_2_route.odb SDC=constraints/func.sdc OUTPUT=$@ \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # FINAL DATABASE, NETLIST, DEF, SDC AND SPEF
 # The flow's own report of the final stage is at the slow corner; sign-off times both.
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	CORNERS=slow INPUT=$(BUILD)/5_2_route.odb SDC=constraints/func.sdc \
+	CORNERS=slow INPUT=$(BUILD)/5_3_eco.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS
@@ -189,30 +203,114 @@ ci:
 
 # LATER STAGES
 # HAND-OFF VIEWS
-# Liberty at each corner, the abstract LEF, and the netlist, SDC and SPEF of the final stage.
-views: $(BUILD)/views/mitosis_evp_fast.lib
-$(BUILD)/views/mitosis_evp_fast.lib: $(BUILD)/final.odb flow/views.tcl
-	mkdir -p $(BUILD)/views
-	CORNERS=slow INPUT=$(BUILD)/final.odb SDC=constraints/func.sdc \
-	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_slow.log
-	CORNERS=fast INPUT=$(BUILD)/final.odb SDC=constraints/func.sdc \
-	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_fast.log
-	cp $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef $(BUILD)/final.gds $(BUILD)/views/
+# The block as the chip takes it, in $(BUILD)/views: the routed GDS, the abstract LEF, both netlists,
+# SPEF and Liberty at each corner and SDC for each mode. views-check reads the LEF back against the
+# GDS and the slow and fast Liberty against the flat layout, and views fails when either fails. The
+# IR and current-density maps are drawn from the IR files of the sign-off run, which make signoff
+# starts after the views, so views-maps runs after that run.
+VIEWS        := $(BUILD)/views
+VIEW_CHECKS  := $(BUILD)/views_check
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+LIB_CHECKS   := slow_1p08V_125C fast_1p32V_m40C
+VIEW_FILES   := $(VIEWS)/mitosis_evp.gds $(VIEWS)/mitosis_evp.v $(VIEWS)/mitosis_evp_pg.v $(VIEWS)/mitosis_evp.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mitosis_evp_$(corner).spef $(VIEWS)/mitosis_evp_$(corner).lib) \
+  $(VIEWS)/mitosis_evp_func.sdc $(VIEWS)/mitosis_evp_shift.sdc
+
+.PHONY: views-check views-maps views-bad
+views: $(VIEW_FILES) views-check
+
+$(VIEWS)/mitosis_evp.gds: $(BUILD)/final.gds | $(LOGS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/mitosis_evp.v: $(BUILD)/final.v | $(LOGS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/mitosis_evp_pg.v: $(BUILD)/final_pg.v | $(LOGS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Abstract and extraction in one session. The corners' SPEF differ only in the header's C_UNIT.
+$(VIEWS)/mitosis_evp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mitosis_evp_$(corner).spef) &: \
+  $(BUILD)/final.odb $(BUILD)/reports/power_taps.txt flow/views.tcl | $(LOGS)
+	mkdir -p $(VIEWS)
+	VIEW_STEP=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_layout.log
+
+# write_timing_model adds the input driver's delay to every arc from an input, so the model is
+# written from the functional constraints less set_driving_cell.
+$(BUILD)/views_model.sdc: constraints/func.sdc | $(LOGS)
+	test $$(grep -c '^set_driving_cell ' $<) -eq 1
+	grep -v '^set_driving_cell ' $< > $@
+
+# One corner a session
+$(VIEWS)/mitosis_evp_%.lib: $(VIEWS)/mitosis_evp_%.spef $(BUILD)/views_model.sdc flow/views.tcl
+	VIEW_STEP=liberty CORNER=$* SDC=$(BUILD)/views_model.sdc \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+	grep -q 'cell ("mitosis_evp")' $@
+
+# Written at the slow corner, with the port budgets resolved to their reference pins
+$(VIEWS)/mitosis_evp_%.sdc: constraints/%.sdc $(VIEWS)/mitosis_evp_slow_1p08V_125C.spef flow/views.tcl
+	VIEW_STEP=constraints CORNER=slow_1p08V_125C MODE=$* SDC=$< \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+	grep -q '^create_clock ' $@
+	! grep -n -E '^source|/opt/|at_mean_arrival' $@
+
+# READ-BACK CHECKS
+# The LEF against the GDS, then each checked corner's Liberty in a wrapper against the flat layout
+# under constraints/func.sdc.
+$(VIEW_CHECKS)/flat_%.txt: $(VIEWS)/mitosis_evp_%.spef $(VIEWS)/mitosis_evp_func.sdc constraints/func.sdc \
+  scripts/check_views_flat.tcl scripts/check_views_ports.tcl
+	mkdir -p $(VIEW_CHECKS)
+	rm -f $@
+	CORNER=$* OUT=$(VIEW_CHECKS) $(OPENROAD) scripts/check_views_flat.tcl 2>&1 | tee $(LOGS)/check_views_flat_$*.log
+	test -s $@
+
+views-check: $(VIEW_FILES) $(foreach corner,$(LIB_CHECKS),$(VIEW_CHECKS)/flat_$(corner).txt)
+	$(PYTHON_EXE) scripts/check_views_lef.py $(VIEWS)/mitosis_evp.lef $(VIEWS)/mitosis_evp.gds 2>&1 | tee $(LOGS)/check_views_lef.log
+	$(foreach corner,$(LIB_CHECKS),$(PYTHON_EXE) scripts/check_views_timing.py $(corner) --views $(VIEWS) \
+	  --work $(VIEW_CHECKS) 2>&1 | tee $(LOGS)/check_views_timing_$(corner).log &&) true
+
+# Each check on a broken copy of its view must fail with the expected line.
+views-bad: views
+	mkdir -p $(VIEW_CHECKS)/bad
+	$(PYTHON_EXE) tests/cases/views_bad_lef/break_lef.py $(VIEWS)/mitosis_evp.lef $(VIEW_CHECKS)/bad/mitosis_evp.lef
+	! $(PYTHON_EXE) scripts/check_views_lef.py $(VIEW_CHECKS)/bad/mitosis_evp.lef $(VIEWS)/mitosis_evp.gds \
+	  > $(VIEW_CHECKS)/bad/lef.txt
+	cat $(VIEW_CHECKS)/bad/lef.txt
+	grep -q 'pin pix_tdata\[5\]: LEF Metal3' $(VIEW_CHECKS)/bad/lef.txt
+	grep -q 'pin rec_tlast: LEF Metal2' $(VIEW_CHECKS)/bad/lef.txt
+	cp $(foreach kind,flat flat_ocv latency latency_ocv,$(VIEW_CHECKS)/$(kind)_slow_1p08V_125C.txt) $(VIEW_CHECKS)/bad/
+	$(PYTHON_EXE) tests/cases/views_bad_lib/break_lib.py $(VIEWS)/mitosis_evp_slow_1p08V_125C.lib \
+	  $(VIEW_CHECKS)/bad/mitosis_evp_slow_1p08V_125C.lib
+	! $(PYTHON_EXE) scripts/check_views_timing.py slow_1p08V_125C --views $(VIEWS) --work $(VIEW_CHECKS)/bad \
+	  --liberty $(VIEW_CHECKS)/bad/mitosis_evp_slow_1p08V_125C.lib > $(VIEW_CHECKS)/bad/lib.txt
+	cat $(VIEW_CHECKS)/bad/lib.txt
+	grep -q '^  pix_tlast setup: ' $(VIEW_CHECKS)/bad/lib.txt
+
+# The maps of the peak workload at 1.25 times its power, from the sign-off run's IR files, with the
+# solver's node voltages and branch currents as their tables.
+views-maps: current-density
+	mkdir -p $(VIEWS)/ir
+	cp $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv $(VIEWS)/ir/
+	test -s $(VIEWS)/ir_drop.png
+	test -s $(VIEWS)/current_density.png
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks: the floorplan check on the final database,
-# the scan shift through every chain of the final netlist, the four-state run, and the strap and via
-# current density from the sign-off run's IR files. Every one runs, and the target fails if any did.
+# The whole sign-off run on 8 cores, then the project's own checks: the floorplan check on the final
+# database, the scan shift through every chain of the final netlist, the four-state run, and the
+# strap and via current density from the sign-off run's IR files with the maps for the views. Every
+# one runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: $(BUILD)/final.gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff_run.log; \
+	signoff run signoff/$(DESIGN).toml -j 8 2>&1 | tee $(BUILD)/signoff_run.log; \
 	signoff_status=$${PIPESTATUS[0]}; \
 	INPUT=$(BUILD)/final.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log; \
 	floorplan_status=$${PIPESTATUS[0]}; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v; scan_status=$$?; \
 	$(MAKE) four-state; four_status=$$?; \
-	$(MAKE) current-density IR_DIR=$(SIGNOFF_OUT)/ir; density_status=$$?; \
+	$(MAKE) views-maps IR_DIR=$(SIGNOFF_OUT)/ir; density_status=$$?; \
 	echo "signoff: command $$signoff_status, floorplan $$floorplan_status, scan_shift $$scan_status, four_state $$four_status, current_density $$density_status"; \
 	grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" $(BUILD)/signoff_run.log | tail -n 1; \
 	[ $$signoff_status -eq 0 ] && [ $$floorplan_status -eq 0 ] && [ $$scan_status -eq 0 ] && \

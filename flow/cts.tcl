@@ -56,6 +56,9 @@ if {$::env(CTS_STEP) eq "tree"} {
   # ungated leaf buffer, so that it is clocked like the registers one level further down.
   proc ungated_root {net} {
     while {1} {
+      if {$net eq "NULL"} {
+        return ""
+      }
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         return ""
@@ -117,8 +120,134 @@ if {$::env(CTS_STEP) eq "tree"} {
     }
     $iterm connect [[$macro_buffer findITerm X] getNet]
   }
+
+  # CLOCK FANOUT
+  # The tree builder gave the root buffers of two gated branches 16 loads each (run 006), over
+  # Liberty's fanout limit of 8. Such a buffer gets copies on the same input, and the loads are
+  # shared out among them in groups from west to east, so the branch keeps its depth.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set source [$driver getInst]
+    if {![string match sg13g2_buf* [[$source getMaster] getName]]} {
+      error "clock net [$net getName] has [llength $loads] loads behind [$source getName]"
+    }
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_copy$group]
+      set copy_net [odb::dbNet_create $block [$net getName]_copy$group]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$source findITerm A] getNet]
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+    }
+    puts "CTS [$net getName]: [llength $loads] loads shared among $groups buffers"
+  }
   global_connect
   detailed_placement
+
+  # GATED BRANCHES
+  # A clock gate whose registers arrive more than 0.1 ns away from the mean of all registers is moved
+  # to another net of the ungated tree within 500 um, earlier or later by that difference, with a
+  # load to spare. The control registers behind u_ctl_gate and some gated slice registers were up
+  # to 0.5 ns late after the tree builder (run 009).
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  proc register_arrivals {net} {
+    set found {}
+    if {$net eq "NULL"} {
+      return $found
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_*df* $master]} {
+        lappend found [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      } elseif {[string match sg13g2_buf* $master]} {
+        lappend found {*}[register_arrivals [[$inst findITerm X] getNet]]
+      }
+    }
+    return $found
+  }
+  set all_arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend all_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    if {[ungated_root $net] eq ""} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend tree_nets [list $net [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise] $x $y $loads]
+  }
+  set moved_gates 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set arrivals [register_arrivals [[$gate findITerm GCLK] getNet]]
+    if {![llength $arrivals]} continue
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {abs($late) < 0.1} continue
+    set clock_pin [$gate findITerm CLK]
+    set target [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $late}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    foreach entry $tree_nets {
+      lassign $entry net arrival x y loads
+      if {$loads >= 8 || abs($arrival - $target) > 0.08} continue
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+      if {$distance > 500} continue
+      set cost [expr {abs($arrival - $target) + $distance * 0.0005}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net]
+      }
+    }
+    if {$best eq ""} {
+      puts "CTS [$gate getName] registers [format %+.3f $late] ns from the mean, no tree net within reach"
+      continue
+    }
+    set net [lindex $best 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set index [lsearch -exact -index 0 $tree_nets $net]
+    lset tree_nets $index 4 [expr {[lindex $tree_nets $index 4] + 1}]
+    incr moved_gates
+    puts "CTS [$gate getName] registers [format %+.3f $late] ns from the mean, moved to [$net getName]"
+  }
+  puts "CTS $moved_gates clock gates moved"
   estimate_parasitics -placement
 
   # TREE REPORT
@@ -131,24 +260,38 @@ if {$::env(CTS_STEP) eq "tree"} {
 }
 
 if {$::env(CTS_STEP) eq "slow"} {
-  # REPAIR AT THE SLOW CORNER
-  # Slews and setup first, then hold. The SRAMs want up to 0.9 ns of hold on their data inputs at
-  # this corner, which delay cells at the pins cover.
+  # REPAIR WITH BOTH CORNERS
+  # Slews, loads and setup, then hold with the slow corner's setup in view, so that a delay cell
+  # never goes on a path without the setup margin to carry it (five of them on one slice-6 path cost
+  # 2 ns in run 006, when hold was repaired with the fast corner alone). With both corners loaded
+  # the fast corner sees ctl_clk at the slow corner's source latency, which can only add hold
+  # buffers on paths into the control registers; the fast session below repairs what it hides.
+  # The SRAMs want up to 0.9 ns of hold on their data inputs, which delay cells at the pins cover.
   estimate_parasitics -placement
-  repair_design
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
-
-  # Hold buffers on port paths took up to 0.65 ns of setup (rec_tready, run 004), so setup is
-  # repaired once more.
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
   detailed_placement
 }
 
 if {$::env(CTS_STEP) eq "fast"} {
   # REPAIR AT THE FAST CORNER
+  # Hold on the paths to and from ctl_clk, which the shared session left out. The paths within
+  # core_clk were repaired there with the slow corner's setup in view, and a miss left on one of
+  # them has no setup margin for a delay cell, so this session does not see them.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
   estimate_parasitics -placement
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+  detailed_placement
+}
+
+if {$::env(CTS_STEP) eq "shift"} {
+  # REPAIR IN SHIFT MODE
+  # The tester may change an input at the registers' mean clock arrival (minimum input delay 0 on
+  # scan_clk), and the resets reach their synchronizers, whose clock arrives later than the mean:
+  # -0.59 ns of hold in run 006. Both corners hold one clock here, which loads cannot mix up.
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.05 -setup_margin 1.0 -max_buffer_percent 5
   detailed_placement
 }
 

@@ -21,10 +21,7 @@ write_def $::env(BUILD)/final.def
 write_sdc -no_timestamp $::env(BUILD)/final.sdc
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $::env(BUILD)/final.spef
-read_spef $::env(BUILD)/final.spef
+extract_signoff $::env(BUILD)/final.spef
 
 # REPORTS
 set report $::env(BUILD)/reports/final_timing.txt

@@ -10,6 +10,45 @@ if {$::env(PLACE_STEP) eq "global"} {
 
   # GLOBAL PLACEMENT
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+  # SRAM CAPTURE REGISTERS
+  # Each DOUT bit goes straight into its register, and the macro may drive 64 fF. The placer pulls
+  # those registers toward the logic that reads them, up to 0.5 mm from the pin (run 006), so each
+  # one is put in the first rows in front of its pin and the long wire comes after the register.
+  set halo 20.0
+  set capture_moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set pin_x [expr {$pin_x / 1000.0}]
+      set pin_y [expr {$pin_y / 1000.0}]
+      set x0 [expr {[$box xMin] / 1000.0}]
+      set y0 [expr {[$box yMin] / 1000.0}]
+      set x1 [expr {[$box xMax] / 1000.0}]
+      set y1 [expr {[$box yMax] / 1000.0}]
+      set edges [list \
+        [expr {$pin_y - $y0}] [list $pin_x [expr {$y0 - $halo - 4.0}]] \
+        [expr {$y1 - $pin_y}] [list $pin_x [expr {$y1 + $halo + 1.0}]] \
+        [expr {$pin_x - $x0}] [list [expr {$x0 - $halo - 8.0}] $pin_y] \
+        [expr {$x1 - $pin_x}] [list [expr {$x1 + $halo + 1.0}] $pin_y]]
+      lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] x y
+      set offset 0.0
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink getInst] eq $inst || ![$sink isInputSignal]} continue
+        set register [$sink getInst]
+        if {![string match sg13g2_*df* [[$register getMaster] getName]]} {
+          error "[$inst getName]/[[$iterm getMTerm] getName] drives [$register getName], not a register"
+        }
+        $register setLocation [expr {round(($x + $offset) * 1000)}] [expr {round($y * 1000)}]
+        set offset [expr {$offset + 6.0}]
+        incr capture_moved
+      }
+    }
+  }
+  puts "PLACE $capture_moved SRAM capture registers put in front of their pins"
   estimate_parasitics -placement
 
   # LANDING CHECKS
@@ -54,7 +93,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   # Long nets are split at 400 um: unsplit, a 1 mm net of the BIST compare had 2 ns of slew
   # within the Liberty limit and cost 0.76 ns (run 004).
   estimate_parasitics -placement
-  repair_design -max_wire_length 400
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100 -skip_last_gasp

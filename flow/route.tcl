@@ -24,15 +24,15 @@ if {$::env(ROUTE_STEP) in {slow fast}} {
 }
 
 if {$::env(ROUTE_STEP) eq "slow"} {
-  # REPAIR AT THE SLOW CORNER
-  repair_design
+  # REPAIR WITH BOTH CORNERS
+  # As after the tree: slews, loads and setup, then hold with the slow corner's setup in view.
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_slow.rpt
@@ -40,6 +40,8 @@ if {$::env(ROUTE_STEP) eq "slow"} {
 
 if {$::env(ROUTE_STEP) eq "fast"} {
   # REPAIR AT THE FAST CORNER
+  # As after the tree, hold on the paths to and from ctl_clk only.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement

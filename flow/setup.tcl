@@ -5,8 +5,7 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
 # CORNERS
-# Both corners by default. Hold repair after the tree loads one corner a session, because with both
-# loaded the generated ctl_clk takes the slow corner's source latency at the fast corner too.
+# Both corners by default. A stage that repairs only one corner loads only that one.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 set standard_cells [dict create slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C]
@@ -33,7 +32,31 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 }
 
 # PARASITICS ESTIMATE
+# Layer and cut values fitted to the sign-off extraction of run 006 over all its routed nets (run
+# 007): wire resistance 4.4e-4 kohm/um on Metal2 to Metal5, a fifth of the platform's, 20 ohm a cut
+# on Via1 to Via4 and 4 on TopVia1, and Metal5 capacitance twice the platform's. The lumped values
+# for the placement estimate spread the vias over the length. Capacitance is nominal, scaled by
+# 1.12 at the slow corner and 0.88 at the fast one as sign-off scales it. Metal1 keeps the
+# platform's values, since no signal is routed on it.
 source $platform/setRC.tcl
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+foreach corner $corners {
+  set scale [dict get $capacitance_scale $corner]
+  foreach {layer resistance capacitance} {
+    Metal2 4.37e-4 1.505e-4
+    Metal3 4.41e-4 1.802e-4
+    Metal4 4.36e-4 1.637e-4
+    Metal5 4.39e-4 1.931e-4
+    TopMetal1 9.98e-6 1.395e-4
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+  }
+  foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}] -corner $corner
+  }
+  set_wire_rc -signal -resistance 2.52e-3 -capacitance [expr {1.717e-4 * $scale}] -corner $corner
+  set_wire_rc -clock -resistance 2.19e-3 -capacitance [expr {1.684e-4 * $scale}] -corner $corner
+}
 
 # LAYERS
 # TopMetal2 carries the supply only. Tracks exist from the floorplan on.
@@ -53,7 +76,47 @@ if {[regexp -line {^\[WARNING STA-\d+\].*not found.*$} $sdc_messages unmatched]}
   error "constraint matches nothing: $unmatched"
 }
 
+# CONTROL CLOCK IN SHARED SESSIONS
+# With both corners loaded, OpenSTA gives ctl_clk the earliest and the latest of the two corners'
+# source latencies at each corner (run 008), so hold on every path to or from ctl_clk reads up to
+# 1.3 ns worse than it is. Sessions with both corners leave hold on those paths to the fast corner's
+# own session. This exception exists only in the flow; the sign-off constraints do not have it.
+if {[llength $corners] > 1 && [llength [get_clocks -quiet ctl_clk]]} {
+  set_false_path -hold -from [get_clocks ctl_clk]
+  set_false_path -hold -to [get_clocks ctl_clk]
+}
+
 # SCAN ENABLE
 # The flow leaves scan_en free, so that repair buffers its net (a load on every scan flop) and
 # hold repair covers the scan inputs. Sign-off's modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
+
+# EXTRACTION
+# As sign-off extracts: the kit's OpenRCX rules with its cut resistances, and the capacitance scaled
+# by 1.12 at the slow corner and 0.88 at the fast one. The database's own cut values are put back,
+# so a database written later keeps them. Each loaded corner reads its copy of the SPEF.
+proc extract_signoff {spef} {
+  global corners
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set cut [$tech findLayer $layer]
+    lappend saved $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  foreach {cut ohms} $saved {
+    $cut setResistance $ohms
+  }
+  write_spef $spef
+  set scales [dict create slow 1.12 fast 0.88]
+  foreach corner $corners {
+    set copy [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $scales $corner] PF/" $spef > $copy
+    read_spef -corner $corner $copy
+  }
+}
