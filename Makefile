@@ -121,7 +121,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 
 # ECO
 # The last misses are repaired on the routed database against its own extraction at both corners,
-# then routed again incrementally.
+# and the design is routed again.
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	CORNERS="slow fast" INPUT=$(BUILD)/5_2_route.odb SDC=constraints/func.sdc OUTPUT=$@ \
