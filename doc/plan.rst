@@ -526,12 +526,16 @@ random pixels and channel 3 carries the designed segmentation pattern.
 Floorplan
 ---------
 
-The outline is 1.3:1, long side west to east, at 56% utilization. The core
-area is the cell area after scan replacement, with 15% added for the clock
-tree and repair, plus 1.14 mm2 of macros, over 0.56. Run 003 gives (1.71 x 1.15
-+ 1.14) / 0.56 = 5.56 mm2, a core of 2,688 x 2,068 um. The feature column needs
-4 x 368 + 3 x 20 = 1,532 um of height, so it stands upright, and the placed
-utilization is 52.9% because repair used less than its margin. Data flows
+The outline is 1.3:1, long side west to east, at 56% utilization, and it is
+fixed since RTL freeze. The routed design of run 006 holds 2.155 mm2 of cells
+and 1.143 mm2 of macros, so 56% needs 5.889 mm2 of core: 5,764 sites by 563
+rows, 2,766.7 x 2,128.1 um. With margins of 21 sites and 3 rows the die is
+2,786.9 x 2,150.8 um, 5.994 mm2, within the 6.0 mm2 goal of the limits. The
+feature column needs 4 x 368 + 3 x 20 = 1,532 um of height, so it stands
+upright. Before the clock tree the placed utilization is lower (51.5% on the
+trial placement of run 009), since the tree, hold and repair buffers grew the
+cell area by about a fifth in run 006; the floorplan check allows 48% to 58%
+before the tree and 54% to 58% after it. Data flows
 west to east: pixel pins on the west edge within the flat-field channel, record
 pins at mid-height on the east edge, control, clock, reset and test pins on the
 south edge. The seven feature macros and ``u_pix_delay`` form one column of
@@ -548,6 +552,14 @@ The channel mouths on the column's west side are the crowded part of the
 routing, because the slices' SRAM data crosses them on Metal3 and Metal5 to
 logic west of the column. Global routing therefore keeps Metal5 free of
 adjustment and Metal4 nearly so (run 005).
+
+Each SRAM output bit drives its capture register, and a macro output may drive
+64 fF. The placer pulled some of those registers up to 0.5 mm toward their
+readers (``u_ff_coef1`` A_DOUT[60] drove 144 fF in run 006), so the flow puts
+every capture register in the first rows in front of its pin after global
+placement, and the long wire comes after the register, which has a whole
+cycle for it. The floorplan check holds every load of a DOUT pin within 50 um
+of the pin.
 
 Power grid
 ----------
@@ -572,6 +584,15 @@ peak workload) gives a static drop of 4.09 mV at that power, 5.12 mV (0.43%)
 at 1.25 times, and the worst strap or via carries 26.6% of the technology
 LEF's limit at 1.25 times (a Metal1 rail).
 
+Each landing is a TopMetal2 stub from its rail's outermost strap to the die
+edge, and the block pin is that stub. At the north edge VSS has the outer
+strap and at the south edge VDD, so in run 006 the inner rail's landings lay
+behind the other rail and the chip ring could not reach them on TopMetal2.
+The outer strap is now cut 10 um either side of each inner landing and loses
+its TopVia2 cuts in the gap; it stays joined to the grid through its other
+cuts. The floorplan check holds every landing to the die edge with no shape of
+the other rail across it, and the sign-off IR run is fed at the landings.
+
 Clock tree
 ----------
 
@@ -586,15 +607,76 @@ thus clocked like the registers around them, one level down.
 
 ``ctl_clk`` is the branch behind ``u_ctl_gate``. The tree builder counts its
 registers' latency from the gate and strings about 3 ns of delay buffers in
-front of the gate to balance them; the flow removes those, which leaves the
-control registers at the latency of the other gated branches.
+front of the gate to balance them; the flow removes those. The tree builder
+also gave the root buffers of two gated slice branches 16 loads; such a buffer
+gets a copy on the same input, and the loads are shared between them.
 
-With both corners loaded in one session, OpenSTA gives the generated
-``ctl_clk`` the slow corner's source latency at the fast corner too, which
-reads as a 5.5 ns hold miss on every path into the control registers. The flow
-therefore repairs hold after the tree and after global routing one corner a
-session, as sign-off times one corner a session. ``scripts/clock_tree_report.tcl``
-writes the insertion delay and skew of each clock at each corner.
+Skew and insertion targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets are at the slow corner with the placement estimate, since the tree
+is built and judged there, and they cover every register clock pin (SRAMs and
+clock-gate branches included):
+
+- Skew at most 0.5 ns. Delays at the fast corner are about half those at the
+  slow corner (1.75 against 3.42 ns of mean insertion on the trial tree of
+  run 009), so 0.5 ns becomes about 0.25 ns at the fast corner. A register
+  launches at least 0.2 ns after its clock there (sg13g2_sdfrbp_1 clock to Q),
+  which covers 0.25 ns of skew less the 50 ps of hold uncertainty only on paths
+  with some logic; a delay cell is then needed only where a capture register is
+  in the late tail. At the slow corner 0.5 ns is 7% of the period.
+- Insertion at most 4.0 ns. Port budgets count from the mean arrival, so
+  insertion costs no port budget. It costs the 5% derate on the part of the
+  tree that two registers do not share, about 0.2 ns on the longest pairs at
+  4 ns, and clock power.
+
+The tree builder alone gave 3.10 to 4.15 ns on the trial placement (spread
+1.05 ns). Most registers lie within 0.3 ns (3.51 to 3.80 ns from the 1st to
+the 95th percentile); the tails are branches behind clock gates, the control
+registers behind ``u_ctl_gate`` the latest (0.44 ns after the mean). After the
+tree the flow therefore moves each clock gate whose registers arrive more than
+0.1 ns from the mean to another net of the ungated tree, within 500 um, that is
+earlier or later by that difference and has a load to spare. On the trial tree
+that moved 45 of the 448 gates and gave 3.14 to 4.02 ns (spread 0.88 ns, the
+control registers within 0.06 ns of the mean). The remaining spread comes from
+ungated leaf clusters, which this step does not move, and from one slice
+branch with no tree net within reach; it misses the 0.5 ns target.
+``scripts/clock_tree_report.tcl`` writes the insertion delay and skew of each
+clock at each corner; the release run's figures are in its run record.
+
+Repair with two corners
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair after the tree and after global routing loads both corners, so that a
+hold delay cell goes only where the slow corner's setup has room for it (five
+on one slice-6 path cost 2 ns in run 006, when a fast-corner session repaired
+hold alone). With both corners loaded, OpenSTA gives a generated clock the
+earliest and the latest of the corners' source latencies at every corner
+(run 008), so every path to or from ``ctl_clk`` reads up to 1.3 ns too
+pessimistic. Those sessions therefore leave hold on ``ctl_clk`` paths to a
+session with the fast corner alone, which repairs only those; both exceptions
+are flow settings and are not in the sign-off constraints. A shift-mode session
+then repairs hold at ``scan_clk``, where the resets reach their synchronizers
+with a minimum input delay of 0. The ECO stage repairs the routed design with
+its own extraction at both corners in the same way.
+
+Parasitic estimate
+------------------
+
+The flow's estimate is fitted to the sign-off extraction of run 006 over all
+its routed nets (run 007). Resistance: 0.44 ohm/um on Metal2 to Metal5, 0.01 on
+TopMetal1, 20 ohm a cut on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2, as
+the extraction has them. Capacitance per um, nominal: 0.151, 0.180, 0.164 and
+0.193 fF on Metal2 to Metal5 and 0.140 on TopMetal1, times 1.12 at the slow
+corner and 0.88 at the fast one, as sign-off scales the extraction. The
+placement estimate uses 2.52 ohm/um and 0.172 fF/um for signals and 2.19 and
+0.168 for clocks, the layer values weighted by the lengths that run 006 routed
+on each layer, with the vias spread over the length. Metal1 keeps the
+platform's values, since no signal is routed on it. With these values the
+global-route estimate of the longest 100 nets is 0.95 of the extracted
+capacitance (0.58 with the platform's values); the placement estimate stays at
+0.3 on them, because those nets are routed three to five times their Steiner
+length around the feature macros.
 
 Sign-off levels
 ---------------
