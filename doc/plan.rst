@@ -585,9 +585,10 @@ at 1.25 times, and the worst strap or via carries 26.6% of the technology
 LEF's limit at 1.25 times (a Metal1 rail).
 
 Each landing is a TopMetal2 stub from its rail's outermost strap to the die
-edge, and the block pin is that stub. At the north edge VSS has the outer
-strap and at the south edge VDD, so in run 006 the inner rail's landings lay
-behind the other rail and the chip ring could not reach them on TopMetal2.
+edge, and the block pin is that stub. In run 006 VDD had the outer strap at
+the north edge and VSS at the south edge, so the inner rail's landings lay
+behind the other rail and the chip ring could not reach them on TopMetal2; on
+the present outline VSS has the outer strap at both edges.
 The outer strap is now cut 10 um either side of each inner landing and loses
 its TopVia2 cuts in the gap; it stays joined to the grid through its other
 cuts. The floorplan check holds every landing to the die edge with no shape of
