@@ -26,7 +26,10 @@ if {$::env(ROUTE_STEP) in {slow fast}} {
 if {$::env(ROUTE_STEP) eq "slow"} {
   # REPAIR WITH BOTH CORNERS
   # As after the tree: slews, loads and setup, then hold with the slow corner's setup in view.
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+  # Long wires were split at placement. Splitting them again here, with margins, on the global
+  # route's estimate, had not passed 5% of the nets after 50 minutes (run 010), so this repair runs
+  # with Liberty's limits alone, as in run 006.
+  repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
