@@ -45,7 +45,7 @@ $(eval $(call inputs,grt_slow,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,grt,$(BUILD)/5_1_slow.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl))
-$(eval $(call inputs,final,$(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
+$(eval $(call inputs,final,$(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
@@ -120,8 +120,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # ECO
-# The last misses are repaired on the routed database against its own extraction at both corners,
-# and the design is routed again.
+# A repair of the routed database against its own extraction at both corners, after which the
+# design is routed again. It is not part of the sign-off chain: on run 006's layout it made setup
+# worse (-11.8 to -473 ns of TNS, run 009), since new nets take the wire load model in the repair
+# and the routing that follows changes every wire.
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	CORNERS="slow fast" INPUT=$(BUILD)/5_2_route.odb SDC=constraints/func.sdc OUTPUT=$@ \
@@ -131,7 +133,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 # The flow's own report of the final stage is at the slow corner; sign-off times both.
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	CORNERS=slow INPUT=$(BUILD)/5_3_eco.odb SDC=constraints/func.sdc \
+	CORNERS=slow INPUT=$(BUILD)/5_2_route.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS
