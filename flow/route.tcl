@@ -35,6 +35,11 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
+
+  # Hold repair on the global route's estimate with both corners loaded had not finished its first
+  # pass over 677 endpoints after 25 minutes (run 010). It runs on the placement estimate, as after
+  # the tree, and repairs what the setup repair above changed.
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
