@@ -14,10 +14,17 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 004   004_first_tree         global route   -0.762   -25.6    +0.050    not kept none  1.38 + 1.14 macros
 005   005_route_probes       global route   -0.018   -0.018   +0.049    36 - 122 none  1.38 + 1.14 macros
 006   006_first_route        GDS, sign-off  -2.532   -11.82   -0.149    0        0     2.15 + 1.14 macros
+007   007_rc_correlation     analysis       -2.532   none     none      none     none  run 006's layout
+008   008_clock_gate_corners small case     none     none     -1.850    none     none  none
+009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none  2.17 + 1.14 macros
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
 From run 004 on, slack is read after the clock tree and repair (hold at both
 corners), and in run 006 by the sign-off run on the extracted layout, where the
 area is the placed cell area of the routed design. Overflow is the global
-router's total after its rounds; DRC counts the kit's deck markers.
+router's total after its rounds; DRC counts the kit's deck markers. Run 007
+compares estimates on run 006's layout and changes no design; run 008 times
+a small gated-clock case, whose hold figure is the fast corner with both
+corners loaded; run 009's figures are the final stage's own extraction at the
+slow corner after the ECO trial on run 006's layout.

@@ -9,9 +9,15 @@ block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
 ![routed layout, run 006](runs/006_first_route.png)
 
-The block is **not signed off**. It is routed to GDS (run 006), and the whole sign-off run
-on that layout ends `SIGNOFF OPEN` with 27 checks passed and three open (slack, electrical,
-mutants); the misses stand in [signoff/pending](signoff/pending) and in the table below. The RTL is frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
+The block is **not signed off**. The last whole sign-off run is that of run 006, on the
+first outline (59.3% utilization): `SIGNOFF OPEN` with 27 checks passed and three open
+(slack, electrical, mutants). The flow has since moved to the 56% outline of the
+specification, with supply landings at the die edge, SRAM capture registers at their pins,
+a parasitic estimate fitted to the sign-off extraction (run 007), repair with both corners
+(run 008) and a rebalanced clock tree (run 009); no whole sign-off run of that flow has
+finished yet, so the figures below are still run 006's. The misses stand in
+[signoff/pending](signoff/pending). The RTL is frozen at commit 4d524d1 (doc/plan.rst,
+RTL freeze).
 
 ## Targets and results
 
@@ -26,6 +32,7 @@ mutants); the misses stand in [signoff/pending](signoff/pending) and in the tabl
 | strap and via current density | 70% of the LEF limit | 26.6% (VDD Metal1 rail), 9.4% on TopMetal2 | `scripts/current_density.py` on run 006 |
 | memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists) | sign-off gatesim, run 006 |
 | placed instances | about 31,000 (estimate) | 104,186 without filler cells | runs/006_first_route.rst |
+| utilization and die area | 56%; die at most 6.0 mm2 | 59.3%, 5.66 mm2 (run 006); the 56% outline gives a 5.994 mm2 die | runs/006_first_route.rst, doc/plan.rst |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
 Coverage over the 12 bench runs is 99.2% of lines and 98.5% of branches. In the same run the
@@ -33,7 +40,8 @@ routed layout has no DRC marker (the kit's main rules; the extra rules were left
 release of this size does) and passes LVS, equivalence, the RTL comparison, crossings, routing
 and antennas, and draws 112.7 mW on the peak workload. The design is not signed off: setup,
 hold and the slew and load limits miss (runs/006_first_route.rst), as do mutants (25 of 30
-against 26) and the 56% utilization (59.3%).
+against 26) and the 56% utilization (59.3%). Mutants stay at 25 of 30 on the present bench
+(CI at commit 583ca06); why the five survivors are not caught is in signoff/pending.
 
 ## Layout of the repository
 
@@ -42,12 +50,12 @@ against 26) and the 56% utilization (59.3%).
 | rtl/ | SystemVerilog, one module per file; `mitosis_evp` is the top |
 | tb/ | the self-checking top-level bench, the four-state and scan shift benches |
 | model/ | the bit-exact reference model (Python) |
-| tools/ | `gen_cases.py`, which writes every test input and expected output into tests/cases/ |
+| tools/ | `gen_cases.py`, which writes the bench's inputs and expected outputs into tests/cases/ |
 | constraints/ | SDC for the functional and the scan shift mode |
-| flow/ | the Tcl flow, one file a stage |
-| scripts/ | the project's own checks, the clock tree report and the layout picture |
+| flow/ | the Tcl flow, one file a stage, and the hand-off views |
+| scripts/ | the project's own checks, the view read-back checks, the clock tree report, the pin and landing tables for the integration notes, the layout picture and the parasitic correlation |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification (plan.rst), interface, design review |
+| doc/ | specification (plan.rst), interface, design review, integration notes |
 | runs/ | run table and records |
 
 ## Building and testing
@@ -59,22 +67,28 @@ scripts' platform files in `$FLOW_HOME`.
 
     make ci          # the test command: lock, design, bench, mutants and coverage, the
                      # flow through detailed placement, signoff --early and the floorplan
-                     # check on it (about 20 minutes, commit 194fe7f in a fresh clone)
+                     # check on it (21 minutes at commit 583ca06 in a fresh clone)
     make place       # synthesis to detailed placement, databases in build/mitosis_evp/
     make cts grt route final gds views
                      # clock tree, global and detailed routing, final database, netlist,
-                     # SDC and SPEF, GDS, and the Liberty and LEF views in build/mitosis_evp/views/
-    make signoff     # everything above from a clean checkout, the whole sign-off run and the
-                     # project's own checks (several hours)
-    make check-floorplan four-state scan-shift current-density
+                     # SDC and SPEF, GDS, and the hand-off views in build/mitosis_evp/views/
+                     # with their read-back checks
+    make signoff     # everything above from a clean checkout, the whole sign-off run on
+                     # 8 cores and the project's own checks (about four hours)
+    make views-bad   # the view read-back checks on broken copies, which must fail
+    make eco         # a repair of the routed database on its own extraction (not in the
+                     # sign-off chain, see runs/009_closure_trials.rst)
+    make check-floorplan four-state scan-shift scan-shift-bad current-density
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
-(floorplan and scan targets), `scripts/scan_shift.sh` (a shift through all eight chains of the
-routed netlist in Verilator), `scripts/four_state.sh` (a four-state Icarus run in which no control
-output is unknown after reset) and `scripts/current_density.py` (strap and via current density at
-1.25 times the peak-workload power, with the IR and current-density maps). Each has been seen to
-fail on a bad input in tests/cases/. `scripts/clock_tree_report.tcl` writes the insertion delay
-and skew of each clock at each corner.
+(floorplan, landing and scan targets), `scripts/scan_shift.sh` (a shift through all eight chains
+of the routed netlist in Verilator), `scripts/four_state.sh` (a four-state Icarus run in which no
+control output is unknown after reset) and `scripts/current_density.py` (strap and via current
+density at 1.25 times the peak-workload power, with the IR and current-density maps). The views
+are read back by `scripts/check_views_lef.py` (LEF against GDS) and `scripts/check_views_timing.py`
+(the Liberty views against the flat layout). Each has been seen to fail on a bad input in
+tests/cases/. `scripts/clock_tree_report.tcl` writes the insertion delay and skew of each clock
+at each corner.
 
 ## Deviations from the plan
 
@@ -86,3 +100,5 @@ and skew of each clock at each corner.
   storage that the specification sizes: the 16-run addend queue of the feature store, the
   128-entry merge table and the per-label state of the labeler. Runs 001 to 003 give the
   counts.
+- The ECO stage is in the flow but not in the sign-off chain, since its only trial made the
+  routed timing worse (runs/009_closure_trials.rst).
