@@ -17,6 +17,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 007   007_rc_correlation     analysis       -2.532   none     none      none     none  run 006's layout
 008   008_clock_gate_corners small case     none     none     -1.850    none     none  none
 009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none  2.17 + 1.14 macros
+010   010_release_run        routed, partial -1.080  not read -0.589    1        not run 56.3% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.

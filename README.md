@@ -15,7 +15,11 @@ first outline (59.3% utilization): `SIGNOFF OPEN` with 27 checks passed and thre
 specification, with supply landings at the die edge, SRAM capture registers at their pins,
 a parasitic estimate fitted to the sign-off extraction (run 007), repair with both corners
 (run 008) and a rebalanced clock tree (run 009); no whole sign-off run of that flow has
-finished yet, so the figures below are still run 006's. The misses stand in
+finished: run 010, the release run on that flow, routed to GDS and built and read back
+its views, but its sign-off run had not ended when this was written, and the checks it had
+reported already miss setup (-1.080 ns), hold (-0.589 ns), electrical limits and clock slew
+and port skew (runs/010_release_run.rst). Release 1.0 is not made. The table below is still
+run 006's. The misses stand in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 4d524d1 (doc/plan.rst,
 RTL freeze).
 
