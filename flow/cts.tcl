@@ -164,6 +164,59 @@ if {$::env(CTS_STEP) eq "tree"} {
     }
     puts "CTS [$net getName]: [llength $loads] loads shared among $groups buffers"
   }
+
+  # CLOCK GATES AT THEIR BRANCHES
+  # The placer puts a gate by its enable logic, and the tree builder puts the branch root behind it
+  # at the gate's registers. The slice-3 entry gate (sg13g2_slgcp_1) was left 318 um from its only
+  # load, with its clock source beside that load, and gave 1.07 ns with 0.95 ns of slew at sign-off
+  # (run 010). A gate whose loads lie more than 30 um away is put at the mean of its loads.
+  set moved_gates 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lassign [$gate getLocation] gate_x gate_y
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set farthest 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+      set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+    if {!$count || $farthest <= 30000} continue
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved_gates
+  }
+  puts "CTS $moved_gates clock gates put at the mean of their loads"
+
+  # RESET TREES
+  # Each reset reaches thousands of registers through the fanout tree of placement repair, which is
+  # built of sg13g2_buf_1. Routed, those buffers drove up to 285 fF with 1.8 ns of slew, and the core
+  # reset missed recovery by 1.67 ns at slice 5 (run 010), while the estimate had passed it. Every
+  # buffer on a reset tree is made at least sg13g2_buf_4.
+  set reset_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set resized 0
+  foreach synchronizer {u_core_rst_sync u_ctl_rst_sync u_record_rst} {
+    set pending [list [[[$block findInst $synchronizer.u_bypass] findITerm X] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} continue
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+          $inst swapMaster $reset_buffer_master
+          incr resized
+        }
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  puts "CTS $resized reset buffers made sg13g2_buf_4"
   global_connect
   detailed_placement
 

@@ -88,10 +88,16 @@ if {$::env(SCAN_STEP) eq "replace"} {
       set previous [[$inst findITerm Q] getNet]
     }
 
-    # scan_out leaves its tie cell for the last flop's Q net
+    # scan_out leaves its tie cell for the last flop's Q net. The port buffer of global placement
+    # stays in front of the port: run 010 connected scan_out[3] and [4] straight to their flops.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$scan_out getNet]
-    $scan_out disconnect
+    set port_input $scan_out
+    set driver [[$scan_out getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      set port_input [[$driver getInst] findITerm A]
+    }
+    set old_net [$port_input getNet]
+    $port_input disconnect
     set drivers [$old_net getITerms]
     if {[llength $drivers] == 1} {
       set tie [[lindex $drivers 0] getInst]
@@ -100,7 +106,7 @@ if {$::env(SCAN_STEP) eq "replace"} {
         odb::dbNet_destroy $old_net
       }
     }
-    $scan_out connect $previous
+    $port_input connect $previous
 
     puts "SCAN chain $chain: [llength $order] flops"
     puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"

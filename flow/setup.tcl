@@ -38,6 +38,9 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 # for the placement estimate spread the vias over the length. Capacitance is nominal, scaled by
 # 1.12 at the slow corner and 0.88 at the fast one as sign-off scales it. Metal1 keeps the
 # platform's values, since no signal is routed on it.
+# Clock wires: with 2.19e-3 kohm/um the estimate put 2,457 clock pins of run 010 on average 0.33 ns
+# (fast) and 0.47 ns (slow) later than the sign-off SPEF. 0.7e-3 kohm/um with 0.85 of the signal
+# capacitance brings the mean within 0.02 ns at both corners (run 011).
 source $platform/setRC.tcl
 set capacitance_scale [dict create slow 1.12 fast 0.88]
 foreach corner $corners {
@@ -55,7 +58,7 @@ foreach corner $corners {
     set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}] -corner $corner
   }
   set_wire_rc -signal -resistance 2.52e-3 -capacitance [expr {1.717e-4 * $scale}] -corner $corner
-  set_wire_rc -clock -resistance 2.19e-3 -capacitance [expr {1.684e-4 * $scale}] -corner $corner
+  set_wire_rc -clock -resistance 0.7e-3 -capacitance [expr {1.431e-4 * $scale}] -corner $corner
 }
 
 # LAYERS

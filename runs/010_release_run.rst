@@ -32,28 +32,59 @@ outside make, and its guard was passed over.
 Results
 -------
 
-The sign-off run (``signoff run -j 8``) was still running when this record was
-written; its checks up to gatesim had reported. Figures from its log and from
-the final stage's own report (slow corner, extracted):
+The sign-off run (``signoff run -j 8``) finished after the record was first
+written. Its verdict::
+
+    SIGNOFF FAIL mitosis_evp (not signed off): 25 passed; failed: clocks; open: mutants, slack, electrical, record
 
 ============================== ================================================
 item                           run 010
 ============================== ================================================
-setup, func, slow              -1.080 ns (18 of 35,670 endpoints), record_out rec_tdata; final report -1.670 ns
+setup, func, slow              -1.080 ns (18 of 35,670 endpoints), record_out rec_tdata
 recovery, func, slow           -1.670 ns at slice-5 addend resets (49 endpoints)
 hold, func and shift           -0.589 ns slow, -0.359 ns typical (slice-3 entry_word), -0.236 ns fast (345 endpoints, SRAM data inputs)
 slew, capacitance              20 pins over slew at slow (3.06 ns), 25 over load (400 fF on u_slice5.mem_data[43])
 clocks                         FAIL: clock slew 217 ps at typical and port skew 1.35 ns in shift, both on the slice-3 entry branch
 port buffers                   scan_out[3] and scan_out[4] without a buffer
+mutants                        25 of 30 (bar 26), as before
+record                         figures away from run 006's row of runs/signoff.csv (not re-recorded)
 utilization (floorplan check)  56.3%, FLOORPLAN CHECK PASSED
-passed                         lock, design, size, bench, structure, crossings, equiv, coverage, grid, placement, parasitics, corners, antenna, power, exceptions, constrained, sdc, gatesim (24 of 24, BIST on the final netlist included)
+passed                         lock, design, size, bench, structure, crossings, equiv, coverage, grid, placement, parasitics, corners, antenna, power, exceptions, constrained, sdc, gatesim (24 of 24, BIST on the final netlist included), macros, ir, rtl, routing, lvs, drc (deck default without the extra rules), goals
 views                          built and read back (LEF against GDS, Liberty within 100 ps at both corners)
 ============================== ================================================
 
-Cause of the largest misses: the gated clock branch of ``u_slice3`` entry words
-arrives at 4.53 ns against a mean of 3.20 ns after routing (final clock tree
-report: spread 1.96 ns), which gives the hold misses, the clock slew and the
-shift-mode port skew; the gate moves of the tree step were judged on the
-placement estimate and did not hold after routing. Not checked: the rest of the
-sign-off run (DRC, LVS, IR, record), scan shift and four-state on this layout,
+Run times of the sign-off checks: drc 1,936 s, lvs 1,412 s, routing 1,362 s,
+mutants 1,700 s, IR 1,198 s.
+
+Diagnosis
+---------
+
+The paths of the sign-off reports were read after the run. Three causes cover
+most of the misses:
+
+- Slice-3 entry gate. The tree builder left ``u_slice3.u_entry_gate``
+  (sg13g2_slgcp_1) 318 um south of its only load, the branch root buffer, and
+  its clock source sits beside that buffer. The gate output gave 1.07 ns with
+  0.95 ns of slew::
+
+      1  150.4339    0.9507    1.0755    3.5710 ^ u_feature_store.u_slice3.u_entry_gate.u_cell/GCLK (sg13g2_slgcp_1)
+
+  The gate moves of the tree step found no earlier net for it (``registers
+  +0.461 ns from the mean, no tree net within reach``). This branch gives the
+  hold misses at slow and typical, the clock slew and the shift port skew.
+- Reset fanout tree. Placement repair builds the core reset's fanout tree from
+  sg13g2_buf_1. Routed, stages of it drove 257 to 285 fF with 1.6 to 1.8 ns of
+  slew, and the path to slice 5 took 7.5 ns from the synchronizer. The global
+  route's estimate had passed it by 0.14 ns.
+- Clock estimate at the fast corner. With the flow's placement estimate, the
+  hold path into ``u_slice4.u_feat.u_mem/A_DIN[46]`` passes by 0.053 ns; read
+  with the sign-off SPEF in the same session it fails by 0.236 ns, as in
+  sign-off. The launch clock arrives 0.35 ns earlier with the SPEF (1.176
+  against 1.523 ns), so the estimate's clock wires are too slow, and hold
+  repair at placement estimate misses these paths.
+
+The rec_tdata setup miss starts at ``u_record_out.product[22]``, whose Q drove
+360 fF with 2.27 ns of slew, one of the load misses.
+
+Not checked on this layout: scan shift, four-state, the current-density maps
 and the kit's extra DRC rules. Release 1.0 was not made.
