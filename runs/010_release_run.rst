@@ -86,5 +86,14 @@ most of the misses:
 The rec_tdata setup miss starts at ``u_record_out.product[22]``, whose Q drove
 360 fF with 2.27 ns of slew, one of the load misses.
 
-Not checked on this layout: scan shift, four-state, the current-density maps
-and the kit's extra DRC rules. Release 1.0 was not made.
+The project's own checks on this layout: the floorplan check on the final
+database passed (56.3%), the scan shift through all eight chains of
+``build/mitosis_evp/final.v`` passed (16,658 flops, 247 s), the four-state run
+passed, and the current density at 1.25 times the IR run's power (113.5 mW)
+reached at most 34.8% of the limit (VSS Metal1 rail), 14.7% on TopMetal2
+(``make views-maps`` on the sign-off run's IR files, run after the record was
+first written). The IR drop at the peak power was 4.22 mV (0.35%) on VDD and
+5.84 mV (0.49%) on VSS; the maps are 010_ir_drop.png and
+010_current_density.png, the layout 010_final_route.png.
+
+Not checked on this layout: the kit's extra DRC rules. Release 1.0 was not made.

@@ -17,7 +17,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 007   007_rc_correlation     analysis       -2.532   none     none      none     none  run 006's layout
 008   008_clock_gate_corners small case     none     none     -1.850    none     none  none
 009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none  2.17 + 1.14 macros
-010   010_release_run        routed, partial -1.080  not read -0.589    1        not run 56.3% utilization
+010   010_release_run        GDS, sign-off  -1.080   -6.24    -0.589    1        0     56.3% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -28,4 +28,6 @@ router's total after its rounds; DRC counts the kit's deck markers. Run 007
 compares estimates on run 006's layout and changes no design; run 008 times
 a small gated-clock case, whose hold figure is the fast corner with both
 corners loaded; run 009's figures are the final stage's own extraction at the
-slow corner after the ECO trial on run 006's layout.
+slow corner after the ECO trial on run 006's layout. In run 010, recovery of the reset
+trees missed by a further -1.670 ns (-34.0 ns in all), outside the setup columns;
+its DRC is the deck's default without the extra rules.

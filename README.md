@@ -7,45 +7,42 @@ labels 8-connected objects run by run, folds each run into a feature entry, and 
 each finished object to the sort classifier as an eight-beat record. It is one flat
 block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-![routed layout, run 006](runs/006_first_route.png)
+![routed layout, run 010](runs/010_final_route.png)
 
-The block is **not signed off**. The last whole sign-off run is that of run 006, on the
-first outline (59.3% utilization): `SIGNOFF OPEN` with 27 checks passed and three open
-(slack, electrical, mutants). The flow has since moved to the 56% outline of the
-specification, with supply landings at the die edge, SRAM capture registers at their pins,
-a parasitic estimate fitted to the sign-off extraction (run 007), repair with both corners
-(run 008) and a rebalanced clock tree (run 009); no whole sign-off run of that flow has
-finished: run 010, the release run on that flow, routed to GDS and built and read back
-its views, but its sign-off run had not ended when this was written, and the checks it had
-reported already miss setup (-1.080 ns), hold (-0.589 ns), electrical limits and clock slew
-and port skew (runs/010_release_run.rst). Release 1.0 is not made. The table below is still
-run 006's. The misses stand in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 4d524d1 (doc/plan.rst,
-RTL freeze).
+The block is **not signed off**. The last whole sign-off run is that of run 010, the first
+routed layout on the 56% outline of the specification (56.3% utilization, 5.994 mm2 die):
+`SIGNOFF FAIL`, with 25 checks passed, clocks failed, and slack, electrical, mutants and
+record open (runs/010_release_run.rst). Run 010 was not one uninterrupted `make signoff`:
+it was continued twice after fixes to the routing stage, and its detailed route ran by hand
+past the overflow guard (one edge). Release 1.0 is not made. The misses stand in
+[signoff/pending](signoff/pending), and the flow changes that answer them (clock gates at
+their branches, reset trees of larger buffers, the scan_out port buffers and a refitted
+clock wire estimate) are being judged in run 011. The RTL is frozen at commit 4d524d1
+(doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, run 006 |
-| record interval while records wait | 8 cycles | 8.000 | bench `+test=peak_workload` on RTL, run 006 |
-| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, run 006 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-2.532 ns** (32 of 35,670 endpoints, TNS -11.82 ns) | sign-off run of run 006 |
-| hold, slow and fast corners | 0 ns | **-0.149 ns** fast (117 endpoints), -0.051 ns slow; shift mode -0.590 ns at the ctl_rst_n synchronizer | sign-off run of run 006 |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | 4.09 mV (0.34%) at peak, 5.12 mV (0.43%) at 1.25 x | sign-off run of run 006; map from `scripts/current_density.py` |
-| strap and via current density | 70% of the LEF limit | 26.6% (VDD Metal1 rail), 9.4% on TopMetal2 | `scripts/current_density.py` on run 006 |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists) | sign-off gatesim, run 006 |
-| placed instances | about 31,000 (estimate) | 104,186 without filler cells | runs/006_first_route.rst |
-| utilization and die area | 56%; die at most 6.0 mm2 | 59.3%, 5.66 mm2 (run 006); the 56% outline gives a 5.994 mm2 die | runs/006_first_route.rst, doc/plan.rst |
+| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 010 |
+| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 010 |
+| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 010 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-1.080 ns** (18 of 35,670 endpoints, TNS -6.24 ns); recovery **-1.670 ns** (49 endpoints) | sign-off run of run 010 |
+| hold, both modes, slow, typical and fast corners | 0 ns | **-0.589 ns** slow, -0.359 ns typical (slice-3 entry words), **-0.236 ns** fast (345 endpoints, SRAM data inputs); the same in shift mode | sign-off run of run 010 |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.22 mV (0.35%) at peak, 5.28 mV (0.44%) at 1.25 x; VSS 5.84 mV (0.49%), 7.30 mV (0.61%) | sign-off run of run 010 (113.5 mW) |
+| strap and via current density | 70% of the LEF limit | 34.8% (VSS Metal1 rail), 14.7% on TopMetal2 | `scripts/current_density.py` on run 010's IR files |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 010 |
+| placed instances | about 31,000 (estimate) | 104,749 without filler cells (13 macros and 104 antenna diodes included) | final DEF of run 010 |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.3%, 5.994 mm2 | floorplan check and sign-off run of run 010 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
-Coverage over the 12 bench runs is 99.2% of lines and 98.5% of branches. In the same run the
-routed layout has no DRC marker (the kit's main rules; the extra rules were left out, as a
-release of this size does) and passes LVS, equivalence, the RTL comparison, crossings, routing
-and antennas, and draws 112.7 mW on the peak workload. The design is not signed off: setup,
-hold and the slew and load limits miss (runs/006_first_route.rst), as do mutants (25 of 30
-against 26) and the 56% utilization (59.3%). Mutants stay at 25 of 30 on the present bench
-(CI at commit 583ca06); why the five survivors are not caught is in signoff/pending.
+In run 010's sign-off run the routed layout has no DRC marker (the kit's main rules; the extra
+rules were left out, as the command does at this size) and passes LVS, equivalence, the RTL
+comparison, crossings, routing, antennas, the grid and IR drop. The project's own checks passed on
+run 010: the floorplan check on the final database, the scan shift through all eight chains
+of its netlist, the four-state run and the current density. Mutants stay at 25 of 30 against
+26; why the five survivors are not caught is in signoff/pending. IR and current-density maps
+of run 010 are in runs/010_ir_drop.png and runs/010_current_density.png.
 
 ## Layout of the repository
 
