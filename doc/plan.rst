@@ -612,6 +612,20 @@ front of the gate to balance them; the flow removes those. The tree builder
 also gave the root buffers of two gated slice branches 16 loads; such a buffer
 gets a copy on the same input, and the loads are shared between them.
 
+A clock gate is placed with its enable logic, while the tree builder puts the
+branch root behind it at the gate's registers. The sg13g2_slgcp_1 is a weak
+driver, and in run 010 the slice-3 entry gate sat 318 um from its only load and
+gave 1.07 ns with 0.95 ns of slew after routing. After the tree, every gate
+whose loads lie more than 30 um away is therefore moved to the mean of its
+loads before legalization. The enable net takes the longer wire, since it has a
+whole cycle.
+
+The resets are not on the tree, but they reach every register. Their fanout
+trees come from placement repair, built of sg13g2_buf_1, and after routing
+single stages drove up to 285 fF with 1.8 ns of slew (run 010, a 1.67 ns
+recovery miss). The tree step makes every buffer on the three reset trees at
+least sg13g2_buf_4 (2,711 buffers in run 011).
+
 Skew and insertion targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -670,9 +684,15 @@ TopMetal1, 20 ohm a cut on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2, as
 the extraction has them. Capacitance per um, nominal: 0.151, 0.180, 0.164 and
 0.193 fF on Metal2 to Metal5 and 0.140 on TopMetal1, times 1.12 at the slow
 corner and 0.88 at the fast one, as sign-off scales the extraction. The
-placement estimate uses 2.52 ohm/um and 0.172 fF/um for signals and 2.19 and
-0.168 for clocks, the layer values weighted by the lengths that run 006 routed
-on each layer, with the vias spread over the length. Metal1 keeps the
+placement estimate uses 2.52 ohm/um and 0.172 fF/um for signals, the layer
+values weighted by the lengths that run 006 routed on each layer, with the vias
+spread over the length. For clocks it first used 2.19 ohm/um and 0.168 fF/um
+in the same way, which put the clock pins of run 010 on average 0.33 ns (fast
+corner) and 0.47 ns (slow) later than its extraction. Clock nets are long and
+have few vias, so the clock values are fitted to the arrivals instead: 0.7
+ohm/um and 0.143 fF/um bring the mean within 0.02 ns at both corners on 2,457
+clock pins (run 011). The spread of the error, 0.07 ns at the fast corner and
+0.12 ns at the slow one, is the same for every value tried. Metal1 keeps the
 platform's values, since no signal is routed on it. With these values the
 global-route estimate of the longest 100 nets is 0.95 of the extracted
 capacitance (0.58 with the platform's values); the placement estimate stays at

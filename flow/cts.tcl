@@ -170,27 +170,30 @@ if {$::env(CTS_STEP) eq "tree"} {
   # at the gate's registers. The slice-3 entry gate (sg13g2_slgcp_1) was left 318 um from its only
   # load, with its clock source beside that load, and gave 1.07 ns with 0.95 ns of slew at sign-off
   # (run 010). A gate whose loads lie more than 30 um away is put at the mean of its loads.
-  set moved_gates 0
-  foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    lassign [$gate getLocation] gate_x gate_y
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    set farthest 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-      set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  proc place_gates_at_loads {block} {
+    set moved 0
+    foreach gate [$block getInsts] {
+      if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+      lassign [$gate getLocation] gate_x gate_y
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      set farthest 0
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+        set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+      }
+      if {!$count || $farthest <= 30000} continue
+      $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr moved
     }
-    if {!$count || $farthest <= 30000} continue
-    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    incr moved_gates
+    return $moved
   }
-  puts "CTS $moved_gates clock gates put at the mean of their loads"
+  puts "CTS [place_gates_at_loads $block] clock gates put at the mean of their loads"
 
   # RESET TREES
   # Each reset reaches thousands of registers through the fanout tree of placement repair, which is
@@ -218,6 +221,13 @@ if {$::env(CTS_STEP) eq "tree"} {
   }
   puts "CTS $resized reset buffers made sg13g2_buf_4"
   global_connect
+  detailed_placement
+
+  # The tree builder leaves a gated branch's root buffer on top of its gate, and where that spot has
+  # no free row the legalizer can push the two apart: in run 011 the slice-3 entry gate and its root
+  # went to the channels on either side of the slice-3 and slice-4 macros, 318 um apart. The gates
+  # are therefore put at their legalized loads once more.
+  puts "CTS [place_gates_at_loads $block] clock gates put at their legalized loads"
   detailed_placement
 
   # GATED BRANCHES

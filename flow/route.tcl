@@ -29,8 +29,8 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   # Long wires were split at placement. Splitting them again here, with margins, on the global
   # route's estimate, had not passed 5% of the nets after 50 minutes (run 010), so this repair runs
   # with Liberty's limits alone, as in run 006.
-  repair_design
   global_route -start_incremental
+  repair_design
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
   estimate_parasitics -global_routing
@@ -39,9 +39,11 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   # Hold repair on the global route's estimate with both corners loaded had not finished its first
   # pass over 677 endpoints after 25 minutes (run 010). It runs on the placement estimate, as after
   # the tree, and repairs what the setup repair above changed.
+  # The router follows the new nets only when the incremental route is opened ahead of the repair:
+  # opened after it, detailed placement crashed in GlobalRouter::addDirtyNet (run 011).
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
   global_route -start_incremental
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_slow.rpt
 }
@@ -50,10 +52,20 @@ if {$::env(ROUTE_STEP) eq "fast"} {
   # REPAIR AT THE FAST CORNER
   # As after the tree, hold on the paths to and from ctl_clk only.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
   global_route -start_incremental
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_fast.rpt
+
+  # LOADS ON THE LAST ROUTE
+  # The incremental routes after each repair detour some nets around crowded channels, and nothing
+  # after them looked at loads. In run 010 three of them were routed at 1.6 to 2.1 mm over spans of
+  # 200 to 480 um and drove up to 400 fF (300 allowed), one of them into the worst setup path.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_loads.rpt
 
   # ANTENNAS
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

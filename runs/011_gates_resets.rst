@@ -1,0 +1,112 @@
+Run 011: clock gates at their branches, reset trees and the clock estimate
+========================================================================
+
+A trial of the fixes that run 010's sign-off paths called for, on the same RTL,
+outline and synthesized netlist (``1_synth.v`` of run 010, same input hash).
+The flow ran from the floorplan in its own build folder at 8 threads, with
+commit 04f635e and the route changes described below; it is not a clean
+``make signoff``.
+
+Changes
+-------
+
+- Clock gates at their branches. After the tree, a gate whose loads lie more
+  than 30 um away is moved to the mean of its loads (4 gates, the slice-3 entry
+  gate among them). The gate moves of the tree step then found a net for every
+  gate out of balance (36 moved, none left without a net).
+- Reset trees. The 2,711 sg13g2_buf_1 and sg13g2_buf_2 cells on the three reset
+  fanout trees are made sg13g2_buf_4.
+- Clock wire estimate. The placement estimate's clock wires were fitted to the
+  arrivals of 2,457 clock pins of run 010 against its SPEF. With the old value
+  the estimate was late on average, and its spread did not change with the
+  value, so only the mean is corrected:
+
+  ================ ============== ============== ==============
+  R (ohm/um), C    fast, mean     slow, mean     spread (1 sd)
+  ================ ============== ============== ==============
+  2.19, 1.0 x      +0.331 ns      +0.467 ns      0.07 / 0.12 ns
+  1.0, 1.0 x       +0.093 ns      +0.205 ns      0.07 / 0.12 ns
+  0.7, 1.0 x       +0.036 ns      +0.147 ns      0.07 / 0.12 ns
+  0.7, 0.85 x      -0.016 ns      +0.001 ns      0.07 / 0.12 ns
+  ================ ============== ============== ==============
+
+- scan_out port buffers. The stitch now feeds the port buffer of each scan_out
+  from the chain's last flop, instead of connecting the port to the flop.
+- Global routing. The first run of the slow-corner session stopped with a
+  segmentation fault in detailed placement::
+
+      2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+      3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+  The hold repair had added a net before ``global_route -start_incremental``
+  opened the incremental route. Each repair now runs inside the incremental
+  route, as the tool expects. The fast-corner session also repairs loads once
+  more on its last route, since run 010's worst load misses were nets that the
+  router had detoured (1.6 to 2.1 mm of wire over spans of 200 to 480 um).
+
+Results
+-------
+
+After the tree and its three repair sessions (placement estimate, slow
+corner):
+
+============================== ============ ============
+item                           run 010      run 011
+============================== ============ ============
+core_clk skew, slow            1.004 ns     0.675 ns
+core_clk insertion, slow       3.161 to 4.165 ns  2.665 to 3.340 ns
+core_clk skew, fast            0.485 ns     0.375 ns
+hold buffers, both corners     2,220        1,350
+setup WNS / TNS                -0.482 / -4.27 ns  -0.426 / -1.66 ns
+hold WNS, slow / fast          +0.045 / +0.053 ns +0.045 / +0.051 ns
+============================== ============ ============
+
+Run 011's tree meets the 4.0 ns insertion target at the slow corner; the skew target
+of 0.5 ns is met at the fast corner and missed by 0.175 ns at the slow one.
+
+After global routing (global-route estimate; the slow-corner session loads
+both corners, so its hold figure on ``core_clk`` paths is the slow corner's and
+the fast corner's mixed as in run 008; the fast-corner session repairs and
+reports hold on ``ctl_clk`` paths only):
+
+============================== ============ ============
+item                           run 010      run 011
+============================== ============ ============
+overflow, final route          1 edge       1 edge
+setup WNS / TNS after repair   -0.390 / -6.42 ns  -0.161 / -0.95 ns
+setup endpoints left           55           27
+recovery WNS                   +0.140 ns    +1.731 ns
+hold, slow session             -1.500 ns    -1.021 ns
+hold, fast session             +0.052 ns    +0.052 ns
+load repair on the last route  none         4 nets over capacitance, 4 buffers
+utilization                    56%          56% (3,314,819 um2 with macros)
+============================== ============ ============
+
+The recovery and setup gains come from the reset buffers and the tree. The
+slow session's hold is still worst on the slice-3 entry words (-1.021 ns),
+because the slice-3 entry gate had not moved: the tree builder leaves each
+gated branch's root buffer on top of its gate, here in the 20 um gap between
+the slice-3 and slice-4 macros, where no row is free, and the legalizer then
+pushed the gate to the channel south of the slice-4 macro (y = 1,209.6 um) and
+the root buffer to the channel north of the slice-3 macro (y = 1,527.1 um). A
+debug print of the tree step showed both at (2,197.4, 1,370.5) um before
+legalization, so the first pass found them 0 um apart. The tree step now puts
+the gates at their legalized loads once more after legalization (run 012).
+
+Run 012
+-------
+
+Run 011's placement (the same ``3_place.odb``) with the second gate pass. The
+tree step put 32 gates at their legalized loads; the slice-3 entry gate now
+sits at (2,199.4, 1,542.2) um, 15 um from its root buffer, and the gate moves
+that follow moved 35 gates. After the tree and its repair sessions (placement
+estimate):
+
+============================== ============ ============ ============
+item                           run 010      run 011      run 012
+============================== ============ ============ ============
+core_clk skew, slow            1.004 ns     0.675 ns     0.675 ns
+core_clk skew, fast            0.485 ns     0.375 ns     0.360 ns
+hold buffers, both corners     2,220        1,350        1,353
+setup WNS / TNS                -0.482 / -4.27 ns  -0.426 / -1.66 ns  -0.404 / -1.19 ns
+============================== ============ ============ ============
