@@ -1,5 +1,5 @@
 Run 011: clock gates at their branches, reset trees and the clock estimate
-========================================================================
+==========================================================================
 
 A trial of the fixes that run 010's sign-off paths called for, on the same RTL,
 outline and synthesized netlist (``1_synth.v`` of run 010, same input hash).
@@ -21,14 +21,14 @@ Changes
   the estimate was late on average, and its spread did not change with the
   value, so only the mean is corrected:
 
-  ================ ============== ============== ==============
-  R (ohm/um), C    fast, mean     slow, mean     spread (1 sd)
-  ================ ============== ============== ==============
-  2.19, 1.0 x      +0.331 ns      +0.467 ns      0.07 / 0.12 ns
-  1.0, 1.0 x       +0.093 ns      +0.205 ns      0.07 / 0.12 ns
-  0.7, 1.0 x       +0.036 ns      +0.147 ns      0.07 / 0.12 ns
-  0.7, 0.85 x      -0.016 ns      +0.001 ns      0.07 / 0.12 ns
-  ================ ============== ============== ==============
+  =================================================  =========  =========  ==============
+  R (ohm/um), C fast, mean slow, mean spread (1 sd)
+  =================================================  =========  =========  ==============
+  2.19, 1.0 x                                        +0.331 ns  +0.467 ns  0.07 / 0.12 ns
+  1.0, 1.0 x                                         +0.093 ns  +0.205 ns  0.07 / 0.12 ns
+  0.7, 1.0 x                                         +0.036 ns  +0.147 ns  0.07 / 0.12 ns
+  0.7, 0.85 x                                        -0.016 ns  +0.001 ns  0.07 / 0.12 ns
+  =================================================  =========  =========  ==============
 
 - scan_out port buffers. The stitch now feeds the port buffer of each scan_out
   from the chain's last flop, instead of connecting the port to the flop.
@@ -50,16 +50,16 @@ Results
 After the tree and its three repair sessions (placement estimate, slow
 corner):
 
-============================== ============ ============
-item                           run 010      run 011
-============================== ============ ============
-core_clk skew, slow            1.004 ns     0.675 ns
-core_clk insertion, slow       3.161 to 4.165 ns  2.665 to 3.340 ns
-core_clk skew, fast            0.485 ns     0.375 ns
-hold buffers, both corners     2,220        1,350
-setup WNS / TNS                -0.482 / -4.27 ns  -0.426 / -1.66 ns
-hold WNS, slow / fast          +0.045 / +0.053 ns +0.045 / +0.051 ns
-============================== ============ ============
+================================  ==================  ==================
+item                              run 010             run 011
+================================  ==================  ==================
+core_clk skew, slow               1.004 ns            0.675 ns
+core_clk insertion, slow          3.161 to 4.165 ns   2.665 to 3.340 ns
+core_clk skew, fast               0.485 ns            0.375 ns
+hold buffers, both corners 2,220  1,350
+setup WNS / TNS                   -0.482 / -4.27 ns   -0.426 / -1.66 ns
+hold WNS, slow / fast             +0.045 / +0.053 ns  +0.045 / +0.051 ns
+================================  ==================  ==================
 
 Run 011's tree meets the 4.0 ns insertion target at the slow corner; the skew target
 of 0.5 ns is met at the fast corner and missed by 0.175 ns at the slow one.
@@ -69,18 +69,18 @@ both corners, so its hold figure on ``core_clk`` paths is the slow corner's and
 the fast corner's mixed as in run 008; the fast-corner session repairs and
 reports hold on ``ctl_clk`` paths only):
 
-============================== ============ ============
-item                           run 010      run 011
-============================== ============ ============
-overflow, final route          1 edge       1 edge
-setup WNS / TNS after repair   -0.390 / -6.42 ns  -0.161 / -0.95 ns
-setup endpoints left           55           27
-recovery WNS                   +0.140 ns    +1.731 ns
-hold, slow session             -1.500 ns    -1.021 ns
-hold, fast session             +0.052 ns    +0.052 ns
-load repair on the last route  none         4 nets over capacitance, 4 buffers
-utilization                    56%          56% (3,314,819 um2 with macros)
-============================== ============ ============
+==================================  ===================================  ===============================
+item                                run 010                              run 011
+==================================  ===================================  ===============================
+overflow, final route               1 edge                               1 edge
+setup WNS / TNS after repair        -0.390 / -6.42 ns -0.161 / -0.95 ns
+setup endpoints left                55                                   27
+recovery WNS                        +0.140 ns                            +1.731 ns
+hold, slow session                  -1.500 ns                            -1.021 ns
+hold, fast session                  +0.052 ns                            +0.052 ns
+load repair on the last route none  4 nets over capacitance, 4 buffers
+utilization                         56%                                  56% (3,314,819 um2 with macros)
+==================================  ===================================  ===============================
 
 The recovery and setup gains come from the reset buffers and the tree. The
 slow session's hold is still worst on the slice-3 entry words (-1.021 ns),
@@ -102,11 +102,40 @@ sits at (2,199.4, 1,542.2) um, 15 um from its root buffer, and the gate moves
 that follow moved 35 gates. After the tree and its repair sessions (placement
 estimate):
 
-============================== ============ ============ ============
-item                           run 010      run 011      run 012
-============================== ============ ============ ============
-core_clk skew, slow            1.004 ns     0.675 ns     0.675 ns
-core_clk skew, fast            0.485 ns     0.375 ns     0.360 ns
-hold buffers, both corners     2,220        1,350        1,353
-setup WNS / TNS                -0.482 / -4.27 ns  -0.426 / -1.66 ns  -0.404 / -1.19 ns
-============================== ============ ============ ============
+================================  =====================================================  ========  ========
+item                              run 010                                                run 011   run 012
+================================  =====================================================  ========  ========
+core_clk skew, slow               1.004 ns                                               0.675 ns  0.675 ns
+core_clk skew, fast               0.485 ns                                               0.375 ns  0.360 ns
+hold buffers, both corners 2,220  1,350                                                  1,353
+setup WNS / TNS                   -0.482 / -4.27 ns -0.426 / -1.66 ns -0.404 / -1.19 ns
+================================  =====================================================  ========  ========
+
+Global routing of run 012, slow-corner session (global-route estimate, both
+corners loaded):
+
+================================================================  =========  =========
+item                                                              run 011    run 012
+================================================================  =========  =========
+overflow, first route                                             1 edge     0
+hold right after the route                                        -1.059 ns  -0.301 ns
+setup WNS after setup repair -0.164 ns                            -0.012 ns
+setup WNS / TNS, session end -0.161 / -0.95 ns -0.396 / -4.04 ns
+hold, session end                                                 -1.021 ns  -0.301 ns
+recovery WNS                                                      +1.731 ns  +1.723 ns
+================================================================  =========  =========
+
+The slice-3 entry words no longer lead the hold list. What is left are hold
+misses at SRAM data inputs (slice 2, A_DIN, up to -0.301 ns), which the hold
+repair on the placement estimate does not see ("No hold violations found"), and
+setup on the record-output multiplier (``u_record_out.product_part``), which
+loses 0.38 ns between the setup repair and the end of the session, after the
+hold repair and the incremental route. The SRAM data inputs have no setup to
+spare for blind delay cells (``u_slice3`` A_DIN[54] missed setup by 0.020 ns in
+run 011), so their hold has to be repaired with both corners on the
+global-route estimate, which took too long in run 010; that is the next step.
+
+Not done in this record: the fast-corner routing session of run 012, the
+detailed route of run 011 (running when this was written) and any sign-off run
+of either layout.
+

@@ -19,7 +19,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none  2.17 + 1.14 macros
 010   010_release_run        GDS, sign-off  -1.080   -6.24    -0.589    1        0     56.3% utilization
 011   011_gates_resets       global route   -0.161   -0.95    -1.021    1        none  56% utilization
-012   011_gates_resets       tree           -0.404   -1.19    +0.044    none     none  56% utilization
+012   011_gates_resets       global route   -0.396   -4.04    -0.301    0        none  56% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
