@@ -135,7 +135,22 @@ spare for blind delay cells (``u_slice3`` A_DIN[54] missed setup by 0.020 ns in
 run 011), so their hold has to be repaired with both corners on the
 global-route estimate, which took too long in run 010; that is the next step.
 
-Not done in this record: the fast-corner routing session of run 012, the
-detailed route of run 011 (running when this was written) and any sign-off run
-of either layout.
+The fast-corner session of run 012 ended with no overflow and hold on the
+``ctl_clk`` paths at +0.055 ns. A trial of hold repair on the global-route
+estimate with both corners loaded, inside the incremental route, started from
+run 012's slow-session database (a fresh global route, setup -1.410 ns, hold
+-0.312 ns)::
+
+    [INFO RSZ-0046] Found 801 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -0.312 | -43.522 | u_feature_store.u_slice2.u_feat.u_mem/A_DIN[43]
+
+It had not reported its next iteration after 10 minutes and was stopped, as in
+run 010. Hold at the SRAM data inputs therefore needs another way that still
+checks the slow corner's setup, for example a hold margin at the SRAM clock
+pins in the placement-estimate repair, sized from the difference between the
+two estimates there (0.29 ns on run 010's A_DIN[46] path).
+
+The detailed route of run 011 was stopped in its second iteration to free
+the cores for run 012's. Not done in this record: any sign-off run of either
+layout.
 
