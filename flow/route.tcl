@@ -41,9 +41,16 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   # the tree, and repairs what the setup repair above changed.
   # The router follows the new nets only when the incremental route is opened ahead of the repair:
   # opened after it, detailed placement crashed in GlobalRouter::addDirtyNet (run 011).
+  # Hold at the SRAM data inputs reads up to 0.3 ns better on the placement estimate than on the
+  # global route's (run 012, slice-2 A_DIN) and the extraction's (run 010, slice-4 A_DIN[46]). For
+  # this repair only, the SRAM clock pins take 0.3 ns more hold uncertainty. On run 012's database
+  # that took the hold TNS on the global route's estimate from -43.5 to -14.8 ns in a 28 s repair.
+  set macro_clock_pins [get_pins -hierarchical {*/A_CLK */B_CLK}]
+  set_clock_uncertainty -hold 0.35 $macro_clock_pins
   estimate_parasitics -placement
   global_route -start_incremental
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
+  unset_clock_uncertainty -hold $macro_clock_pins
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_slow.rpt
 }

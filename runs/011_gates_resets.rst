@@ -150,6 +150,25 @@ checks the slow corner's setup, for example a hold margin at the SRAM clock
 pins in the placement-estimate repair, sized from the difference between the
 two estimates there (0.29 ns on run 010's A_DIN[46] path).
 
+That margin was then tried on the same database: 0.35 ns of hold uncertainty
+(0.3 ns above the constraints' 0.05 ns) at the 16 SRAM clock pins, hold repair
+on the placement estimate with both corners (651 endpoints, 524 buffers, 28 s),
+the uncertainty removed, and a fresh global route:
+
+==========================  =====================  ======================
+global-route estimate       before                 after the repair
+==========================  =====================  ======================
+hold WNS / TNS              -0.312 / -43.5 ns      -0.308 / -14.8 ns
+worst hold endpoint         slice-2 A_DIN[43]      u_record_out.beat[230]
+setup WNS / TNS             -1.410 ns (fresh GR)   -1.558 / -39.0 ns (fresh GR)
+==========================  =====================  ======================
+
+No SRAM data input is left among the worst five hold endpoints. The setup
+figures are those of a fresh global route with no setup repair after it, so
+they only bound the cost. The slow-corner routing session now repairs hold
+this way. What is left at the top of the hold list are the ``u_record_out.beat``
+registers, whose branch the two estimates also judge differently.
+
 The detailed route of run 011 was stopped in its second iteration to free
 the cores for run 012's. Not done in this record: any sign-off run of either
 layout.
