@@ -169,7 +169,35 @@ they only bound the cost. The slow-corner routing session now repairs hold
 this way. What is left at the top of the hold list are the ``u_record_out.beat``
 registers, whose branch the two estimates also judge differently.
 
+Run 012 was then routed from its global route without the SRAM clock-pin
+margin (the flow before that change): 0 router violations after 52 minutes,
+36 antenna nets repaired in one round and routed again to 0 violations and 0
+antennas. The final stage's own extraction (the sign-off rules, both corners
+loaded, so hold on ``ctl_clk`` paths is left out as in the flow's other
+shared sessions) against run 010's sign-off run:
+
+==========================  ======================  ======================
+item                        run 010 (sign-off)      run 012 (final stage)
+==========================  ======================  ======================
+setup WNS / TNS             -1.080 / -6.24 ns       -0.630 / -12.09 ns
+worst setup endpoints       u_record_out.rec_tdata  u_slice2.bist_fail, u_record_out.product_part
+recovery WNS                -1.670 ns               +1.959 ns
+hold WNS / TNS              -0.589 ns (slow)        -0.296 / -46.7 ns
+worst hold endpoints        u_slice3.entry_word     u_slice2 A_DIN
+core_clk spread, slow       1.957 ns                1.440 ns
+core_clk spread, fast       not read                0.800 ns
+utilization                 56.3%                   56% (3,314,790 um2)
+==========================  ======================  ======================
+
+The recovery miss is gone, and the slice-3 entry branch no longer sets the
+hold or the clock spread. Hold now misses at the SRAM data inputs, which the
+margin above is meant to repair, and setup on the BIST compare of slice 2 and
+the record-output multiplier, which the reset and clock changes did not touch.
+The clock spread (1.44 ns at slow) is still far from the 0.5 ns target after
+routing, against 0.675 ns on the placement estimate after the tree. No sign-off
+run of run 012 was made.
+
 The detailed route of run 011 was stopped in its second iteration to free
 the cores for run 012's. Not done in this record: any sign-off run of either
-layout.
+layout, and a routing run with the SRAM clock-pin margin.
 

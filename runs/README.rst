@@ -19,7 +19,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none  2.17 + 1.14 macros
 010   010_release_run        GDS, sign-off  -1.080   -6.24    -0.589    1        0     56.3% utilization
 011   011_gates_resets       global route   -0.161   -0.95    -1.021    1        none  56% utilization
-012   011_gates_resets       global route   -0.396   -4.04    -0.301    0        none  56% utilization
+012   011_gates_resets       routed, final  -0.630   -12.09   -0.296    0        none  56% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -33,6 +33,6 @@ corners loaded; run 009's figures are the final stage's own extraction at the
 slow corner after the ECO trial on run 006's layout. In run 010, recovery of the reset
 trees missed by a further -1.670 ns (-34.0 ns in all), outside the setup columns;
 its DRC is the deck's default without the extra rules. Runs 011 and 012 are trials
-of the tree and routing changes on run 010's netlist, read at global route and
-after the tree with the flow's own estimate; run 011's hold figure is that of
+of the tree and routing changes on run 010's netlist, read at global route (011) and
+after routing with the final stage's own extraction (012); run 011's hold figure is that of
 the slow-corner session with both corners loaded.

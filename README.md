@@ -17,8 +17,9 @@ it was continued twice after fixes to the routing stage, and its detailed route 
 past the overflow guard (one edge). Release 1.0 is not made. The misses stand in
 [signoff/pending](signoff/pending), and the flow changes that answer them (clock gates at
 their branches, reset trees of larger buffers, the scan_out port buffers and a refitted
-clock wire estimate) were tried in runs 011 and 012 up to global routing
-(runs/011_gates_resets.rst), with no sign-off run of them yet. The RTL is frozen at commit 4d524d1
+clock wire estimate) were tried in runs 011 and 012 (runs/011_gates_resets.rst). Run 012
+routed clean, and the final stage's own extraction reads setup -0.630 ns, recovery +1.959 ns
+and hold -0.296 ns (SRAM data inputs); no sign-off run of it was made. The RTL is frozen at commit 4d524d1
 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
