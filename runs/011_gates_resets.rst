@@ -195,7 +195,7 @@ margin above is meant to repair, and setup on the BIST compare of slice 2 and
 the record-output multiplier, which the reset and clock changes did not touch.
 The clock spread (1.44 ns at slow) is still far from the 0.5 ns target after
 routing, against 0.675 ns on the placement estimate after the tree. No sign-off
-run of run 012 was made.
+run of run 012 was made. The layout of run 012 is 012_final_route.png.
 
 The detailed route of run 011 was stopped in its second iteration to free
 the cores for run 012's. Not done in this record: any sign-off run of either
