@@ -15,7 +15,7 @@ export BUILD RTL_FILES
 
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final gds views signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route final gds views signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
 all: place
 
 # INPUT HASHES
@@ -43,8 +43,7 @@ $(eval $(call inputs,cts_fast,$(BUILD)/4_2_slow.odb $(SETUP) flow/cts.tcl script
 $(eval $(call inputs,cts,$(BUILD)/4_3_fast.odb $(SETUP) constraints/shift.sdc flow/cts.tcl scripts/clock_tree_report.tcl))
 $(eval $(call inputs,grt_slow,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,grt,$(BUILD)/5_1_slow.odb $(SETUP) flow/route.tcl))
-$(eval $(call inputs,route,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl))
-$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl))
+$(eval $(call inputs,route,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/detailed.tcl))
 $(eval $(call inputs,final,$(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
 
 # SYNTHESIS
@@ -115,19 +114,13 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 route: $(BUILD)/5_2_route.odb
+# Detailed route, then the ECO on its own extraction, in one session (flow/detailed.tcl): the router
+# routes the ECO's changes incrementally only in the session that routed the design. The database
+# before the ECO is kept as 5_2_detailed.odb.
 $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
-	ROUTE_STEP=detailed GLOBAL_ROUTE_LOG=$(LOGS)/5_1_grt.log INPUT=$(BUILD)/5_1_grt.odb SDC=constraints/func.sdc OUTPUT=$@ \
-	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
-
-# ECO
-# A repair of the routed database against its own extraction at both corners, after which the
-# design is routed again. It is not part of the sign-off chain: on run 006's layout it made setup
-# worse (-11.8 to -473 ns of TNS, run 009), since new nets take the wire load model in the repair
-# and the routing that follows changes every wire.
-eco: $(BUILD)/5_3_eco.odb
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	CORNERS="slow fast" INPUT=$(BUILD)/5_2_route.odb SDC=constraints/func.sdc OUTPUT=$@ \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	ROUTE_STEP=detailed GLOBAL_ROUTE_LOG=$(LOGS)/5_1_grt.log INPUT=$(BUILD)/5_1_grt.odb SDC=constraints/func.sdc \
+	  DETAILED_OUTPUT=$(BUILD)/5_2_detailed.odb OUTPUT=$@ \
+	  $(OPENROAD) flow/detailed.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # FINAL DATABASE, NETLIST, DEF, SDC AND SPEF
 # The flow's own report of the final stage is at the slow corner; sign-off times both.

@@ -672,8 +672,10 @@ pessimistic. Those sessions therefore leave hold on ``ctl_clk`` paths to a
 session with the fast corner alone, which repairs only those; both exceptions
 are flow settings and are not in the sign-off constraints. A shift-mode session
 then repairs hold at ``scan_clk``, where the resets reach their synchronizers
-with a minimum input delay of 0. The ECO stage repairs the routed design with
-its own extraction at both corners in the same way.
+with a minimum input delay of 0. The ECO at the end of the routing session
+repairs the routed design with its own extraction at both corners in the same
+order, and routes its changes incrementally in that session, since a new
+session cannot route a routed database incrementally (runs/009 and runs/013).
 
 Parasitic estimate
 ------------------

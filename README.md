@@ -73,14 +73,13 @@ scripts' platform files in `$FLOW_HOME`.
                      # check on it (21 minutes at commit 583ca06 in a fresh clone)
     make place       # synthesis to detailed placement, databases in build/mitosis_evp/
     make cts grt route final gds views
-                     # clock tree, global and detailed routing, final database, netlist,
+                     # clock tree, global and detailed routing with the ECO on the routed
+                     # layout's own extraction (flow/detailed.tcl), final database, netlist,
                      # SDC and SPEF, GDS, and the hand-off views in build/mitosis_evp/views/
                      # with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (about four hours)
     make views-bad   # the view read-back checks on broken copies, which must fail
-    make eco         # a repair of the routed database on its own extraction (not in the
-                     # sign-off chain, see runs/009_closure_trials.rst)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
@@ -103,5 +102,6 @@ at each corner.
   storage that the specification sizes: the 16-run addend queue of the feature store, the
   128-entry merge table and the per-label state of the labeler. Runs 001 to 003 give the
   counts.
-- The ECO stage is in the flow but not in the sign-off chain, since its only trial made the
-  routed timing worse (runs/009_closure_trials.rst).
+- The ECO on the routed layout runs in the detailed-routing session (flow/detailed.tcl). An ECO
+  in a session of its own made the routed timing worse once everything was routed again
+  (runs/009_closure_trials.rst), and cannot route incrementally (runs/013).
