@@ -49,3 +49,41 @@ routed the design, as the antenna rounds do. The ECO moved into that session:
 ``5_2_detailed.odb``, extracts both corners, repairs loads, setup and hold,
 legalizes the changed cells with the rest locked, and routes the changes in
 the same session, with antenna rounds after it.
+
+ECO in the routing session, on run 012
+--------------------------------------
+
+``flow/detailed.tcl`` of commit ffed0d6 from run 012's global route, on 7
+cores. The detailed route repeated run 012's to the violation (48,069 after
+the first pass, 0 at the end, 36 antenna nets in one round). The ECO then
+repaired 14 slew and 13 load misses (5 cells resized, 3 buffers), resized 94
+cells for setup and added 620 hold buffers, and its incremental route ended at
+0 violations and, after two antenna rounds (5 nets, then 1), 0 antennas, about
+45 minutes after the repair ended, its extraction included.
+
+=============================  ===================  ===================  ===================
+both corners, own extraction   before the ECO       ECO session, read    after routing
+                                                    after the repair     and extraction
+=============================  ===================  ===================  ===================
+setup WNS / TNS (slow)         -0.630 / -12.09 ns   -0.511 / -1.8 ns     -0.568 / -7.26 ns
+hold WNS / TNS                 -0.296 / -46.7 ns    +0.030               -0.006 / -0.008 ns
+slew and load misses           14 and 13            none read            9 and 9
+=============================  ===================  ===================  ===================
+
+Hold is closed to within 6 ps. Setup came out worse after routing than the
+session read it, and the worst endpoints moved (``u_slice1.acc[61]``
+-0.568 ns, ``u_slice2.bist_fail`` -0.476 ns, the scan enables of the
+``u_slice0`` slot clock gates -0.370 ns). The session's log shows why::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+Every net that the repair touched lost its extracted parasitics and took the
+wire load model, which has no wire. The hold buffers therefore looked free to
+the setup check, and a resized driver of a long net looked repaired
+(``_089203_``, ``sg13g2_nor3_2``, still at 2.76 ns of slew after the ECO).
+Buffering for setup found no estimate either (``RSZ-0075 makeBufferedNet
+failed``), and with the placement estimate loaded it crashed in
+``GlobalRouter::getPinGridPositions``; the ECO now repairs setup by sizing and
+pin swaps alone, loads the placement estimate ahead of the extraction so that
+touched nets take it, keeps 0.05 ns of setup margin in the hold repair, and
+runs two rounds.
