@@ -7,44 +7,55 @@ labels 8-connected objects run by run, folds each run into a feature entry, and 
 each finished object to the sort classifier as an eight-beat record. It is one flat
 block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-![routed layout, run 010](runs/010_final_route.png)
+![routed layout, run 013](runs/013_final_route.png)
 
-The block is **not signed off**. The last whole sign-off run is that of run 010, the first
-routed layout on the 56% outline of the specification (56.3% utilization, 5.994 mm2 die):
-`SIGNOFF FAIL`, with 25 checks passed, clocks failed, and slack, electrical, mutants and
-record open (runs/010_release_run.rst). Run 010 was not one uninterrupted `make signoff`:
-it was continued twice after fixes to the routing stage, and its detailed route ran by hand
-past the overflow guard (one edge). Release 1.0 is not made. The misses stand in
-[signoff/pending](signoff/pending), and the flow changes that answer them (clock gates at
-their branches, reset trees of larger buffers, the scan_out port buffers and a refitted
-clock wire estimate) were tried in runs 011 and 012 (runs/011_gates_resets.rst). Run 012
-routed clean, and the final stage's own extraction reads setup -0.630 ns, recovery +1.959 ns
-and hold -0.296 ns (SRAM data inputs); no sign-off run of it was made. The RTL is frozen at commit 4d524d1
+The block is **not signed off**. Release 1.0 is the routed layout of run 013 on the 56%
+outline of the specification (56.9% utilization, 5.994 mm2 die), built by `make signoff`
+with the flow of commit ffed0d6 (runs/013_route_eco.rst). Its sign-off run ends in
+`SIGNOFF FAIL`: 23 checks passed, among them LVS, IR drop, antennas, gatesim, equivalence and
+crossings; routing and DRC failed on metal patches that the routing session's extraction
+removed (28,661 Min_Area markers, 3 M2.b markers); slack, clocks, electrical and mutants stay
+open, with setup -0.213 ns (2 endpoints) and hold -0.125 ns (1 endpoint) left. Every miss is
+in [signoff/pending](signoff/pending) with its cause. The RTL is frozen at commit 4d524d1
 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 010 |
-| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 010 |
-| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 010 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-1.080 ns** (18 of 35,670 endpoints, TNS -6.24 ns); recovery **-1.670 ns** (49 endpoints) | sign-off run of run 010 |
-| hold, both modes, slow, typical and fast corners | 0 ns | **-0.589 ns** slow, -0.359 ns typical (slice-3 entry words), **-0.236 ns** fast (345 endpoints, SRAM data inputs); the same in shift mode | sign-off run of run 010 |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.22 mV (0.35%) at peak, 5.28 mV (0.44%) at 1.25 x; VSS 5.84 mV (0.49%), 7.30 mV (0.61%) | sign-off run of run 010 (113.5 mW) |
-| strap and via current density | 70% of the LEF limit | 34.8% (VSS Metal1 rail), 14.7% on TopMetal2 | `scripts/current_density.py` on run 010's IR files |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 010 |
-| placed instances | about 31,000 (estimate) | 104,749 without filler cells (13 macros and 104 antenna diodes included) | final DEF of run 010 |
-| utilization and die area | 56%; die at most 6.0 mm2 | 56.3%, 5.994 mm2 | floorplan check and sign-off run of run 010 |
+| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 013 |
+| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 013 |
+| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 013 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-0.213 ns** (2 of 35,670 endpoints, TNS -0.28 ns; slice-2 BIST compare, record output); recovery +2.0 ns; fast +2.03 ns, typical +1.36 ns | sign-off run of run 013 |
+| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.101 ns, typical **-0.014 ns**, fast **-0.125 ns** (1 endpoint, `u_record_out.beat[43]`); the same in shift mode | sign-off run of run 013 |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.21 mV (0.35%) at peak, 5.26 mV (0.44%) at 1.25 x; VSS 5.75 mV (0.48%), 7.19 mV (0.60%) | sign-off run of run 013 (112.7 mW) |
+| strap and via current density | 70% of the LEF limit | 39.9% (VSS Metal1 rail), 14.6% on TopMetal2 | `scripts/current_density.py` on run 013's IR files |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 013 |
+| placed instances | about 31,000 (estimate) | 105,957 without filler cells (13 macros and 105 antenna diodes included) | final database of run 013 |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | sign-off run of run 013 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
-In run 010's sign-off run the routed layout has no DRC marker (the kit's main rules; the extra
-rules were left out, as the command does at this size) and passes LVS, equivalence, the RTL
-comparison, crossings, routing, antennas, the grid and IR drop. The project's own checks passed on
-run 010: the floorplan check on the final database, the scan shift through all eight chains
-of its netlist, the four-state run and the current density. Mutants stay at 25 of 30 against
-26; why the five survivors are not caught is in signoff/pending. IR and current-density maps
-of run 010 are in runs/010_ir_drop.png and runs/010_current_density.png.
+In run 013's sign-off run the layout passes LVS, equivalence, the RTL comparison, crossings,
+antennas, the grid and IR drop. The router's checker finds 28,661 Min_Area markers on Metal2
+to Metal4 and 8 spacing markers, and the kit's main DRC rules 3 M2.b markers at the same
+places: the ECO extracts inside the routing session, which drops the router's patches
+(runs/013_route_eco.rst). The kit's extra rules were started once and ended by the OOM killer;
+they are not checked. Of the project's own checks on run 013, the scan shift through all eight
+chains, the four-state run and the current density passed, and the floorplan check failed one rule (three SRAM
+capture registers moved 124 to 169 um from their pins by the ECO). Mutants stay at 25 of 30
+against 26; why the five survivors are not caught is in signoff/pending. Run 013's worst paths
+are in runs/013_worst_paths.txt, and its IR and current-density maps in runs/013_ir_drop.png and
+runs/013_current_density.png. The current-density check passed on run 013's IR files.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layout, views and figures are those of run 013, made by
+`make signoff` in an empty build folder at 8 threads: synthesis to global routing at commit
+3e6cd36, then the routing stage, the final database, the GDS, the views and the sign-off run
+at commit ffed0d6, which changed only the routing stage's inputs (make reran that stage alone,
+by its input hashes). The flow files at the tag are those of ffed0d6. The release is **not
+signed off**: `SIGNOFF FAIL`, with routing, DRC, slack, clocks, electrical and mutants missed
+as listed above and in signoff/pending, and the kit's extra DRC rules not checked.
 
 ## Layout of the repository
 
@@ -80,6 +91,9 @@ scripts' platform files in `$FLOW_HOME`.
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (about four hours)
     make views-bad   # the view read-back checks on broken copies, which must fail
+    signoff run signoff/mitosis_evp_drc_extra.toml --only drc
+                     # the kit's extra DRC rules on the final GDS (over an hour and about
+                     # 9 GB; run it alone, not beside the sign-off run)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
