@@ -193,3 +193,18 @@ sign-off run and run 014. The kernel's OOM killer ended the maximal deck after
 60 minutes (8.3 GB), and the first sign-off run too (its process at 11.3 GB),
 so three jobs of that size do not fit in the machine's 47 GB together. The
 extra rules are not checked on this layout.
+
+Next
+----
+
+- Extract in a separate process inside the routing session: write the
+  database, run the extraction on that copy with ``exec openroad``, and read
+  the SPEF back, so that the routing session's wires keep their patches.
+- Keep the SRAM capture registers (``mem_data``) and the scan_out port buffers
+  out of the ECO (``set_dont_touch``), and limit the legalizer's displacement.
+- Load the placement estimate ahead of the extraction, so that nets the repair
+  touches are not judged with no wire, and keep setup margin in the hold
+  repair (the run 014 version above).
+- Build leaves of at most about 150 um on the slice-3 entry branch, and look at
+  the record-output beat branch, which is clocked 0.5 ns after the slice-6
+  entry registers.
