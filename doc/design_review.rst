@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice before design work. Each finding below is a failing
 case worked through the plan, with its severity, the fix that the
-specification (doc/plan.rst) now carries, and the bench run or flow run that
-covers it. Bench runs are named by their plusargs.
+specification (Mitosis-EVP specification) now carries, and the bench run or
+flow run that covers it. Bench runs are named by their plusargs, and figures
+name the run that gave them.
 
 First review
 ------------
@@ -44,7 +45,8 @@ First review
      - Legal stream stated per window (w + 48 port cycles), queue sized from
        it, absorbs folded into the survivor's run update, closing reads ahead
        of queued work.
-     - ``+test=latency`` with a merge burst beside the closing object
+     - ``+test=latency`` with a merge burst beside the closing object (50
+       cycles against 96 in the sign-off run of run 013)
    * - R4
      - With a register on ``ctl_clk_en`` the block's ctl_clk rises one core
        cycle after the AXI4-Lite master's clock, leaving 0.5 ns of a 6.6 ns
@@ -69,13 +71,15 @@ First review
        (SLVERR otherwise), MEN and BIST_MEN low around BIST_EN changes, table
        initialization again after BIST.
      - ``+test=mbist`` (refused start mid-stream, then BIST, then a clean
-       stream)
+       stream), also on the routed netlist (sign-off gate-level simulation,
+       run 013)
    * - R7
      - Arms starting at lines 2^30-2 and 1 merge; a plain minimum keeps line 1
        and every converted y moment is wrong.
      - serious
-     - First line merged by age against the current line; line counter
-       writable over AXI4-Lite while the stream is idle.
+     - First line merged by age against the current line. The line counter
+       is writable over AXI4-Lite while the stream is disabled and the
+       pipeline idle.
      - ``+test=wrap``
    * - R8
      - A core reset at beat 3 withdraws ``rec_tvalid``, and the classifier
@@ -88,15 +92,25 @@ First review
      - Four facing pairs with every halo need about 1,570 um of core height;
        a lower outline over-fills the channels.
      - minor
-     - Channel defined as 90 um of rows between 20 um halos; the column turns
-       R90 across the east half if the core is too low.
-     - floorplan check in CI; first placement run record
+     - Channel defined as 24 rows (90.72 um) between 20 um halos. The column
+       turns R90 across the east half if the core is too low. On the fixed
+       outline it stands upright (1,536.3 um tall in run 013, in a core of
+       2,128.1 um).
+     - floorplan check in CI, whose channel and halo rules passed on run
+       013's final database, and the run 001 record
    * - R10
      - The plan left 1.4 ns after clock to DOUT; with the worst macro, OCV,
        uncertainty and setup about 1.2 ns is left.
      - minor
-     - DOUT goes straight into a flop at the macro.
-     - placed timing at the slow corner
+     - DOUT goes straight into a flop at the macro. The flow puts each
+       capture register in front of its pin after global placement, and the
+       floorplan check holds every DOUT load within 50 um of its pin. This
+       was not kept in run 013. Its routing-session ECO resized three capture
+       registers, legalization moved them 75 to 169 um from their pins, and
+       the check failed on the final database. Run 013's flow did not keep
+       capture registers out of the ECO.
+     - placed timing at the slow corner, and the floorplan check (failed in
+       run 013)
 
 Second review
 -------------

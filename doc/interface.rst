@@ -3,7 +3,7 @@ Mitosis-EVP interface
 
 This is what is seen at the ports and registers of ``mitosis_evp``. The
 arithmetic, the record format and the reset rules are in the specification
-(doc/plan.rst).
+(Mitosis-EVP specification).
 
 Ports
 -----
@@ -58,8 +58,9 @@ protocol; the content of that line is then undefined and the block recovers at
 the next line.
 
 ``pix_tready`` is high when the core is out of reset, initialization has ended,
-``CTRL.STREAM_EN`` is 1 and no BIST runs, except in the cases below. A beat is
-taken when ``pix_tvalid`` and ``pix_tready`` are both high.
+``CTRL.STREAM_EN`` is 1 and no BIST runs, except in the 16 cycles after the
+last beat of each line and in the cases below. A beat is taken when
+``pix_tvalid`` and ``pix_tready`` are both high.
 
 ====================================== =============================================================
 case                                   outcome
@@ -86,9 +87,9 @@ consecutive and a new record starts at most every 8 cycles.
 Registers
 ---------
 
-Byte addresses on 16 bits, 32-bit registers. Accesses other than whole
-aligned words to an unmapped address end with SLVERR. ``axil_wstrb`` is honoured
-in the coefficient window and ignored (all bytes written) elsewhere.
+Byte addresses on 16 bits, 32-bit registers. An access to an address that is
+not word-aligned, or that names no register, ends with SLVERR. ``axil_wstrb`` is
+honoured in the coefficient window and ignored (all bytes written) elsewhere.
 
 ======== ============= ====== ===============================================================
 address  name          access fields
@@ -122,28 +123,46 @@ Macro index for BIST: 0 ``u_ff_coef0``, 1 ``u_ff_coef1``, 2 ``u_line_buf``,
 Requests that meet
 ------------------
 
-==================================================== =====================================================
-requests                                             outcome
-==================================================== =====================================================
-AXI4-Lite read and write pending in the same cycle    the write is done first; the read returns the new
-                                                     value
-coefficient write while the stream reads the macro   the write waits for a cycle without a column read
-                                                     (line blanking) and is then done; ``axil_bvalid``
-                                                     follows it. A read of the window waits likewise
-coefficient access during a core reset               SLVERR, nothing written
-``LINE_COUNT`` write while ``STATUS.IDLE`` is 0 or    SLVERR, nothing written
-``STREAM_EN`` is 1
-``THRESHOLD`` or ``SEG_CHANNEL`` write mid-line       taken by the core at the next line start
-BIST start while ``STREAM_EN`` is 1 or ``IDLE`` is 0   SLVERR, BIST does not start
-BIST start while BIST runs                           SLVERR
-``STREAM_EN`` set while BIST runs                    stored; ``pix_tready`` rises after BIST and the
-                                                     table initialization
-coefficient access while BIST runs                   SLVERR, nothing written
-core reset before a coefficient access is done       SLVERR
-write to a read-only register                        OKAY, ignored
-closing read against queued operations of other      the closing read goes first; a closing label never
-labels                                               has queued operations of its own
-run operation or absorb against a full queue         the operation is dropped, the survivor's dropped
-                                                     flag is set, ``ERR_DROP`` counts it
-no free label at a new run                           the run is lost, ``ERR_LOST`` counts it
-==================================================== =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - AXI4-Lite read and write pending in the same cycle
+     - The write is done first, and the read returns the new value.
+   * - Coefficient write while the stream reads the macro
+     - The write waits for a cycle without a column read (line blanking) and
+       is then done, and ``axil_bvalid`` follows it. A read of the window
+       waits likewise.
+   * - Coefficient access that starts during a core reset
+     - SLVERR, nothing written.
+   * - Core reset during a coefficient read
+     - SLVERR.
+   * - Core reset during a coefficient write
+     - The write is done and answered OKAY, because the coefficient handshake
+       runs on the control reset.
+   * - ``LINE_COUNT`` write while ``STATUS.IDLE`` is 0, ``STREAM_EN`` is 1 or
+       the core is in reset
+     - SLVERR, nothing written.
+   * - ``THRESHOLD`` or ``SEG_CHANNEL`` write mid-line
+     - Taken by the core at the next line start.
+   * - BIST start while ``STREAM_EN`` is 1, ``STATUS.IDLE`` is 0 or the core
+       is in reset
+     - SLVERR, BIST does not start.
+   * - BIST start while BIST runs
+     - SLVERR.
+   * - ``STREAM_EN`` set while BIST runs
+     - Stored. ``pix_tready`` rises after BIST and the table initialization.
+   * - Coefficient access while BIST runs
+     - SLVERR, nothing written.
+   * - Write to a read-only register
+     - OKAY, ignored.
+   * - Closing read against queued operations of other labels
+     - The closing read goes first. A closing label never has queued
+       operations of its own.
+   * - Run operation or absorb against a full queue
+     - The operation is dropped, the survivor's dropped flag is set and
+       ``ERR_DROP`` counts it.
+   * - No free label at a new run
+     - The run is lost and ``ERR_LOST`` counts it.

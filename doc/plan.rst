@@ -8,9 +8,9 @@ every pixel for flat field, smooths and thresholds one selected channel, labels
 each finished object east to the sort classifier as an eight-beat record. It is
 one flat block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-This document is the specification. Ports and registers are listed in the
-interface description (doc/interface.rst), and the findings of the plan reviews
-in doc/design_review.rst.
+Ports and registers are specified in the interface description (Mitosis-EVP
+interface), and the findings of the plan reviews are kept in the design review
+(Design review).
 
 Normal operation
 ----------------
@@ -192,7 +192,7 @@ colliding read data is never used.
 On ``u_label_mem`` a read and a write of one address never meet: word c is read
 when the current column is c - 2 or earlier, and written when the current
 column is c plus the decision latency, so the read address always leads the
-write address by at least three. The bench asserts it on the macro pins.
+write address by at least three. An assertion in the labeler checks it.
 
 Decision
 ~~~~~~~~
@@ -375,7 +375,7 @@ total                                92
 
 The budget of 96 leaves 4 cycles at the bound of the legal stream. The latency
 run measures the figure with a merge burst beside the closing object: 50 cycles
-on the RTL of commit 94c96af.
+in the sign-off run of run 013, on the RTL of commit 4d524d1.
 
 Records leave at most one every 8 cycles. With ``rec_tready`` low the closing
 labels wait in the pending-close vector, and when the pool runs out new runs
@@ -422,8 +422,11 @@ ctl_rst_n    4 ctl_clk cycles           Clears the registers and counters of
 The rules at the ports:
 
 * No port accepts a transfer while the logic behind it is in reset. During a
-  core reset ``pix_tready`` is low, and a coefficient access ends with SLVERR.
-  During a control reset every AXI4-Lite ready is low.
+  core reset ``pix_tready`` is low, and a coefficient access that starts then
+  ends with SLVERR. A coefficient read that a core reset overlaps also ends
+  with SLVERR. A coefficient write already under way is completed and answered
+  OKAY, because the coefficient handshake runs on the control reset. During a
+  control reset every AXI4-Lite ready is low.
 * A core reset during a record does not leave a short packet. The record
   output stage finishes the open record with filler beats, each all ones,
   ``rec_tlast`` on the eighth beat, and is reset only after that.
@@ -496,15 +499,17 @@ On the core of run 003 (2,688 x 2,067.66 um) that is 59.3% utilization. At
 2,766.7 x 2,128.1 um (5,764 sites by 563 rows) and, with the present margins,
 a die of 2,786.9 x 2,150.8 um. That outline is the one to join the limits.
 
-The plan estimated about 31,000 placed instances. The design is nearly three
-times that, and ``MOMENT_CHANNELS`` is already at the lower accepted figure,
-so the lever that the plan names is used up. Most of the excess is flop
-storage that this specification sizes: the addend queue of 16 runs (16 x 338
-bits), the 128-entry merge table and the per-label state of the labeler
-(about 4,400 flops together with their pickers), and the pipeline of four
-flat-field multipliers. The cell count stays within the size bar of the
-locked limits (1.5 x 62,000 logic cells). We record the figure as a miss
-against the estimate, not as a change of the estimate.
+The plan estimated about 31,000 placed instances. Run 013 has 105,957
+instances without filler cells (the 13 macros and 105 antenna diodes
+included), about 3.4 times the estimate. ``MOMENT_CHANNELS`` is already at
+the lower accepted figure, so the lever that the plan names is used up. Most
+of the excess is flop storage that this specification sizes: the addend
+queue of 16 runs (16 x 338 bits), the 128-entry merge table and the per-label
+state of the labeler (about 4,400 flops together with their pickers), and the
+pipeline of four flat-field multipliers. The cell count stays within the size
+bar of the locked limits: run 013's sign-off run counts 76,131 logic cells,
+buffers and ties aside, against at most 93,000 (1.5 x 62,000). We record the
+figure as a miss against the estimate, not as a change of the estimate.
 
 Peak workload
 -------------
@@ -530,23 +535,39 @@ The outline is 1.3:1, long side west to east, at 56% utilization, and it is
 fixed since RTL freeze. The routed design of run 006 holds 2.155 mm2 of cells
 and 1.143 mm2 of macros, so 56% needs 5.889 mm2 of core: 5,764 sites by 563
 rows, 2,766.7 x 2,128.1 um. With margins of 21 sites and 3 rows the die is
-2,786.9 x 2,150.8 um, 5.994 mm2, within the 6.0 mm2 goal of the limits. The
-feature column needs 4 x 368 + 3 x 20 = 1,532 um of height, so it stands
-upright. Before the clock tree the placed utilization is lower (51.5% on the
-trial placement of run 009), since the tree, hold and repair buffers grew the
-cell area by about a fifth in run 006; the floorplan check allows 48% to 58%
-before the tree and 54% to 58% after it. Data flows
-west to east: pixel pins on the west edge within the flat-field channel, record
-pins at mid-height on the east edge, control, clock, reset and test pins on the
-south edge. The seven feature macros and ``u_pix_delay`` form one column of
-four facing pairs at the east side (upper macro R0 with pins down, lower MX
-with pins up, 20 um halos, a 90 um channel of rows between), and each channel
-holds the slices of its pair. West of them: the flat-field pair at the north,
-one halo off the west edge so that a 30 um corridor carries the nets that run
-south past it,
-``u_equiv_mem`` facing down and ``u_line_buf`` with ``u_label_mem`` facing up
-around the middle region (smoothing, run detection, labeler, run sums), and
-control, BIST and the clock root along the south.
+2,786.9 x 2,150.8 um, 5.994 mm2, within the 6.0 mm2 goal of the limits. Run
+013 has this outline, and its routed cells (2.208 mm2 in its sign-off run) and
+macros fill the core to 56.9%. Before the clock tree the placed utilization is
+lower (51.5% on the trial placement of run 009), since the tree, hold and
+repair buffers grew the cell area by about a fifth in run 006. The floorplan
+check allows 48% to 58% before the tree and 54% to 58% after it.
+
+Data flows west to east. The pixel pins lie on the west edge within the
+flat-field channel, the record pins within 100 um of mid-height on the east
+edge, and the control, clock, reset and test pins on the south edge, with the
+clocks and resets within 30 um of its middle, the AXI4-Lite pins west of them
+and the test pins east of them. Pins are on Metal3 on the west and east edges
+and on Metal2 on the south edge.
+
+The seven feature macros and ``u_pix_delay`` form one column of four facing
+pairs at the east side, 60 um in from the core's east edge (upper macro R0 with
+pins down, lower MX with pins up, 20 um halos, a channel of 24 rows, 90.72 um,
+between). A 256x64 macro is 118.78 um high, so a pair takes
+2 x 118.78 + 2 x 20 + 90.72 = 368.3 um. The pairs stand at least one halo
+apart, and each channel is aligned to the rows, so the column needs about
+4 x 368.3 + 3 x 20 = 1,533 um against a core height of 2,128.1 um, and it
+stands upright. In run 013 it spans 1,536.3 um (y = 602.1 to 2,138.4 um), with
+21.1 um between pairs. The flow puts no region or fence on the
+``evp_feature_slice`` instances, so the placer decides where they go. In run
+013 only 8% to 18% of each slice's named cells lie in its own pair's channel.
+Slices 0 to 4 sit mostly west of the column, and slices 5 and 6 mostly south
+of it.
+
+West of the column are the flat-field pair at the north, one halo off the
+core's west edge so that a 30 um corridor carries the nets that run south past
+it, ``u_equiv_mem`` facing down and ``u_line_buf`` with ``u_label_mem`` facing
+up around the middle region (smoothing, run detection, labeler, run sums), and
+control, BIST and the clock root in a strip of about 150 um along the south.
 
 The channel mouths on the column's west side are the crowded part of the
 routing, because the slices' SRAM data crosses them on Metal3 and Metal5 to
@@ -558,19 +579,23 @@ Each SRAM output bit drives its capture register, and a macro output may drive
 readers (``u_ff_coef1`` A_DOUT[60] drove 144 fF in run 006), so the flow puts
 every capture register in the first rows in front of its pin after global
 placement, and the long wire comes after the register, which has a whole
-cycle for it. The floorplan check holds every load of a DOUT pin within 50 um
-of the pin.
+cycle for it (768 registers in run 013). The floorplan check holds every load
+of a DOUT pin within 50 um of the pin. On run 013's final database that rule
+failed. The ECO in the routing session resized three capture registers, and
+legalization moved them 75 to 169 um from their pins, since run 013's ECO
+did not keep capture registers out of its repair.
 
 Power grid
 ----------
 
-Signals use Metal1 to TopMetal1, and TopMetal2 carries power only. Metal1
-follow-pin rails, TopMetal1 straps north to south, TopMetal2 straps west to
-east, Metal5 straps over every macro joined to its VDD!, VDDARRAY! and VSS!
-pins, and TopMetal2 tap landings at five feed points per rail (three north, two
-south). The static drop limit is 1.6% at the peak-workload power (2% at 1.25
-times that power), and strap and via current density at most 70% of the
-technology LEF's limit at 1.25 times that power.
+Signals use Metal1 to TopMetal1, and TopMetal2 carries power only. The grid
+has Metal1 follow-pin rails (0.44 um), TopMetal1 straps north to south,
+TopMetal2 straps west to east, Metal5 straps (3 um every 20 um) over every
+macro joined to its VDD!, VDDARRAY! and VSS! pins on Metal4 and to the
+TopMetal1 straps above, and TopMetal2 tap landings at five feed points per
+rail (three north, two south). The static drop limit is 1.6% at the
+peak-workload power (2% at 1.25 times that power), and strap and via current
+density at most 70% of the technology LEF's limit at 1.25 times that power.
 
 The straps are sized from a first estimate of 60 mW at 1.2 V (50 mA a rail),
 to be replaced by the peak-workload power. TopMetal1 straps of 5 um and
@@ -579,10 +604,18 @@ for each net. With feeds from both edges the grid's own drop is about 1 mV, the
 spreading from five taps about 2 mV, and the via stacks and rails below 1 mV,
 against 19.2 mV allowed. At 1.25 times the estimate a tap carries 16 mA, a fifth
 of what a 10 um TopMetal2 strap carries at 70% of its limit. These are hand
-estimates. The sign-off IR run of the routed design (run 006, 112.7 mW on the
-peak workload) gives a static drop of 4.09 mV at that power, 5.12 mV (0.43%)
-at 1.25 times, and the worst strap or via carries 26.6% of the technology
-LEF's limit at 1.25 times (a Metal1 rail).
+estimates. The sign-off IR run of run 013 (112.7 mW on the peak workload, with
+activity from a simulation without cell delays) gives these static drops:
+
+==== ================= ==================
+rail at peak power     at 1.25 x peak
+==== ================= ==================
+VDD  4.21 mV (0.35%)   5.26 mV (0.44%)
+VSS  5.75 mV (0.48%)   7.19 mV (0.60%)
+==== ================= ==================
+
+At 1.25 times that power the worst strap or via of run 013 carries 39.9% of the
+technology LEF's limit (a VSS Metal1 rail), and TopMetal2 at most 14.6%.
 
 Each landing is a TopMetal2 stub from its rail's outermost strap to the die
 edge, and the block pin is that stub. In run 006 VDD had the outer strap at
@@ -600,8 +633,9 @@ Clock tree
 One tree carries ``core_clk`` from ``u_clock_mux`` to every register, clock
 gate and SRAM. Liberty's fanout limit of 8 holds on clock nets too, so leaf
 clusters and clock-gate clusters take at most eight sinks (100 um and 200 um
-across), with buffers at most 200 um apart. The tree builder would put the 17
-SRAM clock pins on a macro tree balanced apart from the registers, so the flow
+across), with buffers at most 200 um apart. The tree builder would put the 16
+SRAM clock pins (ten single-port macros and both ports of three two-port
+macros) on a macro tree balanced apart from the registers, so the flow
 takes them off before the tree and then drives each SRAM from a buffer of its
 own, fed by the net that feeds the nearest ungated leaf buffer. The SRAMs are
 thus clocked like the registers around them, one level down.
@@ -617,8 +651,9 @@ branch root behind it at the gate's registers. The sg13g2_slgcp_1 is a weak
 driver, and in run 010 the slice-3 entry gate sat 318 um from its only load and
 gave 1.07 ns with 0.95 ns of slew after routing. After the tree, every gate
 whose loads lie more than 30 um away is therefore moved to the mean of its
-loads before legalization. The enable net takes the longer wire, since it has a
-whole cycle.
+loads before legalization, and once more to the mean of its legalized loads,
+since legalization can push a gate and its branch root apart. The enable net
+takes the longer wire, since it has a whole cycle.
 
 The resets are not on the tree, but they reach every register. Their fanout
 trees come from placement repair, built of sg13g2_buf_1, and after routing
@@ -655,9 +690,25 @@ earlier or later by that difference and has a load to spare. On the trial tree
 that moved 45 of the 448 gates and gave 3.14 to 4.02 ns (spread 0.88 ns, the
 control registers within 0.06 ns of the mean). The remaining spread comes from
 ungated leaf clusters, which this step does not move, and from one slice
-branch with no tree net within reach; it misses the 0.5 ns target.
+branch with no tree net within reach; it misses the 0.5 ns target. In run 013
+the step moved 35 of the 448 gates, ``u_ctl_gate`` among them.
+
 ``scripts/clock_tree_report.tcl`` writes the insertion delay and skew of each
-clock at each corner; the release run's figures are in its run record.
+clock at each corner. These are run 013's ``core_clk`` figures over its 16,680
+register and clock-gate pins at the slow corner, as OpenSTA's latencies with
+the 5% derates:
+
+===================================== ============== ========================
+database                              latency (ns)   skew (ns)
+===================================== ============== ========================
+after the tree, placement estimate    2.665 to 3.438 0.675 rising, 0.756 falling
+final layout, extracted               2.559 to 3.976 1.333 rising, 1.371 falling
+===================================== ============== ========================
+
+Run 013 thus meets the insertion target and misses the skew target. Its
+sign-off run holds the port registers of ``core_clk`` to 0.5 ns, and they
+spread 0.508 ns at the slow corner (``u_record_out.out_tail``, 3.411 ns against
+a mean of 2.903 ns).
 
 Repair with two corners
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -672,10 +723,30 @@ pessimistic. Those sessions therefore leave hold on ``ctl_clk`` paths to a
 session with the fast corner alone, which repairs only those; both exceptions
 are flow settings and are not in the sign-off constraints. A shift-mode session
 then repairs hold at ``scan_clk``, where the resets reach their synchronizers
-with a minimum input delay of 0. The ECO at the end of the routing session
-repairs the routed design with its own extraction at both corners in the same
-order, and routes its changes incrementally in that session, since a new
-session cannot route a routed database incrementally (runs/009 and runs/013).
+with a minimum input delay of 0.
+
+The ECO runs at the end of the detailed-routing session (``flow/detailed.tcl``),
+since a new session cannot route a routed database incrementally (runs 009 and
+013). It extracts the routed layout as sign-off does, at both corners, and
+repairs in the same order: slews and loads, then setup, then hold with setup
+in view. Cells that the repair left alone are locked while the changed ones
+are legalized, and the changes are routed incrementally in the same session,
+with at most two antenna rounds after them. With both corners loaded, the ECO
+leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
+it. In run 013 the ECO took setup from -0.709 to
+-0.213 ns and hold from -0.271 to -0.125 ns on its own extraction (93 cells
+resized for setup, 430 hold buffers). Three faults of the ECO showed in
+run 013:
+
+- The extraction ran inside the routing session, which drops the router's
+  patches from every wire, and the incremental route restored them only on the
+  nets it rerouted. The sign-off run found 28,661 Min_Area and 8 Metal2 spacing
+  markers, and the DRC deck 3 M2.b markers.
+- Nets that the repair touched lost their extracted parasitics and took the
+  wire load model, which has no wire (``EST-0027`` in the session's log), and
+  buffering for setup failed on the routed layout (``RSZ-0075``).
+- The repair resized three SRAM capture registers, which legalization then
+  moved away from their pins (`Floorplan`_).
 
 Parasitic estimate
 ------------------
@@ -715,6 +786,6 @@ RTL freeze
 The RTL is frozen at commit 4d524d1, the last change that the first routed
 pass called for (the record stage's reset in test mode, found by the scan
 shift simulation). Coverage over the 12 bench runs is 99.2% of lines and 98.5%
-of branches, with no exclusion, and runs in CI. From here on an RTL change
-needs a reason from a report, a review row or a failing test, written in its
-commit and in runs/.
+of branches in the sign-off run of run 013, with no exclusion, and coverage
+runs in CI. From here on an RTL change needs a reason from a report, a review
+row or a failing test, written in its commit and in runs/.
