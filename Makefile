@@ -43,7 +43,7 @@ $(eval $(call inputs,cts_fast,$(BUILD)/4_2_slow.odb $(SETUP) flow/cts.tcl script
 $(eval $(call inputs,cts,$(BUILD)/4_3_fast.odb $(SETUP) constraints/shift.sdc flow/cts.tcl scripts/clock_tree_report.tcl))
 $(eval $(call inputs,grt_slow,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl))
 $(eval $(call inputs,grt,$(BUILD)/5_1_slow.odb $(SETUP) flow/route.tcl))
-$(eval $(call inputs,route,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/detailed.tcl))
+$(eval $(call inputs,route,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/detailed.tcl flow/extract.tcl))
 $(eval $(call inputs,final,$(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
 
 # SYNTHESIS

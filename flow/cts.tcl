@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 if {$::env(CTS_STEP) eq "tree"} {
   # MACRO CLOCK PINS
-  # The tree builder would give the 17 SRAM clock pins a macro tree of their own, balanced apart from
+  # The tree builder would give the 16 SRAM clock pins a macro tree of their own, balanced apart from
   # the registers. They are taken off the clock net here and hung on the register tree afterwards.
   set macro_clock_pins {}
   foreach inst [$block getInsts] {

@@ -29,9 +29,46 @@ proc eco_report {name} {
 }
 
 # PARASITICS OF THE ROUTED LAYOUT
-# Both corners, as sign-off extracts (flow/setup.tcl, extract_signoff).
-extract_signoff $::env(BUILD)/route_eco_before.spef
+# Both corners, as sign-off extracts, from a copy of the database in a process of its own, since
+# extract_parasitics would take the router's patches off this session's wires. Nets that the repair
+# makes or changes take the placement estimate instead of no wire at all (EST-0027 on run 013).
+proc extract_apart {name} {
+  set database $::env(BUILD)/route_eco_$name.odb
+  set spef $::env(BUILD)/route_eco_$name.spef
+  write_db $database
+  exec env INPUT=$database SPEF=$spef CORNERS=slow openroad -no_init -no_splash -exit flow/extract.tcl \
+    > $::env(BUILD)/logs/5_2_extract_$name.log 2>@1
+  file delete $database
+  estimate_parasitics -placement
+  read_signoff_spef $spef
+}
+
+extract_apart before
 eco_report before
+
+# KEPT OUT OF THE REPAIR
+# The SRAM capture registers stay beside their DOUT pins, which sizing and legalization undid on
+# run 013 (75 to 169 um). They are released for hold repair, which stops with RSZ-3009 where it
+# would buffer behind a register that it may not touch.
+set capture_registers {}
+set capture_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lappend capture_nets $net
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend capture_registers [$load getInst]
+      }
+    }
+  }
+}
+foreach object [concat $capture_registers $capture_nets] {
+  $object setDoNotTouch 1
+}
+puts "ECO keeps [llength $capture_registers] capture registers"
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -41,17 +78,66 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Loads and slews first: the router detours some nets well beyond their global route (run 010:
 # 1.6 to 2.1 mm over spans of 200 to 480 um), and the weak drivers of those nets set the worst setup
-# paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup, with sizing and
-# buffering only: sizing alone took run 012's extracted setup TNS from -12.09 to -1.81 ns (94
-# cells, in a trial session). Then hold with setup in view. Nets that the repair makes take the
-# placement estimate; the others keep their extracted parasitics. The incremental global route
-# gives the new and changed nets their guides.
+# paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing and pin
+# swaps only, since buffering fails on the routed database (RSZ-0075, or a crash in
+# GlobalRouter::getPinGridPositions). Then hold, keeping a setup margin. The incremental global
+# route gives the new and changed nets their guides.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_last_gasp
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -max_buffer_percent 5
+
+# DRIVERS OF THE REMAINING LOAD AND SLEW MISSES
+# repair_design judges each net by the placement estimate, so a routed net that the extraction
+# finds over its limit is left as it is (run 013: 2 slew and 15 load misses up to 348 fF). The
+# drivers of those nets get the next larger size of their cell instead. Capture registers stay.
+proc size_up_violators {} {
+  tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators -digits 3}
+  set sized 0
+  foreach line [split $checks "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $pin] != 1} continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} [get_property $cell ref_name] -> family size]} continue
+    set larger {}
+    foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+      if {[regexp "^${family}_(\[0-9\]+)\$" [get_name $lib_cell] -> other] && $other > $size &&
+          [get_name $lib_cell] ni $::dont_use && ($larger eq "" || $other < [lindex $larger 0])} {
+        set larger [list $other [get_name $lib_cell]]
+      }
+    }
+    if {$larger eq ""} continue
+    replace_cell $cell [lindex $larger 1]
+    incr sized
+  }
+  return $sized
+}
+for {set round 0} {$round < 3} {incr round} {
+  set sized [size_up_violators]
+  puts "ECO sized up $sized drivers of load and slew misses"
+  if {!$sized} break
+  read_signoff_spef $::env(BUILD)/route_eco_before.spef
+}
+
+
+# Each net that the repair touches falls back to the placement estimate, which misses the router's
+# detours: sizing that closed setup in the estimate left -0.29 ns against the extraction on run
+# 013's database. The extraction is read again between rounds.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  read_signoff_spef $::env(BUILD)/route_eco_before.spef
+  puts "ECO setup round $round"
+  report_worst_slack -max -digits 3
+}
+foreach object [concat $capture_registers $capture_nets] {
+  $object setDoNotTouch 0
+}
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.05 -max_buffer_percent 5
 
 # Cells that the repair left alone stay where they are.
 foreach inst [$block getInsts] {
@@ -98,7 +184,7 @@ for {set round 0} {$round < 2} {incr round} {
 check_antennas -report_file $::env(BUILD)/reports/route_eco_antennas.txt
 
 # PARASITICS AFTER THE ECO
-extract_signoff $::env(BUILD)/route_eco_after.spef
+extract_apart after
 eco_report after
 
 write_db $::env(OUTPUT)

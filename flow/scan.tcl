@@ -44,6 +44,23 @@ if {$::env(SCAN_STEP) eq "replace"} {
   # half, in bands of 20 um taken in alternate directions, so both ends lie near the test pins.
   set chains 8
   set band 20.0
+
+  # PORT BUFFERS
+  # Each scan port gets a buffer of its own, placed inside the core in front of its pin and
+  # legalized by detailed placement.
+  proc port_buffer {block bterm name} {
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set margin 10000
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+  }
   set flops {}
   # Timing-driven placement sizes some scan flops up to sg13g2_sdfrbp_2, so every size is stitched.
   foreach inst [$block getInsts] {
@@ -80,7 +97,10 @@ if {$::env(SCAN_STEP) eq "replace"} {
     if {[$scan_in getNet] eq "NULL"} {
       $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
     }
-    set previous [$scan_in getNet]
+    set buffer [port_buffer $block $scan_in scan_in_buffer_$chain]
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm X] connect $previous
     foreach inst $order {
       set scan_data [$inst findITerm SCD]
       $scan_data disconnect
@@ -88,25 +108,27 @@ if {$::env(SCAN_STEP) eq "replace"} {
       set previous [[$inst findITerm Q] getNet]
     }
 
-    # scan_out leaves its tie cell for the last flop's Q net. The port buffer of global placement
-    # stays in front of the port: run 010 connected scan_out[3] and [4] straight to their flops.
+    # scan_out leaves its tie cell for a port buffer fed by the last flop. buffer_ports passes over
+    # tied outputs, so without this buffer the port sits on a Q net that also feeds logic (run 013,
+    # scan_out[3] and [4]).
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set port_input $scan_out
-    set driver [[$scan_out getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-      set port_input [[$driver getInst] findITerm A]
-    }
-    set old_net [$port_input getNet]
-    $port_input disconnect
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
     set drivers [$old_net getITerms]
     if {[llength $drivers] == 1} {
       set tie [[lindex $drivers 0] getInst]
       if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
         odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old_net
       }
     }
-    $port_input connect $previous
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+    set buffer [port_buffer $block $scan_out scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    [$buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
 
     puts "SCAN chain $chain: [llength $order] flops"
     puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"

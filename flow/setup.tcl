@@ -70,7 +70,8 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 }
 
 # CELLS KEPT OUT OF REPAIR
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
 
 # CONSTRAINTS
 # A constraint that matches nothing stops the flow.
@@ -98,8 +99,10 @@ unset_case_analysis [get_ports scan_en]
 # As sign-off extracts: the kit's OpenRCX rules with its cut resistances, and the capacitance scaled
 # by 1.12 at the slow corner and 0.88 at the fast one. The database's own cut values are put back,
 # so a database written later keeps them. Each loaded corner reads its copy of the SPEF.
-proc extract_signoff {spef} {
-  global corners
+# extract_parasitics takes the router's patches off every wire of the session's database (run 013,
+# 28,661 Min_Area markers), so a session that goes on to write a routed database extracts a copy of
+# it in another process (flow/extract.tcl).
+proc write_signoff_spef {spef} {
   set tech [ord::get_db_tech]
   set saved {}
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
@@ -116,10 +119,19 @@ proc extract_signoff {spef} {
     $cut setResistance $ohms
   }
   write_spef $spef
+}
+
+proc read_signoff_spef {spef} {
+  global corners
   set scales [dict create slow 1.12 fast 0.88]
   foreach corner $corners {
     set copy [file rootname $spef]_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $scales $corner] PF/" $spef > $copy
     read_spef -corner $corner $copy
   }
+}
+
+proc extract_signoff {spef} {
+  write_signoff_spef $spef
+  read_signoff_spef $spef
 }

@@ -1,0 +1,2 @@
+source flow/setup.tcl
+write_signoff_spef $::env(SPEF)
