@@ -581,9 +581,10 @@ every capture register in the first rows in front of its pin after global
 placement, and the long wire comes after the register, which has a whole
 cycle for it (768 registers in run 013). The floorplan check holds every load
 of a DOUT pin within 50 um of the pin. On run 013's final database that rule
-failed. The ECO in the routing session resized three capture registers, and
-legalization moved them 75 to 169 um from their pins, since run 013's ECO
-did not keep capture registers out of its repair.
+failed, because the routing session's ECO resized three capture registers and
+legalization moved them 75 to 169 um away. Since run 015 the ECO keeps capture
+registers and their DOUT nets out of load and setup repair, and the rule passed
+on run 015's final database.
 
 Power grid
 ----------
@@ -727,26 +728,30 @@ with a minimum input delay of 0.
 
 The ECO runs at the end of the detailed-routing session (``flow/detailed.tcl``),
 since a new session cannot route a routed database incrementally (runs 009 and
-013). It extracts the routed layout as sign-off does, at both corners, and
-repairs in the same order: slews and loads, then setup, then hold with setup
-in view. Cells that the repair left alone are locked while the changed ones
-are legalized, and the changes are routed incrementally in the same session,
-with at most two antenna rounds after them. With both corners loaded, the ECO
-leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
-it. In run 013 the ECO took setup from -0.709 to
--0.213 ns and hold from -0.271 to -0.125 ns on its own extraction (93 cells
-resized for setup, 430 hold buffers). Three faults of the ECO showed in
-run 013:
+013). It writes a copy of the routed database, extracts that copy as sign-off
+does in a process of its own (``flow/extract.tcl``), and reads the SPEF at both
+corners. Extracting inside the session would take the router's patches off
+every wire, which gave run 013 28,661 Min_Area markers and 3 M2.b markers.
+Nets that the repair touches take the placement estimate.
 
-- The extraction ran inside the routing session, which drops the router's
-  patches from every wire, and the incremental route restored them only on the
-  nets it rerouted. The sign-off run found 28,661 Min_Area and 8 Metal2 spacing
-  markers, and the DRC deck 3 M2.b markers.
-- Nets that the repair touched lost their extracted parasitics and took the
-  wire load model, which has no wire (``EST-0027`` in the session's log), and
-  buffering for setup failed on the routed layout (``RSZ-0075``).
-- The repair resized three SRAM capture registers, which legalization then
-  moved away from their pins (`Floorplan`_).
+The repair runs in this order:
+
+- loads and slews by ``repair_design``, then the next larger size for each
+  driver of a load or slew miss that the extraction still shows, since
+  ``repair_design`` judges a routed net by the estimate;
+- setup by sizing and pin swaps only, because buffering fails on the routed
+  layout (``RSZ-0075``), in three rounds with the SPEF read again after each;
+- hold with a setup margin of 0.05 ns, with the capture registers released.
+
+Cells that the repair left alone are locked while the changed ones are
+legalized, and the changes are routed incrementally in the same session, with
+at most two antenna rounds after them. With both corners loaded, the ECO
+leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
+it. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
+-0.412 to -0.053 ns on its own extraction (91 cells resized for setup, 84 hold
+buffers), and the sign-off run read the same figures. Its size-up of drivers
+matched no pin name with a bracket in run 015, so bus bits kept their size
+(runs/015_clean_run.rst).
 
 Parasitic estimate
 ------------------

@@ -21,6 +21,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 011   011_gates_resets       global route   -0.161   -0.95    -1.021    1        none  56% utilization
 012   011_gates_resets       routed, final  -0.630   -12.09   -0.296    0        none  56% utilization
 013   013_route_eco          GDS, sign-off  -0.213   -0.28    -0.125    0        3     56.9% utilization
+015   015_clean_run          GDS, sign-off  -0.356   -1.96    -0.053    0        0     56.9% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -36,7 +37,9 @@ trees missed by a further -1.670 ns (-34.0 ns in all), outside the setup columns
 its DRC is the deck's default without the extra rules. Runs 011 and 012 are trials
 of the tree and routing changes on run 010's netlist, read at global route (011) and
 after routing with the final stage's own extraction (012); run 011's hold figure is that of
-the slow-corner session with both corners loaded. Run 013 is the release
+the slow-corner session with both corners loaded. Run 013 was the first release
 layout: the ECO in the routing session, read by its sign-off run; its trial of that ECO on
 run 012's global route is in the same record. Run 014, a second version of the ECO, was
-stopped before its ECO began and has no figures.
+stopped before its ECO began and has no figures. Run 015 is the release layout: one
+``make signoff`` at commit 5010abd in an empty build folder, with the ECO's extraction in a
+process of its own, read by its sign-off run; its DRC column is the deck's default.

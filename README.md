@@ -7,55 +7,55 @@ labels 8-connected objects run by run, folds each run into a feature entry, and 
 each finished object to the sort classifier as an eight-beat record. It is one flat
 block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-![routed layout, run 013](runs/013_final_route.png)
+![routed layout, run 015](runs/015_final_route.png)
 
-The block is **not signed off**. Release 1.0 is the routed layout of run 013 on the 56%
-outline of the specification (56.9% utilization, 5.994 mm2 die), built by `make signoff`
-with the flow of commit ffed0d6 (runs/013_route_eco.rst). Its sign-off run ends in
-`SIGNOFF FAIL`: 23 checks passed, among them LVS, IR drop, antennas, gatesim, equivalence and
-crossings; routing and DRC failed on metal patches that the routing session's extraction
-removed (28,661 Min_Area markers, 3 M2.b markers); slack, clocks, electrical and mutants stay
-open, with setup -0.213 ns (2 endpoints) and hold -0.125 ns (1 endpoint) left. Every miss is
-in [signoff/pending](signoff/pending) with its cause. The RTL is frozen at commit 4d524d1
+The block is **not signed off**. Release 1.0 is the routed layout of run 015 on the 56%
+outline of the specification (56.9% utilization, 5.994 mm2 die), built by one `make signoff`
+in an empty build folder at commit 5010abd (runs/015_clean_run.rst). Its sign-off run ends in
+`SIGNOFF OPEN`: 26 checks passed, among them routing, DRC, LVS, IR drop, antennas, gatesim,
+equivalence and crossings. Slack, clocks, electrical and mutants stay open, with setup
+-0.356 ns (13 endpoints) and hold -0.053 ns (4 endpoints) left. Every miss is in
+[signoff/pending](signoff/pending) with its cause. The RTL is frozen at commit 4d524d1
 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 013 |
-| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 013 |
-| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 013 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-0.213 ns** (2 of 35,670 endpoints, TNS -0.28 ns; slice-2 BIST compare, record output); recovery +2.0 ns; fast +2.03 ns, typical +1.36 ns | sign-off run of run 013 |
-| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.101 ns, typical **-0.014 ns**, fast **-0.125 ns** (1 endpoint, `u_record_out.beat[43]`); the same in shift mode | sign-off run of run 013 |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.21 mV (0.35%) at peak, 5.26 mV (0.44%) at 1.25 x; VSS 5.75 mV (0.48%), 7.19 mV (0.60%) | sign-off run of run 013 (112.7 mW) |
-| strap and via current density | 70% of the LEF limit | 39.9% (VSS Metal1 rail), 14.6% on TopMetal2 | `scripts/current_density.py` on run 013's IR files |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 013 |
-| placed instances | about 31,000 (estimate) | 105,957 without filler cells (13 macros and 105 antenna diodes included) | final database of run 013 |
-| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | sign-off run of run 013 |
+| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 015 |
+| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 015 |
+| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 015 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-0.356 ns** (13 of 35,670 endpoints, TNS -1.96 ns; slice-2 BIST compare, slice-5 feature macro and accumulator, record output); recovery +1.83 ns; fast +2.06 ns, typical +1.40 ns | sign-off run of run 015 |
+| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.097 ns, typical +0.056 ns, fast **-0.053 ns** (4 endpoints, `u_record_out.beat`); the same in shift mode | sign-off run of run 015 |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.20 mV (0.35%) at peak, 5.25 mV (0.44%) at 1.25 x; VSS 5.78 mV (0.48%), 7.22 mV (0.60%) | sign-off run of run 015 (112.7 mW) |
+| strap and via current density | 70% of the LEF limit | 33.1% (VSS Metal1 rail), 14.6% on TopMetal2 | `scripts/current_density.py` on run 015's IR files |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 015 |
+| placed instances | about 31,000 (estimate) | 105,805 cells and 13 macros, without filler cells (antenna diodes included) | sign-off run of run 015 |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | sign-off run of run 015 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
-In run 013's sign-off run the layout passes LVS, equivalence, the RTL comparison, crossings,
-antennas, the grid and IR drop. The router's checker finds 28,661 Min_Area markers on Metal2
-to Metal4 and 8 spacing markers, and the kit's main DRC rules 3 M2.b markers at the same
-places: the ECO extracts inside the routing session, which drops the router's patches
-(runs/013_route_eco.rst). The kit's extra rules were started once and ended by the OOM killer;
-they are not checked. Of the project's own checks on run 013, the scan shift through all eight
-chains, the four-state run and the current density passed, and the floorplan check failed one rule (three SRAM
-capture registers moved 124 to 169 um from their pins by the ECO). Mutants stay at 25 of 30
-against 26; why the five survivors are not caught is in signoff/pending. Run 013's worst paths
-are in runs/013_worst_paths.txt, and its IR and current-density maps in runs/013_ir_drop.png and
-runs/013_current_density.png. The current-density check passed on run 013's IR files.
+In run 015's sign-off run the layout passes routing, DRC with the kit's main rules, LVS,
+equivalence, the RTL comparison, crossings, antennas, the grid and IR drop. The routing stage's
+ECO now extracts a copy of the database in a process of its own, so the router's metal patches
+stay (run 013 lost them and failed routing and DRC). Of the project's own checks on run 015, the
+floorplan check, the scan shift through all eight chains, the four-state run and the current
+density passed. Mutants stay at 25 of 30 against 26; why the five survivors are not caught is in
+signoff/pending. The kit's extra DRC rules were run on run 015's GDS in part: six of their
+nine parts finished with no marker, and the latch-up part and two others have no result
+(runs/015_clean_run.rst). Run 015's worst paths are in runs/015_worst_paths.txt, and its IR
+and current-density maps in runs/015_ir_drop.png and runs/015_current_density.png.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout, views and figures are those of run 013, made by
-`make signoff` in an empty build folder at 8 threads: synthesis to global routing at commit
-3e6cd36, then the routing stage, the final database, the GDS, the views and the sign-off run
-at commit ffed0d6, which changed only the routing stage's inputs (make reran that stage alone,
-by its input hashes). The flow files at the tag are those of ffed0d6. The release is **not
-signed off**: `SIGNOFF FAIL`, with routing, DRC, slack, clocks, electrical and mutants missed
-as listed above and in signoff/pending, and the kit's extra DRC rules not checked.
+Release 1.0 is tagged `v1.0`. Its layout, views and figures are those of run 015, made by
+`make signoff` in an empty build folder at 8 threads at commit 5010abd. The sign-off run inside
+that invocation was ended by the OOM killer, because the extra DRC rules ran beside it, and
+`make signoff` was run again at the same commit, which found every stage up to date by its input
+hashes. Commit 2d167a7 then removed the two pending rows that nothing failed under any more, and
+a third `make signoff` at that commit repeated the sign-off run and the project's own checks on
+the same layout. The flow files at the tag are those of commit 5010abd. The release is **not
+signed off**: `SIGNOFF OPEN`, with slack, clocks, electrical and mutants open as listed above and in
+signoff/pending, and the latch-up rules of the kit's extra deck not checked.
 
 ## Layout of the repository
 
@@ -92,8 +92,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # 8 cores and the project's own checks (about four hours)
     make views-bad   # the view read-back checks on broken copies, which must fail
     signoff run signoff/mitosis_evp_drc_extra.toml --only drc
-                     # the kit's extra DRC rules on the final GDS (over an hour and about
-                     # 9 GB; run it alone, not beside the sign-off run)
+                     # the kit's extra DRC rules on the final GDS (over three hours with
+                     # its latch-up part, up to 15 GB; run it alone, never beside the
+                     # sign-off run)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
