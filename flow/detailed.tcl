@@ -95,8 +95,11 @@ proc size_up_violators {} {
   set sized 0
   foreach line [split $checks "\n"] {
     if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pin] != 1} continue
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {[llength $pin] != 1} {
+      puts "ECO size-up finds no pin $name"
+      continue
+    }
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {[llength $pin] != 1} continue
