@@ -57,6 +57,9 @@ the same layout. The flow files at the tag are those of commit 5010abd. The rele
 signed off**: `SIGNOFF OPEN`, with slack, clocks, electrical and mutants open as listed above and in
 signoff/pending, and the latch-up rules of the kit's extra deck not checked.
 
+The commit after the tag corrects the ECO's lookup of pin names for the size-up of drivers
+(runs/015_clean_run.rst, Next). No layout has been made with it yet.
+
 ## Layout of the repository
 
 | folder | contents |
