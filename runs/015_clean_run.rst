@@ -162,11 +162,17 @@ Next
 
 - The size-up of drivers matched no pin whose name holds a bracket: the names
   were escaped twice for ``get_pins``, and the step skipped them silently. It
-  reached only the 17 and 1 drivers without brackets, and every bus bit
-  (``coef_q[99]`` Q on a ``sg13g2_sdfrbp_1``, the ``sg13g2_buf_2`` 395 um from
-  slice-5 ``A_DIN[47]``) kept its size. The escaping is corrected after this
-  run and an unmatched name is now printed; the corrected step has been tried
-  on run 015's final database for the pin lookup only, not in a run.
+  reached only the 17 and 1 drivers without brackets, and bus bits such as the
+  ``sg13g2_buf_2`` 395 um from slice-5 ``A_DIN[47]`` kept their size. The
+  escaping is corrected after this run, and an unmatched name is now printed.
+  In a trial session on run 015's ``5_2_detailed.odb`` (repair_design and the
+  size-up only, no routing) the corrected step sized 21 and then 1 drivers and
+  left 4 slew misses of 15. The 12 load misses stayed: they sit on
+  ``u_flat_field.coef_q`` and ``u_smooth.delay_q``, which are the capture
+  registers of the coefficient and pixel-delay macros, so the ECO keeps them
+  out of sizing, although ``sg13g2_sdfrbp_2`` would allow 600 fF. Those
+  registers need the larger size before routing, or sizing in place with a
+  bounded legalization.
 - ``A_DIN[11]`` of slice 5 is driven by a hold delay cell 226 um from the pin,
   which has one size only: such cells must sit at the macro pin.
 - The clock slew miss at typical sits on the same slice-3 entry leaf as in
