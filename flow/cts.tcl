@@ -121,28 +121,42 @@ if {$::env(CTS_STEP) eq "tree"} {
     $iterm connect [[$macro_buffer findITerm X] getNet]
   }
 
-  # CLOCK FANOUT
+  # CLOCK FANOUT AND SPREAD
   # The tree builder gave the root buffers of two gated branches 16 loads each (run 006), over
   # Liberty's fanout limit of 8. Such a buffer gets copies on the same input, and the loads are
-  # shared out among them in groups from west to east, so the branch keeps its depth.
+  # shared out among them in groups along the longer side of their box, so the branch keeps its
+  # depth.
+  # Leaf clusters are bounded at 100 um, yet a gated branch with few registers can end on one leaf
+  # across the slice channels: the slice-3 entry leaf's sg13g2_buf_16 drove two register pairs
+  # 355 um apart, at 213 ps of slew at typical against 150 (runs 013 and 015). A leaf whose
+  # registers span more than 300 um (width plus height) is split in two the same way.
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set loads {}
+    set leaf 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+      if {![$iterm isInputSignal]} continue
+      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+      if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
       }
     }
-    if {[llength $loads] <= 8} continue
+    if {[llength $loads] < 2} continue
+    set xs [lsearch -all -inline -index 0 -subindices $loads *]
+    set ys [lsearch -all -inline -index 1 -subindices $loads *]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set spread [expr {($width + $height) / 1000.0}]
+    if {[llength $loads] <= 8 && !($leaf && $spread > 300)} continue
     set source [$driver getInst]
     if {![string match sg13g2_buf* [[$source getMaster] getName]]} {
       error "clock net [$net getName] has [llength $loads] loads behind [$source getName]"
     }
-    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set groups [expr {max(2, int(ceil([llength $loads] / 8.0)))}]
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set loads [lsort -integer -index 0 $loads]
+    set loads [lsort -integer -index [expr {$height > $width}] $loads]
     for {set group 1} {$group < $groups} {incr group} {
       set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
       set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_copy$group]
@@ -162,7 +176,13 @@ if {$::env(CTS_STEP) eq "tree"} {
       $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $copy setPlacementStatus PLACED
     }
-    puts "CTS [$net getName]: [llength $loads] loads shared among $groups buffers"
+    if {[llength $loads] <= 8} {
+      set members [lrange $loads 0 [expr {$size - 1}]]
+      set xs [lsearch -all -inline -index 0 -subindices $members *]
+      set ys [lsearch -all -inline -index 1 -subindices $members *]
+      $source setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $members]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $members]}]
+    }
+    puts "CTS [$net getName]: [llength $loads] loads over [format %.0f $spread] um shared among $groups buffers"
   }
 
   # CLOCK GATES AT THEIR BRANCHES
@@ -334,6 +354,7 @@ if {$::env(CTS_STEP) eq "slow"} {
   repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
+  place_at_macro_inputs $block
   detailed_placement
 }
 
@@ -345,6 +366,7 @@ if {$::env(CTS_STEP) eq "fast"} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
   estimate_parasitics -placement
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+  place_at_macro_inputs $block
   detailed_placement
 }
 

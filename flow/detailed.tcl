@@ -43,9 +43,6 @@ proc extract_apart {name} {
   read_signoff_spef $spef
 }
 
-extract_apart before
-eco_report before
-
 # KEPT OUT OF THE REPAIR
 # The SRAM capture registers stay beside their DOUT pins, which sizing and legalization undid on
 # run 013 (75 to 169 um). They are released for hold repair, which stops with RSZ-3009 where it
@@ -65,26 +62,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach object [concat $capture_registers $capture_nets] {
-  $object setDoNotTouch 1
-}
 puts "ECO keeps [llength $capture_registers] capture registers"
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# REPAIR
-# Loads and slews first: the router detours some nets well beyond their global route (run 010:
-# 1.6 to 2.1 mm over spans of 200 to 480 um), and the weak drivers of those nets set the worst setup
-# paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing and pin
-# swaps only, since buffering fails on the routed database (RSZ-0075, or a crash in
-# GlobalRouter::getPinGridPositions). Then hold, keeping a setup margin. The incremental global
-# route gives the new and changed nets their guides.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
 
 # DRIVERS OF THE REMAINING LOAD AND SLEW MISSES
 # repair_design judges each net by the placement estimate, so a routed net that the extraction
@@ -120,74 +98,113 @@ proc size_up_violators {} {
   }
   return $sized
 }
-for {set round 0} {$round < 3} {incr round} {
-  set sized [size_up_violators]
-  puts "ECO sized up $sized drivers of load and slew misses"
-  if {!$sized} break
-  read_signoff_spef $::env(BUILD)/route_eco_before.spef
+
+# ECO PASSES
+# A pass repairs against the extraction, routes its changes and extracts again. A second pass
+# starts only if that extraction still shows a miss: the nets that the first pass made or changed
+# were judged by the placement estimate, and on run 015 the 84 hold buffers of the one pass left
+# -0.053 ns at u_record_out.beat once routed.
+proc eco_misses {} {
+  tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators -digits 3}
+  set electrical [regexp -all -line {\(VIOLATED\)} $checks]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts "ECO misses: setup [format %.3f $setup], hold [format %.3f $hold], $electrical slew and load pins"
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
-
-# Each net that the repair touches falls back to the placement estimate, which misses the router's
-# detours: sizing that closed setup in the estimate left -0.29 ns against the extraction on run
-# 013's database. The extraction is read again between rounds.
-for {set round 0} {$round < 3} {incr round} {
-  repair_timing -setup -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-  read_signoff_spef $::env(BUILD)/route_eco_before.spef
-  puts "ECO setup round $round"
-  report_worst_slack -max -digits 3
-}
-foreach object [concat $capture_registers $capture_nets] {
-  $object setDoNotTouch 0
-}
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.05 -max_buffer_percent 5
-
-# Cells that the repair left alone stay where they are.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+extract_apart pass0_before
+eco_report pass0_before
+for {set pass 0} {$pass < 2} {incr pass} {
+  set spef $::env(BUILD)/route_eco_[expr {$pass ? "pass[expr {$pass - 1}]_after" : "pass0_before"}].spef
+  foreach object [concat $capture_registers $capture_nets] {
+    $object setDoNotTouch 1
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-}
-check_placement -verbose
-set new_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr new_cells
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
-            [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    incr changed_cells
-  }
-}
-puts "ECO $new_cells new cells, $changed_cells resized or moved cells"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_route_eco.rpt
 
-# ROUTING THE CHANGES
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 2} {incr round} {
-  if {![check_antennas]} break
+  # REPAIR
+  # Loads and slews first: the router detours some nets well beyond their global route (run 010:
+  # 1.6 to 2.1 mm over spans of 200 to 480 um), and the weak drivers of those nets set the worst
+  # setup paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing and
+  # pin swaps only, since buffering fails on the routed database (RSZ-0075, or a crash in
+  # GlobalRouter::getPinGridPositions). Then hold, keeping a setup margin. The incremental global
+  # route gives the new and changed nets their guides.
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 2
-  detailed_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(BUILD)/reports/route_eco_antennas.txt
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  for {set round 0} {$round < 3} {incr round} {
+    set sized [size_up_violators]
+    puts "ECO sized up $sized drivers of load and slew misses"
+    if {!$sized} break
+    read_signoff_spef $spef
+  }
 
-# PARASITICS AFTER THE ECO
-extract_apart after
-eco_report after
+  # Each net that the repair touches falls back to the placement estimate, which misses the
+  # router's detours: sizing that closed setup in the estimate left -0.29 ns against the extraction
+  # on run 013's database. The extraction is read again between rounds.
+  for {set round 0} {$round < 3} {incr round} {
+    repair_timing -setup -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+    read_signoff_spef $spef
+    puts "ECO setup round $round"
+    report_worst_slack -max -digits 3
+  }
+  foreach object [concat $capture_registers $capture_nets] {
+    $object setDoNotTouch 0
+  }
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.05 -max_buffer_percent 5
+  place_at_macro_inputs $block $before
+
+  # Cells that the repair left alone stay where they are.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+  check_placement -verbose
+  set new_cells 0
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr new_cells
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+              [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      incr changed_cells
+    }
+  }
+  puts "ECO pass $pass: $new_cells new cells, $changed_cells resized or moved cells"
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_route_eco.rpt
+
+  # ROUTING THE CHANGES
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 2} {incr round} {
+    if {![check_antennas]} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 2
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $::env(BUILD)/reports/route_eco_antennas.txt
+
+  # PARASITICS AFTER THE PASS
+  extract_apart pass${pass}_after
+  eco_report pass${pass}_after
+  if {![eco_misses]} break
+}
 
 write_db $::env(OUTPUT)

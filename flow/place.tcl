@@ -8,15 +8,16 @@ if {$::env(PLACE_STEP) eq "global"} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm test_mode] getNet] getName] \
     -buffer_name test_mode_input_buffer
 
-  # GLOBAL PLACEMENT
-  global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-
   # SRAM CAPTURE REGISTERS
   # Each DOUT bit goes straight into its register, and the macro may drive 64 fF. The placer pulls
   # those registers toward the logic that reads them, up to 0.5 mm from the pin (run 006), so each
   # one is put in the first rows in front of its pin and the long wire comes after the register.
+  # They are put there before global placement and held while it runs, so that the logic they feed
+  # is placed toward them. Moved after it (up to run 015), they left their loads where the placer
+  # had pulled them: slice-2 mem_data[55] fed the BIST compare 1.3 mm away, the worst setup path of
+  # run 015, and the Q nets of the coefficient capture registers drove up to 353 fF.
   set halo 20.0
-  set capture_moved 0
+  set capture_registers {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -43,12 +44,19 @@ if {$::env(PLACE_STEP) eq "global"} {
           error "[$inst getName]/[[$iterm getMTerm] getName] drives [$register getName], not a register"
         }
         $register setLocation [expr {round(($x + $offset) * 1000)}] [expr {round($y * 1000)}]
+        $register setPlacementStatus FIRM
+        lappend capture_registers $register
         set offset [expr {$offset + 6.0}]
-        incr capture_moved
       }
     }
   }
-  puts "PLACE $capture_moved SRAM capture registers put in front of their pins"
+  puts "PLACE [llength $capture_registers] SRAM capture registers put in front of their pins"
+
+  # GLOBAL PLACEMENT
+  global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+  foreach register $capture_registers {
+    $register setPlacementStatus PLACED
+  }
   estimate_parasitics -placement
 
   # LANDING CHECKS
@@ -92,6 +100,36 @@ if {$::env(PLACE_STEP) eq "global"} {
   # and repaired after the clock tree, since ideal clocks say little about it.
   # Long nets are split at 400 um: unsplit, a 1 mm net of the BIST compare had 2 ns of slew
   # within the Liberty limit and cost 0.76 ns (run 004).
+  # A capture register whose Q loads lie far away gets the double-strength register. The routed Q
+  # nets of the coefficient and pixel-delay capture registers reached 353 fF against the 300 fF of
+  # sg13g2_sdfrbp_1 (run 015), and the ECO may not resize them, since legalization would move them
+  # off their pins. The sizing is done here, before the registers are legalized.
+  set capture_resized 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        set register [$sink getInst]
+        if {$register eq $inst || [[$register getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+        set output [[$register findITerm Q] getNet]
+        if {$output eq "NULL"} continue
+        lassign [$register getLocation] register_x register_y
+        set farthest 0
+        foreach load [$output getITerms] {
+          if {![$load isInputSignal]} continue
+          lassign [[$load getInst] getLocation] x y
+          set farthest [expr {max($farthest, abs($x - $register_x) + abs($y - $register_y))}]
+        }
+        if {$farthest > 150000} {
+          $register swapMaster [[ord::get_db] findMaster sg13g2_sdfrbp_2]
+          incr capture_resized
+        }
+      }
+    }
+  }
+  puts "PLACE $capture_resized capture registers with loads beyond 150 um made sg13g2_sdfrbp_2"
+
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
   detailed_placement

@@ -51,6 +51,7 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   global_route -start_incremental
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 40
   unset_clock_uncertainty -hold $macro_clock_pins
+  place_at_macro_inputs $block
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_slow.rpt
 }
@@ -61,6 +62,7 @@ if {$::env(ROUTE_STEP) eq "fast"} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
   global_route -start_incremental
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+  place_at_macro_inputs $block
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_fast.rpt
 

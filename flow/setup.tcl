@@ -135,3 +135,50 @@ proc extract_signoff {spef} {
   write_signoff_spef $spef
   read_signoff_spef $spef
 }
+
+# DRIVERS OF SRAM INPUTS
+# Hold repair puts its delay cells near the driving register, so a delay cell or buffer can drive
+# a long wire into an SRAM input, whose slew limit is 0.595 ns at the slow corner (run 015: slice-5
+# A_DIN[11] at 0.864 ns behind a sg13g2_dlygate4sd3_1 226 um away). A buffer or delay cell that
+# drives an SRAM input alone and lies more than 40 um from it is put in front of the pin, outside
+# the halo, and the long wire moves to its input. Instances named in the dictionary kept stay.
+# Returns the moved instances.
+proc place_at_macro_inputs {block {kept {}}} {
+  set halo 20.0
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[dict exists $kept [$cell getName]]} continue
+      if {![string match sg13g2_dlygate* [[$cell getMaster] getName]] &&
+          ![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$cell getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= 40000} continue
+      set pin_x [expr {$pin_x / 1000.0}]
+      set pin_y [expr {$pin_y / 1000.0}]
+      set x0 [expr {[$box xMin] / 1000.0}]
+      set y0 [expr {[$box yMin] / 1000.0}]
+      set x1 [expr {[$box xMax] / 1000.0}]
+      set y1 [expr {[$box yMax] / 1000.0}]
+      set width [expr {[[$cell getMaster] getWidth] / 1000.0}]
+      set edges [list \
+        [expr {$pin_y - $y0}] [list $pin_x [expr {$y0 - $halo - 4.0}]] \
+        [expr {$y1 - $pin_y}] [list $pin_x [expr {$y1 + $halo + 1.0}]] \
+        [expr {$pin_x - $x0}] [list [expr {$x0 - $halo - $width - 1.0}] $pin_y] \
+        [expr {$x1 - $pin_x}] [list [expr {$x1 + $halo + 1.0}] $pin_y]]
+      lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] target_x target_y
+      $cell setLocation [expr {round($target_x * 1000)}] [expr {round($target_y * 1000)}]
+      lappend moved $cell
+    }
+  }
+  puts "[llength $moved] drivers of SRAM inputs put in front of their pins"
+  return $moved
+}
