@@ -577,14 +577,30 @@ adjustment and Metal4 nearly so (run 005).
 Each SRAM output bit drives its capture register, and a macro output may drive
 64 fF. The placer pulled some of those registers up to 0.5 mm toward their
 readers (``u_ff_coef1`` A_DOUT[60] drove 144 fF in run 006), so the flow puts
-every capture register in the first rows in front of its pin after global
-placement, and the long wire comes after the register, which has a whole
-cycle for it (768 registers in run 013). The floorplan check holds every load
-of a DOUT pin within 50 um of the pin. On run 013's final database that rule
-failed, because the routing session's ECO resized three capture registers and
-legalization moved them 75 to 169 um away. Since run 015 the ECO keeps capture
-registers and their DOUT nets out of load and setup repair, and the rule passed
-on run 015's final database.
+every capture register in the first rows in front of its pin, and the long
+wire comes after the register, which has a whole cycle for it (768 registers).
+Up to run 015 the registers were moved there after global placement, which
+left their loads where the placer had pulled them: slice-2 ``mem_data[55]``
+fed its BIST compare 1.3 mm away, the worst setup path of run 015. Since run
+016 the registers are put at their pins before global placement and held there
+while it runs, so that the logic they feed is placed toward them. A capture
+register with a load more than 150 um away is then made sg13g2_sdfrbp_2 (600 fF
+allowed instead of 300), because the routed Q nets of the coefficient and
+pixel-delay registers reached 353 fF in run 015 and the ECO may not resize a
+capture register.
+
+The floorplan check holds every load of a DOUT pin within 50 um of the pin. On
+run 013's final database that rule failed, because the routing session's ECO
+resized three capture registers and legalization moved them 75 to 169 um away.
+Since run 015 the ECO keeps capture registers and their DOUT nets out of load
+and setup repair, and the rule passed on run 015's final database.
+
+The SRAM inputs allow 0.595 ns of slew at the slow corner. Hold repair places
+its delay cells near the driving register, and repair buffers sit along the
+wire, so in run 015 a delay cell drove slice-5 ``A_DIN[11]`` from 226 um away
+(0.864 ns). After each hold repair, a buffer or delay cell that drives an SRAM
+input alone from more than 40 um away is put in front of the pin, and the long
+wire moves to its input.
 
 Power grid
 ----------
@@ -645,7 +661,13 @@ thus clocked like the registers around them, one level down.
 registers' latency from the gate and strings about 3 ns of delay buffers in
 front of the gate to balance them; the flow removes those. The tree builder
 also gave the root buffers of two gated slice branches 16 loads; such a buffer
-gets a copy on the same input, and the loads are shared between them.
+gets a copy on the same input, and the loads are shared between them. A gated
+branch with few registers can also end on one leaf that spans the slice
+channels: the slice-3 entry leaf's sg13g2_buf_16 drove two register pairs
+355 um apart, at 213 ps of slew at typical against 150 ps (runs 013 and 015).
+A leaf whose registers span more than 300 um (width plus height) is split the
+same way into two halves along its longer side, each buffer at the middle of
+its half.
 
 A clock gate is placed with its enable logic, while the tree builder puts the
 branch root behind it at the gate's registers. The sg13g2_slgcp_1 is a weak
@@ -745,7 +767,10 @@ The repair runs in this order:
 
 Cells that the repair left alone are locked while the changed ones are
 legalized, and the changes are routed incrementally in the same session, with
-at most two antenna rounds after them. With both corners loaded, the ECO
+at most two antenna rounds after them. The routed changes are extracted again,
+and if that extraction still shows a setup, hold, slew or load miss, the repair
+and routing run once more against it, since the first pass judged its own new
+and changed nets by the placement estimate. With both corners loaded, the ECO
 leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
 it. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
 -0.412 to -0.053 ns on its own extraction (91 cells resized for setup, 84 hold
