@@ -194,6 +194,105 @@ when the current column is c - 2 or earlier, and written when the current
 column is c plus the decision latency, so the read address always leads the
 write address by at least three. An assertion in the labeler checks it.
 
+Neighbouring words
+~~~~~~~~~~~~~~~~~~
+
+The window registers take the merge of ``merge_now`` through ``forward``,
+which gives a valid word the ``survivor`` when its label equals the absorbed
+label ``window_right.label``. In the window that compare never decides
+anything. With the decision on column x, ``window_right`` holds Q(x+1), the
+absorbed label, and ``ahead_merged`` holds Q(x+2). When both are valid they
+carry the same label, by the two rules below, so a valid word that enters
+``window_right`` in a merge cycle already carries the absorbed label. The same
+holds for ``window_centre`` (Q(x)), which moves into ``window_left``. Only the
+forwarding into ``ahead_merged`` needs the compare, because
+``recent_absorbed`` comes from a column further left. This is a derivation
+from the RTL, not a formal proof. No formal tool was run on it.
+
+Rule 1. Two valid words of ``u_label_mem`` in adjacent columns hold the same
+label.
+
+* Every line reaches the labeler as 256 columns on consecutive cycles, short
+  and long lines included, and ``evp_run_detect`` keeps only spans of at least
+  two set columns. Two kept runs are therefore at least one column apart, and
+  two valid words in adjacent columns belong to one run. ``evp_run_detect``
+  starts a run at column 0 and ends one at column 255, so no run crosses a
+  line end.
+* Every column writes ``column_word``. A run with a label sets ``run_label``
+  at its first column (``start_label``, or ``pool_label`` with
+  ``allocate_now``) and keeps it to its last column. Its merges absorb
+  ``window_right.label``, which differs from ``run_label``, and only the run
+  in progress can merge, so no run's own label is absorbed while it writes its
+  words.
+* A run that starts with an empty pool (``lost_now``) writes valid 0 and the
+  lost bit at every column, also after ``adopt_now`` gives it a touching label,
+  because ``run_words_lost`` holds for the whole run. Forwarding passes over
+  such words, since it needs ``value.valid``.
+* A later merge that absorbs a run's label, in the same line or in the next,
+  changes the root of that label and thus of all its words alike.
+
+Rule 2. In every cycle, a valid word in ``ahead_merged`` or in the window
+carries the root of its stored label after every merge decided (``merge_now``)
+before that cycle. The table gives the merges that each stage takes in, for a
+word read from ``u_label_mem`` in cycle r.
+
+===== =============================== =========================================
+cycle stage                           merges taken in
+===== =============================== =========================================
+r+2   ``fetch_word``, read of         none (see the first item below)
+      ``u_equiv_mem``
+r+4   ``lookup_key`` against          up to r+2, whose entries are valid
+      ``entry_key``
+r+5   ``resolved``                    r+3, by ``select_key`` on a miss and by
+                                      the flattened ``entry_root`` on a hit
+r+6   ``ahead_merged``                r+4 or r+5, from ``recent_absorbed`` and
+                                      ``recent_survivor``
+r+7   ``window_right``                r+6, from ``merge_now``
+===== =============================== =========================================
+
+* ``u_equiv_mem`` word L is L while L is live, as initialization leaves it
+  and the rewrite before an absorbed label is freed restores it. After the
+  write-back of an absorbed L it holds ``writeback_root``, the entry's root in
+  the cycle before the write, which can miss merges decided in the two cycles
+  before the write. Write-backs of line k start after line k has ended, so a
+  missed merge belongs to the current line, and its entry stays in the table
+  until that line has ended.
+* Merges are at least three cycles apart (see `Decision`_), and an assertion
+  in the labeler checks two, so ``recent_valid`` needs to hold only one
+  merge. Each step maps the root before a merge to the root after it, because
+  the survivor is a live root. A chain, in which a survivor is absorbed later
+  in the line, therefore passes through the steps in merge order, and the
+  table keeps up by rewriting every ``entry_root`` equal to the absorbed label
+  (``entry_match``).
+* When the read of label A meets the write-back of A (``fetch_collided``),
+  ``resolve_collided`` makes A the key. The entry of A is retired
+  (``retire_valid``) three cycles after the write, so the look-up two cycles
+  after the write still finds it and gives the root that an ordinary read
+  gives. The neighbouring word, which also holds A, is read a cycle earlier or
+  later and reaches the same root through the entry of A or through the
+  written root. A rewrite never meets a read of its address, since no word of
+  the previous line names a label that waits for its rewrite, and
+  initialization ends before the first column.
+* At the decisions on columns 254 and 255 ``ahead_merged`` holds the read slots
+  after column 255, and at column 0 ``window_left`` holds the slot before
+  column 0. No column is read in those cycles, because a line starts only after
+  ``line_end`` of the line before (an assertion in the labeler), so
+  ``fetch_word`` and what it becomes are invalid.
+
+The window assertions in the labeler check in every bench run that window
+labels are live roots. A temporary monitor in a copy of the labeler, run over
+the 12 bench runs, found ``ahead_merged`` and ``window_right`` both valid in
+54,097 cycles, never with different labels, and a valid ``ahead_merged`` with
+the absorbed label in each of the 1,822 merge cycles.
+
+Rule 1 needs the consecutive columns of a legal stream. A gap inside an input
+line, which is outside the protocol, splits the runs of the segmented line
+that leaves during it, so two runs can meet in adjacent columns with different
+labels. We simulated a span of six columns cut into three runs of two, under a
+run of two that starts on the middle one. The labeler then merged in two
+consecutive cycles, which its merge-spacing assertion reports, and with the
+compare in ``window_right`` removed it left the third run out of the object.
+
 Decision
 ~~~~~~~~
 
