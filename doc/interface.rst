@@ -54,8 +54,10 @@ Pixel stream
 
 The deserializer sends the 256 beats of a line in consecutive cycles:
 ``pix_tvalid`` does not fall inside a line. A gap inside a line is outside the
-protocol; the content of that line is then undefined and the block recovers at
-the next line.
+protocol. It splits the runs of the segmented line that leaves the smoothing
+during that input line, so the records of the objects in that segmented line
+and the next are undefined, and a simulation of the RTL reports the labeler's
+merge-spacing assertion. The block recovers for objects that start after them.
 
 ``pix_tready`` is high when the core is out of reset, initialization has ended,
 ``CTRL.STREAM_EN`` is 1 and no BIST runs, except in the 16 cycles after the
