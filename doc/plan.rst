@@ -454,6 +454,118 @@ survivor's dropped flag is set in a 256-bit vector that travels with merges
 and is ORed into the record, and ``ERR_DROP`` counts it. Other objects are not
 affected.
 
+Reach of the drop path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound above counts each line's closings at the end of the line. The RTL
+paces every source of port demand more tightly than that, and we derived from
+the RTL that no stream which keeps the pixel protocol can fill either queue,
+whatever its pixels, coefficients, threshold, register settings and
+``rec_tready`` stalls. This is a derivation by hand, not a formal proof. It
+rests on these limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - source
+     - limit
+     - RTL
+   * - run operation
+     - At most one every 3 cycles, since kept runs are at least two columns
+       long with a column between them. It reaches the store 11 cycles after
+       the run's last column leaves run detection, and its addend 9 cycles
+       before it.
+     - ``evp_run_detect`` kept, ``evp_labeler`` run_op_pending,
+       ``evp_run_sums`` end_late and ad_valid
+   * - absorb
+     - At most one every 3 cycles, never in the cycle of a run operation. The
+       absorbed label is the window's right neighbour, which is always the
+       first column of a stretch of valid words of the previous line, and
+       those stretches are also at least two wide and one apart (the words of
+       a lost run are invalid).
+     - ``evp_labeler`` merge_now, window_right, column_word
+   * - lost run
+     - No queued operation and no absorb. Its discarded addend is skipped in
+       one cycle, which may hold up a run operation at the head.
+     - ``evp_feature_store`` addend_skip, addend_ready
+   * - line timing
+     - A line's operations arrive during its 256 columns, and none in the
+       16 or more idle cycles between lines. Short and long lines keep the
+       columns on consecutive cycles, since the rest of a short line is filled
+       and the excess of a long one discarded.
+     - ``evp_pixel_in`` states FILL, DISCARD and BLANK
+   * - closing read
+     - Started only when the entry register is free, and the record output
+       takes an entry only with its beat buffer empty, 8 cycles after the
+       previous take. Closing reads are at least 8 cycles apart, except the
+       first two after the record output was idle, which can be 6 apart, so
+       at most (n + 10) / 8 fall in n cycles. ``rec_tready`` low only stops
+       them. The pending-close vector hands labels over faster than that.
+     - ``evp_feature_store`` entry_busy, take_close, ``evp_record_out`` move,
+       primed, buffer_full
+
+We cost a continuing run 2 port cycles, an absorb 1, a new run 1 (2 when its
+absorb was served before the run operation arrived, which leaves a slot with
+only the merge) and a lost run 1 (the skip). Operations then ask for at most
+w + 1 port cycles in any w cycles. While an operation is queued, every port slot
+carries queued work, the write that port_reserved keeps two edges after a read,
+or a closing read, because an addend always arrives before its operation.
+
+A busy stretch begins when an operation arrives at an empty queue. Closing
+reads take at most (n + 10) / 8 of its first n slots, and the other slots go to
+operations that arrived in it or to at most one write left from before it. An
+operation that arrives c cycles after the first operation of its line, in a
+stretch that began in that line, is therefore planned within c / 7 + 5 cycles.
+That is at most 34 cycles for a run that ends by column 207, and 41 at the end
+of a line. A stretch that began in
+the line before gives shorter waits, because the idle cycles bring no
+operations and two consecutive lines cannot both be dense over the same
+columns. Over columns that both cover they cost at most 5/3 of a port cycle a
+column, and a few cycles at the ends, since every absorb removes a root that
+was on the line before them or was made by a new run, which costs a cycle less
+than a continuing run.
+
+An addend is held from the cycle after it arrives until three cycles after its
+run operation is planned (d2_pop, addend_used). For an arriving addend to find
+16 held, the oldest of them must still be held when a run at least 48 columns
+later ends. Its run then ended by column 207, and its operation must wait at
+least 36 cycles against the 34 derived above. For an arriving operation to find
+32 queued, the oldest must wait at least 47 cycles against 41. At most 15
+addends are therefore held when one arrives (16 at once), and at most 24
+operations are queued when one arrives (25 at once). With the present queue
+sizes no stream that keeps the protocol reaches the drop path.
+
+The argument needs a line's columns on consecutive cycles. A gap inside a line,
+which is outside the protocol, spreads a line over more cycles at the same
+density. We measured both cases in scratch simulations with a temporary monitor
+in ``evp_feature_store``, which is not part of the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - stream
+     - operations queued
+     - addends held
+     - longest wait
+   * - stress phase of the stream_errors run (closings of a stalled record
+       link read while a zipper joins 85 bars)
+     - 22
+     - 15, 14 when one arrived
+     - 38 cycles, run ending at column 251
+   * - two full-width lines split by one-cycle gaps into two-column pieces,
+       the second (127 runs and 126 absorbs in about 384 cycles) merging the
+       pieces of the first, with 85 closings released from a stalled record
+       link
+     - 27
+     - 16 when one arrived, five run operations dropped
+     - 46 cycles
+
+The dropped flags are therefore reached only through a line whose content the
+interface description leaves undefined (Mitosis-EVP interface, Pixel stream),
+and no bench run reaches them.
+
 Records and latency
 -------------------
 
