@@ -563,8 +563,12 @@ in ``evp_feature_store``, which is not part of the repository:
      - 46 cycles
 
 The dropped flags are therefore reached only through a line whose content the
-interface description leaves undefined (Mitosis-EVP interface, Pixel stream),
-and no bench run reaches them.
+interface description leaves undefined (Mitosis-EVP interface, Pixel stream).
+The stream_errors run sends two such pairs of lines while closings of a stalled
+record link are read. It does not compare the records of the objects on them,
+but every other record must be exact and carry no flag, among them a later new
+object that takes the label of the second merged object, and the legal segment
+after them must count no drop.
 
 Records and latency
 -------------------

@@ -158,6 +158,10 @@ module mitosis_evp_tb;
   int          flagged_records = 0;
   logic        lost_allowed = 1'b0;
   logic        order_free = 1'b0;
+  int          undefined_ranges = 0;    // segmented lines around gaps inside lines
+  int unsigned undefined_first [0:1];
+  int unsigned undefined_last [0:1];
+  int          undefined_records = 0;
   longint      line_end [int unsigned];
   longint      latency_worst = -1;
   int          latency_count = 0;
@@ -454,9 +458,17 @@ module mitosis_evp_tb;
       return;
     end
 
+    // objects on the lines around a gap inside a line have undefined records
+    for (int k = 0; k < undefined_ranges; k++) begin
+      if (beats[1][29:0] <= undefined_last[k] && beats[1][29:0] + beats[0][37:30] >= undefined_first[k]) begin
+        undefined_records = undefined_records + 1;
+        return;
+      end
+    end
+
     // flagged records of a stalled link
     if (beats[0][40]) begin
-      fail("record with the dropped flag from a legal stream");
+      fail("record with the dropped flag of an object with no dropped operation");
       show_record("record", beats);
       return;
     end
@@ -1462,8 +1474,8 @@ module mitosis_evp_tb;
   endtask
 
   task automatic test_stream_errors();
-    longint start;
-    int     base;
+    longint      start;
+    logic [31:0] value;
     start = 0;
     bring_up();
     stream_on();
@@ -1521,22 +1533,51 @@ module mitosis_evp_tb;
     restart_stream(3);
     order_free = 1'b1;
     stall_cycles = 0;
-    base = stream_line_of_segment_end(2);
+    drive_stalled(3, int'(param(6)), int'(param(7)));
+    if (stall_cycles != 0) fail($sformatf("zipper under a record backlog stalled the stream %0d cycles", stall_cycles));
+    wait_idle();
+    check_counters(0, 0, 0, 1'b0);
+
+    // Two lines with gaps inside them, outside the protocol, are merged into
+    // one object while the closings of a stalled link are read, twice. The
+    // content of such lines is undefined, so the records of their objects are
+    // not compared and ERR_DROP is only reported. The last segment is legal
+    // and gives the second merged object's label to a new object.
+    undefined_first[0] = param(8);
+    undefined_last[0] = param(9);
+    undefined_first[1] = param(16);
+    undefined_last[1] = param(17);
+    undefined_ranges = 2;
+    for (int segment = 4; segment < 7; segment++) begin
+      restart_stream(segment);
+      drive_stalled(segment, int'(param(2 * segment + 2)), int'(param(2 * segment + 3)));
+      wait_idle();
+      if (segment < 6) begin
+        read_value(ERR_DROP_ADDR, value);
+        note($sformatf("segment %0d with gaps: ERR_DROP %0d", segment, value[15:0]));
+        write_ok(ERR_DROP_ADDR, 32'h0);
+      end
+    end
+    finish_records();
+    note($sformatf("%0d records of objects on lines with gaps not compared", undefined_records));
+    check_counters(0, 0, 0, 1'b0);
+  endtask
+
+  // Drive a segment with the record link stalled between two of its input lines.
+  task automatic drive_stalled(input int segment, input int stall_line, input int release_line);
+    int base;
+    base = stream_line_of_segment_end(segment - 1);
     fork
-      drive_segment(3);
+      drive_segment(segment);
       begin
-        wait_stream_position(base + int'(param(6)), 0);
+        wait_stream_position(base + stall_line, 0);
         @(negedge core_clk);
         rec_tready = 1'b0;
-        wait_stream_position(base + int'(param(7)), 0);
+        wait_stream_position(base + release_line, 0);
         @(negedge core_clk);
         rec_tready = 1'b1;
       end
     join
-    if (stall_cycles != 0) fail($sformatf("zipper under a record backlog stalled the stream %0d cycles", stall_cycles));
-    wait_idle();
-    finish_records();
-    check_counters(0, 0, 0, 1'b0);
   endtask
 
   function automatic int stream_line_of_segment_end(input int segment);

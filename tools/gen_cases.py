@@ -397,6 +397,40 @@ def combs(canvas, line, count, last=COLUMNS - 1):
     return line
 
 
+def hold_labels(canvas, line, count):
+    """One-line objects on alternate slots of two lines, then two blank lines."""
+    while count > 0:
+        canvas.grow(line + 4)
+        for i in range(min(count, 85)):
+            canvas.run(line + i % 2, 3 * i, 3 * i + 1)
+        count -= min(count, 85)
+        line += 4
+    return line - 2
+
+
+def gap_burst(case, canvas, line, merge_end):
+    """Two full-width segmented lines, cut into two-column pieces by input gaps.
+
+    The second line merges the first's pieces one by one. A gap inside a line
+    is outside the protocol, so the objects on the segmented lines that the two
+    input lines reach are undefined, and the range of those lines is returned.
+    """
+    canvas.run(line, 0, COLUMNS - 1)
+    canvas.run(line + 1, 0, merge_end)
+    rows = design(canvas.rows, case.threshold)
+    gaps = {line + 1: range(1, COLUMNS - 1, 2), line + 2: range(2, COLUMNS - 1, 2)}
+    first = case.model.line_count + line
+    case.segment()
+    case.model.start_burst()
+    for index, row in enumerate(rows):
+        start = len(case.beats)
+        case.send_line(case.raw_line(row), idle=0 if index == 0 else model.LINE_BLANKING)
+        for x in gaps.get(index, []):
+            case.beats[start + x] |= 1 << IDLE_SHIFT
+    case.model.end_burst()
+    return first, first + 3
+
+
 def zipper_comb(canvas, line):
     """A zipper merges 57 bars while other objects close, then teeth continue it.
 
@@ -716,6 +750,43 @@ def stream_errors():
     case.segment()
     case.burst(stress.rows)
 
+    # GAPS INSIDE LINES
+    # The pieces take labels behind closings that a stalled record link holds,
+    # and the closings are read while the second line merges the pieces. Only
+    # objects on the lines with gaps may be wrong or flagged. The merging line
+    # ends at column 251, where its last run operation is one that finds the
+    # addend queue full.
+    merge_end = 251
+    gaps = Canvas(12)
+    for i in range(85):
+        # labels 10 to 40 close last, so they still wait after the gaps
+        gaps.bar(3 * i, 3 * i + 1, 1, 4 if 10 <= i <= 40 else 2 + i % 2)
+    undefined = [gap_burst(case, gaps, 7, merge_end)]
+    gap_release = 9
+
+    # Again with the merged object on label 222. The one-line objects hold 222
+    # labels, and a bar takes the next one and leads into the pieces.
+    held = 222
+    hit = Canvas(1)
+    line = hold_labels(hit, 1, held)
+    hit.grow(line + 10)
+    hit.bar(0, 1, line + 2, line + 4)
+    undefined.append(gap_burst(case, hit, line + 5, merge_end))
+    hit_release = line + 4
+
+    # Held again, the labels leave 222 to a new one-line object, whose one run
+    # operation must clear the flag
+    reuse = Canvas(1)
+    line = hold_labels(reuse, 1, held)
+    reuse.grow(line + 6)
+    for x in (0, 30, 60):
+        reuse.run(line + 2, x, x + 1)
+    reuse_release = line + 4
+    case.segment()
+    case.burst(reuse.rows)
+    case.optional_rule = lambda r: any(r.first_line <= last and r.closing_line - 1 >= first
+                                       for first, last in undefined)
+
     case.params[0] = short_line
     case.params[1] = short_columns
     case.params[2] = long_line
@@ -724,6 +795,16 @@ def stream_errors():
     case.params[5] = short_idle
     case.params[6] = 9          # input line of the stress segment that stalls the record link
     case.params[7] = 15         # input line that releases it
+    case.params[8] = undefined[0][0]
+    case.params[9] = undefined[0][1]
+    case.params[10] = 2         # input lines that stall and release the link, segments 4 to 6
+    case.params[11] = gap_release
+    case.params[12] = 1
+    case.params[13] = hit_release
+    case.params[14] = 1
+    case.params[15] = reuse_release
+    case.params[16] = undefined[1][0]
+    case.params[17] = undefined[1][1]
     case.write()
 
 
