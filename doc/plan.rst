@@ -518,13 +518,12 @@ operations that arrived in it or to at most one write left from before it. An
 operation that arrives c cycles after the first operation of its line, in a
 stretch that began in that line, is therefore planned within c / 7 + 5 cycles.
 That is at most 34 cycles for a run that ends by column 207, and 41 at the end
-of a line. A stretch that began in
-the line before gives shorter waits, because the idle cycles bring no
-operations and two consecutive lines cannot both be dense over the same
-columns. Over columns that both cover they cost at most 5/3 of a port cycle a
-column, and a few cycles at the ends, since every absorb removes a root that
-was on the line before them or was made by a new run, which costs a cycle less
-than a continuing run.
+of a line. A stretch that began in the line before gives shorter waits,
+because the idle cycles bring no operations and two consecutive lines cannot
+both be dense over the same columns. Over columns that both cover they cost at
+most 5/3 of a port cycle a column, and a few cycles at the ends, since every
+absorb removes a root that was on the line before them or was made by a new
+run, which costs a cycle less than a continuing run.
 
 An addend is held from the cycle after it arrives until three cycles after its
 run operation is planned (d2_pop, addend_used). For an arriving addend to find

@@ -13,9 +13,9 @@ The block is **not signed off**. Release 1.0 is the routed layout of run 015 on 
 outline of the specification (56.9% utilization, 5.994 mm2 die), built by one `make signoff`
 in an empty build folder at commit 5010abd (runs/015_clean_run.rst). Its sign-off run ends in
 `SIGNOFF OPEN`: 26 checks passed, among them routing, DRC, LVS, IR drop, antennas, gatesim,
-equivalence and crossings. Slack, clocks, electrical and mutants stay open, with setup
--0.356 ns (13 endpoints) and hold -0.053 ns (4 endpoints) left. Every miss is in
-[signoff/pending](signoff/pending) with its cause. The RTL is frozen at commit 4d524d1
+equivalence and crossings. Slack, clocks, electrical and mutants stayed open, with setup
+-0.356 ns (13 endpoints) and hold -0.053 ns (4 endpoints) left, and mutants pass since (see
+below). Every miss is in [signoff/pending](signoff/pending) with its cause. The RTL is frozen at commit 4d524d1
 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
@@ -39,8 +39,11 @@ equivalence, the RTL comparison, crossings, antennas, the grid and IR drop. The 
 ECO now extracts a copy of the database in a process of its own, so the router's metal patches
 stay (run 013 lost them and failed routing and DRC). Of the project's own checks on run 015, the
 floorplan check, the scan shift through all eight chains, the four-state run and the current
-density passed. Mutants stay at 25 of 30 against 26; why the five survivors are not caught is in
-signoff/pending. The kit's extra DRC rules were run on run 015's GDS in part: six of their
+density passed. Mutants were 25 of 30 against 26 in that run. The stream_errors run now also
+sends lines with gaps inside them, which reach the dropped flags, and a mutants check on that
+bench catches 27 of 30 (control logic 20 of 20). The three survivors are two extra SRAM reads
+whose data no output uses and a forwarding compare of the labeler whose operands were equal on
+every stream found. The kit's extra DRC rules were run on run 015's GDS in part: six of their
 nine parts finished with no marker, and the latch-up part and two others have no result
 (runs/015_clean_run.rst). Run 015's worst paths are in runs/015_worst_paths.txt, and its IR
 and current-density maps in runs/015_ir_drop.png and runs/015_current_density.png.
