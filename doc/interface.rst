@@ -165,6 +165,7 @@ Requests that meet
        operations of its own.
    * - Run operation or absorb against a full queue
      - The operation is dropped, the survivor's dropped flag is set and
-       ``ERR_DROP`` counts it.
+       ``ERR_DROP`` counts it. Only lines with gaps inside them, which are
+       outside the protocol, fill the queue.
    * - No free label at a new run
      - The run is lost and ``ERR_LOST`` counts it.

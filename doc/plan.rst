@@ -85,8 +85,8 @@ Runs and objects
 A run is a maximal horizontal span of set mask bits in one segmented line. Runs
 of one pixel are dropped as noise, and their pixels belong to no object. An
 object is an 8-connected component of the pixels of kept runs. Two runs on
-adjacent lines are connected when their column spans, each widened by one
-column on both sides, overlap.
+adjacent lines are connected when the column span of one, widened by one
+column on both sides, overlaps the span of the other.
 
 Features
 ~~~~~~~~
