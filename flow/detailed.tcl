@@ -64,6 +64,21 @@ foreach inst [$block getInsts] {
 }
 puts "ECO keeps [llength $capture_registers] capture registers"
 
+# The load splitting of repair_design stops the session when a load it would move is a kept
+# register (RSZ-3006 on the scan enable of slice-6 capture registers, run 016), so the nets into
+# those registers stay out of repair_design too.
+set capture_inputs {}
+foreach inst $capture_registers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] ni {POWER GROUND} && $net ni $capture_nets &&
+        $net ni $capture_inputs} {
+      lappend capture_inputs $net
+    }
+  }
+}
+puts "ECO keeps [llength $capture_inputs] nets into capture registers out of repair_design"
+
 # DRIVERS OF THE REMAINING LOAD AND SLEW MISSES
 # repair_design judges each net by the placement estimate, so a routed net that the extraction
 # finds over its limit is left as it is (run 013: 2 slew and 15 load misses up to 348 fF). The
@@ -134,7 +149,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
   # route gives the new and changed nets their guides.
   remove_fillers
   global_route -start_incremental
+  foreach net $capture_inputs {
+    $net setDoNotTouch 1
+  }
   repair_design -slew_margin 5 -cap_margin 5
+  foreach net $capture_inputs {
+    $net setDoNotTouch 0
+  }
   for {set round 0} {$round < 3} {incr round} {
     set sized [size_up_violators]
     puts "ECO sized up $sized drivers of load and slew misses"
