@@ -130,59 +130,69 @@ if {$::env(CTS_STEP) eq "tree"} {
   # across the slice channels: the slice-3 entry leaf's sg13g2_buf_16 drove two register pairs
   # 355 um apart, at 213 ps of slew at typical against 150 (runs 013 and 015). A leaf whose
   # registers span more than 300 um (width plus height) is split in two the same way.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
-      if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
+  # Each copy is one more load on the net above it, which took the slice-2 and slice-4 branch
+  # buffers to 9 and 10 loads in run 016, so the pass repeats until no clock net is over its limit.
+  set split_nets {}
+  for {set round 0} {$round < 4} {incr round} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set loads {}
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+        if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
       }
-    }
-    if {[llength $loads] < 2} continue
-    set xs [lsearch -all -inline -index 0 -subindices $loads *]
-    set ys [lsearch -all -inline -index 1 -subindices $loads *]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set spread [expr {($width + $height) / 1000.0}]
-    if {[llength $loads] <= 8 && !($leaf && $spread > 300)} continue
-    set source [$driver getInst]
-    if {![string match sg13g2_buf* [[$source getMaster] getName]]} {
-      error "clock net [$net getName] has [llength $loads] loads behind [$source getName]"
-    }
-    set groups [expr {max(2, int(ceil([llength $loads] / 8.0)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set loads [lsort -integer -index [expr {$height > $width}] $loads]
-    for {set group 1} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_copy$group]
-      set copy_net [odb::dbNet_create $block [$net getName]_copy$group]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$source findITerm A] getNet]
-      [$copy findITerm X] connect $copy_net
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        lassign $member x y iterm
-        $iterm disconnect
-        $iterm connect $copy_net
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+      if {[llength $loads] < 2} continue
+      set xs [lsearch -all -inline -index 0 -subindices $loads *]
+      set ys [lsearch -all -inline -index 1 -subindices $loads *]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set spread [expr {($width + $height) / 1000.0}]
+      if {[llength $loads] <= 8 && !($leaf && $spread > 300 && [$net getName] ni $split_nets)} continue
+      lappend split_nets [$net getName]
+      incr split
+      set source [$driver getInst]
+      if {![string match sg13g2_buf* [[$source getMaster] getName]]} {
+        error "clock net [$net getName] has [llength $loads] loads behind [$source getName]"
       }
-      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-      $copy setPlacementStatus PLACED
+      set groups [expr {max(2, int(ceil([llength $loads] / 8.0)))}]
+      set size [expr {int(ceil([llength $loads] / double($groups)))}]
+      set loads [lsort -integer -index [expr {$height > $width}] $loads]
+      for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_copy${round}_$group]
+        set copy_net [odb::dbNet_create $block [$net getName]_copy${round}_$group]
+        lappend split_nets [$copy_net getName]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$source findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+          lassign $member x y iterm
+          $iterm disconnect
+          $iterm connect $copy_net
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+      }
+      if {[llength $loads] <= 8} {
+        set members [lrange $loads 0 [expr {$size - 1}]]
+        set xs [lsearch -all -inline -index 0 -subindices $members *]
+        set ys [lsearch -all -inline -index 1 -subindices $members *]
+        $source setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $members]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $members]}]
+      }
+      puts "CTS [$net getName]: [llength $loads] loads over [format %.0f $spread] um shared among $groups buffers"
     }
-    if {[llength $loads] <= 8} {
-      set members [lrange $loads 0 [expr {$size - 1}]]
-      set xs [lsearch -all -inline -index 0 -subindices $members *]
-      set ys [lsearch -all -inline -index 1 -subindices $members *]
-      $source setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $members]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $members]}]
-    }
-    puts "CTS [$net getName]: [llength $loads] loads over [format %.0f $spread] um shared among $groups buffers"
+    if {!$split} break
   }
 
   # CLOCK GATES AT THEIR BRANCHES
