@@ -79,3 +79,82 @@ One of the two nets fed ``A_BIST_MEN`` of a two-port macro through a moved,
 unrouted buffer, so we take the cause to be the missing routing of the trial,
 which the flow does not have. That is not shown until a routed second pass
 has run.
+
+The routed run
+--------------
+
+``make signoff`` at commit 3c08010 in an empty build folder, 8 threads, from
+07:57, beside run 017. Up to global routing the run repeats the trials above
+(the same 528, 122 and 135 drivers moved to SRAM pins, a second machine giving
+the same figures as the first):
+
+=========================================  ==================  ==================
+figure                                     run 017             run 016
+=========================================  ==================  ==================
+global placement, setup WNS / TNS          -0.74 / -8.03 ns    -0.15 / -3.40 ns
+placement repair, setup WNS / TNS          -0.015 / -0.015 ns  -0.040 / -0.404 ns
+tree repair, setup WNS / TNS, hold         -0.404 / -1.191,    -0.137 / -4.444,
+                                           +0.044 ns           +0.020 ns
+global route, slow session, setup          -1.227 / -45.80 ns  -1.276 / -44.15 ns
+global route, slow session, hold           -0.232 / -19.25 ns  -0.044 / -0.234 ns
+detailed route, violations left            0                   2 (Metal5 shorts)
+routed, before the ECO, setup              -0.920 / -28.25 ns  -1.725 / -12.67 ns
+routed, before the ECO, hold               -0.231 / -15.94 ns  -0.042 / -0.227 ns
+routed, before the ECO, slew / load pins   5 / 28              2 / 0
+routed, before the ECO, fanout over 8      7 nets              8 nets, 3 of
+                                                               them clock nets
+=========================================  ==================  ==================
+
+(Global-route figures are the slow-corner session's report after its repair,
+on the global route's estimate. The figures before the ECO are the flow's
+extraction in its own process.)
+
+Hold before the ECO fell from -15.9 ns of TNS to -0.23, no SRAM input is over
+its slew limit any more, and the 28 load misses are gone. Three faults showed,
+and the last of them stopped the run:
+
+- Detailed routing needed all 64 iterations of each of its three passes and
+  left two shorts to the Metal5 straps over slice 6 (``VDD`` with
+  ``u_slice6.addend[31]``, ``VSS`` with ``u_line_buf.bist_addr_q[4]``), where
+  run 017 reached 0 within 21 iterations. We did not look into the cause.
+- The worst path before the ECO, -1.725 ns into slice-6 ``A_DIN[40]``, carries
+  five hold delay cells. The first of them drives 167 fF (1.42 ns), and the
+  sg13g2_mux2_1 before the cell that was moved to the pin drives 158 fF
+  (0.80 ns), so moving the last cell to the pin put the long wire on weak
+  drivers.
+- The ECO stopped in its first ``repair_design``: its load splitting wanted to
+  buffer the scan enable of slice-6 capture registers, which the ECO keeps
+  untouched::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_feature_store.u_slice6.mem_data\[3\]$_DFF_PN0_/SCE' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net net46838
+      Error: detailed.tcl, 208 RSZ-3006
+
+  The routed database before the ECO was kept (016_detailed_route.png), but a
+  new session cannot route it incrementally, so the stage has to run again
+  from global routing.
+
+Also, the leaf split added a load to the net above each split leaf and left
+three branch buffers of slices 2 and 4 at 9 and 10 loads, against the fanout
+limit of 8 on clock nets.
+
+Fixes after the run
+-------------------
+
+- ``flow/detailed.tcl``: the nets into capture registers (1,271) stay out of
+  ``repair_design`` as the registers do. On run 016's routed database, in a
+  session without routing, the repair then ended with 4 fanout nets buffered
+  and no error.
+- ``flow/cts.tcl``: the fanout and leaf split repeats until no clock net has
+  more than 8 loads. On run 016's placed database the tree step then left no
+  clock net over 8 (3 before).
+
+The routing stage was started again at commit cd5f2e7 with the ECO fix,
+beside run 017's sign-off run and the extra DRC. At 11:18, in its first
+detailed-routing pass, the kernel's OOM killer ended it, whose OOM score had
+been raised so that it would go before the sign-off run. The extra DRC's
+``extra0`` part and the DRC run itself were ended in the same minutes. Run
+016 therefore has no layout after the ECO and no sign-off, and the tree fix
+has not been part of a routed run. Its before-ECO figures do not show it
+ahead of run 017 on setup, and its routing left shorts, so the release stays
+with run 017.

@@ -22,6 +22,8 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 012   011_gates_resets       routed, final  -0.630   -12.09   -0.296    0        none  56% utilization
 013   013_route_eco          GDS, sign-off  -0.213   -0.28    -0.125    0        3     56.9% utilization
 015   015_clean_run          GDS, sign-off  -0.356   -1.96    -0.053    0        0     56.9% utilization
+016   016_capture_placement  routed, no ECO -1.725   -12.67   -0.042    0        2 (a) 56.9% utilization
+017   017_release_rebuild    GDS, sign-off  -0.658   -0.71    -0.032    0        0     56.9% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -43,3 +45,7 @@ run 012's global route is in the same record. Run 014, a second version of the E
 stopped before its ECO began and has no figures. Run 015 is the release layout: one
 ``make signoff`` at commit 5010abd in an empty build folder, with the ECO's extraction in a
 process of its own, read by its sign-off run; its DRC column is the deck's default.
+Run 016 stopped in its ECO, so its figures are the flow's extraction of the routed
+database before the ECO, and its DRC column counts the router's own markers (a): two
+Metal5 shorts. Run 017 rebuilt run 015's flow commit on another machine and gave a
+different layout; it is the release layout, and its DRC column is the deck's default.
