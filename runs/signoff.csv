@@ -9,11 +9,11 @@ mitosis_evp,core_area_um2,5.88797e+06
 mitosis_evp,die_area_um2,5.99408e+06
 mitosis_evp,excepted_endpoints,10
 mitosis_evp,exceptions,8
-mitosis_evp,hold_slack_ns,-0.053012
+mitosis_evp,hold_slack_ns,-0.03163
 mitosis_evp,max_delays_ns,7.353
 mitosis_evp,period_ns,7.353
 mitosis_evp,power_mw,112.695
-mitosis_evp,setup_slack_ns,-0.356451
+mitosis_evp,setup_slack_ns,-0.657886
 mitosis_evp,synth_cells,81468
 mitosis_evp,timed_endpoints,104878
 mitosis_evp,wire_length_um,8.29081e+06

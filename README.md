@@ -7,61 +7,68 @@ labels 8-connected objects run by run, folds each run into a feature entry, and 
 each finished object to the sort classifier as an eight-beat record. It is one flat
 block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-![routed layout, run 015](runs/015_final_route.png)
+![routed layout, run 017](runs/017_final_route.png)
 
-The block is **not signed off**. Release 1.0 is the routed layout of run 015 on the 56%
-outline of the specification (56.9% utilization, 5.994 mm2 die), built by one `make signoff`
-in an empty build folder at commit 5010abd (runs/015_clean_run.rst). Its sign-off run ends in
-`SIGNOFF OPEN`: 26 checks passed, among them routing, DRC, LVS, IR drop, antennas, gatesim,
-equivalence and crossings. Slack, clocks, electrical and mutants stayed open, with setup
--0.356 ns (13 endpoints) and hold -0.053 ns (4 endpoints) left, and mutants pass since (see
-below). Every miss is in [signoff/pending](signoff/pending) with its cause. The RTL is frozen at commit 4d524d1
-(doc/plan.rst, RTL freeze).
+The block is **not signed off**. Release 1.0 is the routed layout of run 017 on the 56%
+outline of the specification (56.9% utilization, 5.994 mm2 die), built in an empty build
+folder from commit 646ef69 (runs/017_release_rebuild.rst). Its sign-off run passed 25 checks,
+among them routing, DRC, LVS, IR drop, antennas, gatesim, equivalence and crossings, and ended
+in `SIGNOFF FAIL` only on the record check, because runs/signoff.csv still held run 015's
+setup figure. `signoff run --only slack --record` then renewed the setup and hold figures from
+run 017 (power, cell area and wire length stay run 015's, within the check's 2%). Slack, clocks, electrical and, with that
+commit's bench, mutants stay open, with setup -0.658 ns (2 endpoints) and hold -0.032 ns
+(1 endpoint) left. Every miss is in [signoff/pending](signoff/pending) with its cause. The RTL
+is frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 015 |
-| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 015 |
-| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 015 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-0.356 ns** (13 of 35,670 endpoints, TNS -1.96 ns; slice-2 BIST compare, slice-5 feature macro and accumulator, record output); recovery +1.83 ns; fast +2.06 ns, typical +1.40 ns | sign-off run of run 015 |
-| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.097 ns, typical +0.056 ns, fast **-0.053 ns** (4 endpoints, `u_record_out.beat`); the same in shift mode | sign-off run of run 015 |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.20 mV (0.35%) at peak, 5.25 mV (0.44%) at 1.25 x; VSS 5.78 mV (0.48%), 7.22 mV (0.60%) | sign-off run of run 015 (112.7 mW) |
-| strap and via current density | 70% of the LEF limit | 33.1% (VSS Metal1 rail), 14.6% on TopMetal2 | `scripts/current_density.py` on run 015's IR files |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 015 |
-| placed instances | about 31,000 (estimate) | 105,805 cells and 13 macros, without filler cells (antenna diodes included) | sign-off run of run 015 |
-| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | sign-off run of run 015 |
+| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 017 |
+| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 017 |
+| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 017 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | sign-off run of run 017 |
+| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | sign-off run of run 017 |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%) | sign-off run of run 017 (112.6 mW) |
+| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | `scripts/current_density.py` on run 017's IR files |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 017 |
+| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | sign-off run of run 017 |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | sign-off run of run 017 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
-In run 015's sign-off run the layout passes routing, DRC with the kit's main rules, LVS,
-equivalence, the RTL comparison, crossings, antennas, the grid and IR drop. The routing stage's
-ECO now extracts a copy of the database in a process of its own, so the router's metal patches
-stay (run 013 lost them and failed routing and DRC). Of the project's own checks on run 015, the
-floorplan check, the scan shift through all eight chains, the four-state run and the current
-density passed. Mutants were 25 of 30 against 26 in that run. The stream_errors run now also
-sends lines with gaps inside them, which reach the dropped flags, and a mutants check on that
-bench catches 27 of 30 (control logic 20 of 20). The three survivors are two extra SRAM reads
-whose data no output uses and a forwarding compare of the labeler whose operands were equal on
-every stream found. The kit's extra DRC rules were run on run 015's GDS in part: six of their
-nine parts finished with no marker, and the latch-up part and two others have no result
-(runs/015_clean_run.rst). Run 015's worst paths are in runs/015_worst_paths.txt, and its IR
-and current-density maps in runs/015_ir_drop.png and runs/015_current_density.png.
+In run 017's sign-off run the layout passes routing, DRC with the kit's main rules, LVS,
+equivalence, the RTL comparison, crossings, antennas, the grid and IR drop. Of the project's own
+checks on run 017, the floorplan check, the scan shift through all eight chains, the four-state
+run and the current density passed. Mutants were 25 of 30 against 26 in that run, which used the
+bench of commit 646ef69. The stream_errors run now also sends lines with gaps inside them, which
+reach the dropped flags, and a mutants check at commit 7394161 catches 27 of 30 (control logic
+20 of 20). The three survivors are two extra SRAM reads whose data no output uses and a
+forwarding compare of the labeler that no legal stream can make decide anything (doc/plan.rst,
+Neighbouring words). Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
+current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
+
+The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) were started on run 017's GDS
+at 10:32 with 3 jobs beside run 016 and run 017's sign-off run. The parts `extra1`, `extra2`,
+`extra3` and `extra5` (the minimum-area rules among them) finished with 0 markers, and then the
+kernel's OOM killer ended `extra0` and the DRC run itself. A second run on the same GDS, alone
+with 5 jobs, started at 12:00; its result is not in yet.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout, views and figures are those of run 015, made by
-`make signoff` in an empty build folder at 8 threads at commit 5010abd. The sign-off run inside
-that invocation was ended by the OOM killer, because the extra DRC rules ran beside it, and
-`make signoff` was run again at the same commit, which found every stage up to date by its input
-hashes. Commit 2d167a7 then removed the two pending rows that nothing failed under any more, and
-a third `make signoff` at that commit repeated the sign-off run and the project's own checks on
-the same layout. The flow files at the tag are those of commit 5010abd. The release is **not
-signed off**: `SIGNOFF OPEN`, with slack, clocks, electrical and mutants open as listed above and in
-signoff/pending, and the latch-up rules of the kit's extra deck not checked.
+Release 1.0 is tagged `v1.0` at commit 646ef69. Its layout, views and figures are those of run
+017, made in an empty build folder at 8 threads from that commit by `make gds` and then
+`make signoff`, whose flow files are those of commit 5010abd. The tag first described run 015,
+built from the same commit on another machine. That build folder did not survive its machine,
+and the rebuild gave a different routed layout with the same placement and tree, so the
+release's figures are run 017's (runs/017_release_rebuild.rst). The release is **not signed
+off**, with slack, clocks, electrical and mutants open as listed above and in signoff/pending.
 
-The commit after the tag corrects the ECO's lookup of pin names for the size-up of drivers
-(runs/015_clean_run.rst, Next). No layout has been made with it yet.
+The commits after the tag change the flow: the ECO's lookup of pin names for the size-up of
+drivers, capture registers placed at their pins before global placement, drivers of SRAM inputs
+put at the pins after hold repair, the split of wide clock leaves and its repeat for fanout, a
+second ECO pass, and nets into capture registers kept out of the ECO's `repair_design`. Run 016
+made a layout with most of them and stopped in its ECO (runs/016_capture_placement.rst). None
+of them has reached a sign-off run.
 
 ## Layout of the repository
 
