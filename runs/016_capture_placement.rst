@@ -116,7 +116,10 @@ and the last of them stopped the run:
 - Detailed routing needed all 64 iterations of each of its three passes and
   left two shorts to the Metal5 straps over slice 6 (``VDD`` with
   ``u_slice6.addend[31]``, ``VSS`` with ``u_line_buf.bist_addr_q[4]``), where
-  run 017 reached 0 within 21 iterations. We did not look into the cause.
+  run 017 reached 0 within 21 iterations. Both lie over ``u_pix_delay``'s macro
+  (x 1,932 to 2,717 um, y 602 to 721 um), where Metal5 carries the macro's
+  straps and the signal wires that cross it. We did not look further into why
+  the router could not clear them there.
 - The worst path before the ECO, -1.725 ns into slice-6 ``A_DIN[40]``, carries
   five hold delay cells. The first of them drives 167 fF (1.42 ns), and the
   sg13g2_mux2_1 before the cell that was moved to the pin drives 158 fF
