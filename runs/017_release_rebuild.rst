@@ -81,4 +81,28 @@ Extra DRC rules
 ---------------
 
 ``signoff run signoff/mitosis_evp_drc_extra.toml --only drc`` ran on run
-017's GDS at 3 jobs from 10:32. Its result is given in the README.
+017's GDS at 3 jobs from 10:32, beside run 016's routing and run 017's
+sign-off run. At about 11:20 the kernel's OOM killer ended run 016's routing
+session, the ``extra0`` part and then the DRC run itself, whose OOM scores had
+been raised so that they would go before the sign-off run. ``extra1``,
+``extra2``, ``extra3`` and ``extra5`` had finished by then.
+
+A second run at 5 jobs started at 12:00 with no flow beside it:
+
+=========================  ================  ===========
+part                       finished          markers
+=========================  ================  ===========
+extra1                     12:28             0
+extra2                     12:36             0
+extra5 (minimum area)      12:43             0
+wells                      12:51             0
+front                      12:55             0
+back                       13:01             0
+extra3                     13:19             0
+extra0                     running at 13:32  none yet
+extra4 (latch-up)          running at 13:32  none yet
+=========================  ================  ===========
+
+The marker counts are read from each part's report as it finished. The DRC
+run has given no verdict, and ``extra0`` and the latch-up rules are unchecked
+on the release layout.

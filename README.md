@@ -47,11 +47,13 @@ forwarding compare of the labeler that no legal stream can make decide anything 
 Neighbouring words). Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
 current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
 
-The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) were started on run 017's GDS
-at 10:32 with 3 jobs beside run 016 and run 017's sign-off run. The parts `extra1`, `extra2`,
-`extra3` and `extra5` (the minimum-area rules among them) finished with 0 markers, and then the
-kernel's OOM killer ended `extra0` and the DRC run itself. A second run on the same GDS, alone
-with 5 jobs, started at 12:00; its result is not in yet.
+The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) were first run on run 017's GDS
+at 10:32 with 3 jobs, beside run 016 and run 017's sign-off run, and the kernel's OOM killer
+ended the DRC run after four of its parts had finished. A second run on the same GDS, with 5 jobs
+and no flow beside it, started at 12:00. By 13:32 seven of its nine parts had finished with no
+marker (`front`, `wells`, `back`, `extra1`, `extra2`, `extra3` and `extra5`, the minimum-area
+rules among them). `extra0` and the latch-up part `extra4` (LU.c, LU.c1) were still running, so
+the DRC run has no verdict and those rules are unchecked on the release layout.
 
 ## Release 1.0
 
