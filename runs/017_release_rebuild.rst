@@ -99,10 +99,10 @@ wells                      12:51             0
 front                      12:55             0
 back                       13:01             0
 extra3                     13:19             0
-extra0                     running at 13:32  none yet
-extra4 (latch-up)          running at 13:32  none yet
+extra0                     14:36             0
+extra4 (latch-up)          running at 14:55  none yet
 =========================  ================  ===========
 
-The marker counts are read from each part's report as it finished. The DRC
-run has given no verdict, and ``extra0`` and the latch-up rules are unchecked
-on the release layout.
+The marker counts are read from each part's report as it finished
+(``extra0`` took 8,892 s). The DRC run has given no verdict, and the latch-up
+rules are unchecked on the release layout.

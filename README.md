@@ -50,10 +50,10 @@ current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
 The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) were first run on run 017's GDS
 at 10:32 with 3 jobs, beside run 016 and run 017's sign-off run, and the kernel's OOM killer
 ended the DRC run after four of its parts had finished. A second run on the same GDS, with 5 jobs
-and no flow beside it, started at 12:00. By 13:32 seven of its nine parts had finished with no
-marker (`front`, `wells`, `back`, `extra1`, `extra2`, `extra3` and `extra5`, the minimum-area
-rules among them). `extra0` and the latch-up part `extra4` (LU.c, LU.c1) were still running, so
-the DRC run has no verdict and those rules are unchecked on the release layout.
+and no flow beside it, started at 12:00. By 14:36 eight of its nine parts had finished with no
+marker (`front`, `wells`, `back`, `extra0`, `extra1`, `extra2`, `extra3` and `extra5`, the
+minimum-area rules among them). The latch-up part `extra4` (LU.c, LU.c1) was still running at
+14:55, so the DRC run has no verdict and the latch-up rules are unchecked on the release layout.
 
 ## Release 1.0
 
