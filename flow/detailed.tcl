@@ -114,6 +114,111 @@ proc size_up_violators {} {
   return $sized
 }
 
+# DELAY CELLS WITH HOLD TO SPARE
+# Hold repair before routing works on estimates with margins, and on run 016's extraction every one
+# of the 44 SRAM data inputs that missed setup kept 0.35 to 0.79 ns of hold at the fast corner,
+# behind up to five delay cells (slice-6 A_DIN[40]: -1.725 ns of setup, 0.786 ns of hold). A delay
+# cell on a setup miss is removed when the hold slack through it, less its delay at the fast corner,
+# stays above the given spare. This session leaves hold on paths from ctl_clk out, so delay cells
+# behind ctl_clk registers stay.
+# A cell, its nets and the cells on them that the ECO keeps unchanged: remove_buffers would join the
+# nets and fail on a kept one.
+proc kept_around {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net isDoNotTouch]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getInst] isDoNotTouch]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc trim_delay_cells {spare} {
+  set from_control [dict create]
+  set front {}
+  foreach register [all_registers -clock ctl_clk] {
+    foreach iterm [[sta::sta_to_db_inst $register] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set key "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $from_control $key]} continue
+        dict set from_control $key 1
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  puts "ECO trim: [dict size $from_control] pins behind ctl_clk registers"
+  set removed {}
+  set skipped [dict create]
+  for {set step 0} {$step < 400} {incr step} {
+    set candidate {}
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+      lappend paths [list [expr {[$path_end slack] * 1e9}] [[$path_end path] pins]]
+    }
+    foreach path $paths {
+      lassign $path slack pins
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set cell_name [get_full_name $cell]
+        if {[dict exists $skipped $cell_name]} continue
+        if {![string match sg13g2_dlygate* [get_property $cell ref_name]]} continue
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[dict exists $from_control [get_full_name $input]] || [kept_around [sta::sta_to_db_inst $cell]]} {
+          dict set skipped $cell_name 1
+          continue
+        }
+        set delay [expr {max([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise],
+                             [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        set hold [get_property $pin slack_min]
+        if {$hold - $delay < $spare} {
+          dict set skipped $cell_name 1
+          continue
+        }
+        set candidate [list $cell_name $hold $delay $slack]
+        break
+      }
+      if {$candidate ne ""} break
+    }
+    if {$candidate eq ""} break
+    lassign $candidate name hold delay slack
+    if {[llength [get_cells -quiet $name]] != 1} {
+      dict set skipped $name 1
+      continue
+    }
+    puts [format "ECO trim: %s (hold %.3f, fast delay %.3f, setup %.3f)" $name $hold $delay $slack]
+    remove_buffers $name
+    lappend removed $name
+  }
+  puts "ECO trim removed [llength $removed] delay cells"
+  return $removed
+}
+
 # ECO PASSES
 # A pass repairs against the extraction, routes its changes and extracts again. A second pass
 # starts only if that extraction still shows a miss: the nets that the first pass made or changed
@@ -160,6 +265,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set sized [size_up_violators]
     puts "ECO sized up $sized drivers of load and slew misses"
     if {!$sized} break
+    read_signoff_spef $spef
+  }
+
+  # Delay cells come off setup misses before sizing, since a removed cell gains its whole delay.
+  if {[llength [trim_delay_cells 0.1]]} {
     read_signoff_spef $spef
   }
 

@@ -12,6 +12,38 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15
 
+# OVER THE MACROS
+# The SRAM LEF obstructs Metal4 only in part, and the global route put crossings into the gaps
+# between the macro's own Metal4 supply pins and the Via4 stacks of its Metal5 straps. Runs 016 and
+# 018 ended detailed routing's first pass with hundreds of shorts and spacing markers over
+# u_pix_delay there (Metal4, Metal5 and TopMetal1, x 2,200 to 2,400 um), and run 016 kept two
+# shorts to the end. Metal4 is blocked over every macro, 1 um inside its outline so that its
+# Metal2 pins stay reachable, and crossings take TopMetal1. The global route's resources also show
+# no Metal5 reduction, though the straps over a macro take 3 um in every 10, so Metal5 keeps
+# 0.35 of its tracks free over the macros.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set inset 1000
+  set x0 [expr {[$box xMin] + $inset}]
+  set y0 [expr {[$box yMin] + $inset}]
+  set x1 [expr {[$box xMax] - $inset}]
+  set y1 [expr {[$box yMax] - $inset}]
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set other [$obstruction getBBox]
+    if {[$other getTechLayer] eq $metal4 && [$other xMin] == $x0 && [$other yMin] == $y0} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    odb::dbObstruction_create $block $metal4 $x0 $y0 $x1 $y1
+  }
+  set_global_routing_region_adjustment [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]] \
+    -layer Metal5 -adjustment 0.35
+}
+
 if {$::env(ROUTE_STEP) in {slow fast}} {
   # GLOBAL ROUTE
   # Each corner is repaired in a session of its own, as after the tree, so each routes afresh. A
