@@ -13,14 +13,12 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # OVER THE MACROS
-# The SRAM LEF obstructs Metal4 only in part, and the global route put crossings into the gaps
-# between the macro's own Metal4 supply pins and the Via4 stacks of its Metal5 straps. Runs 016 and
-# 018 ended detailed routing's first pass with hundreds of shorts and spacing markers over
-# u_pix_delay there (Metal4, Metal5 and TopMetal1, x 2,200 to 2,400 um), and run 016 kept two
-# shorts to the end. Metal4 is blocked over every macro, 1 um inside its outline so that its
-# Metal2 pins stay reachable, and crossings take TopMetal1. The global route's resources also show
-# no Metal5 reduction, though the straps over a macro take 3 um in every 10, so Metal5 keeps
-# 0.35 of its tracks free over the macros.
+# The SRAM LEF obstructs Metal4 only in part. The global router counts the whole outline as blocked
+# on Metal4, but the detailed router used the gaps between the macro's own Metal4 supply pins and
+# the Via4 stacks of its Metal5 straps. Over u_pix_delay (x 2,200 to 2,400 um) that left 218 of the
+# 10th iteration's markers in run 018, on Metal4, Metal5 and TopMetal1, where run 016 kept two
+# shorts to the end. Metal4 is blocked over every macro, 1 um inside its outline so that its Metal2
+# pins stay reachable.
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -40,8 +38,6 @@ foreach inst [$block getInsts] {
   if {!$blocked} {
     odb::dbObstruction_create $block $metal4 $x0 $y0 $x1 $y1
   }
-  set_global_routing_region_adjustment [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]] \
-    -layer Metal5 -adjustment 0.35
 }
 
 if {$::env(ROUTE_STEP) in {slow fast}} {
