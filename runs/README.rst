@@ -24,6 +24,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 015   015_clean_run          GDS, sign-off  -0.356   -1.96    -0.053    0        0     56.9% utilization
 016   016_capture_placement  routed, no ECO -1.725   -12.67   -0.042    0        2 (a) 56.9% utilization
 017   017_release_rebuild    GDS, sign-off  -0.658   -0.71    -0.032    0        0     56.9% utilization
+018   018_head_rebuild       routed, no ECO -1.433   -11.15   -0.075    0        0 (a) 56.9% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -49,3 +50,5 @@ Run 016 stopped in its ECO, so its figures are the flow's extraction of the rout
 database before the ECO, and its DRC column counts the router's own markers (a): two
 Metal5 shorts. Run 017 rebuilt run 015's flow commit on another machine and gave a
 different layout; it is the release layout, and its DRC column is the deck's default.
+Run 018 ran the flow of run 016 with its two fixes and was stopped during its ECO, so its
+figures, like run 016's, are the flow's extraction before the ECO and the router's markers.
