@@ -104,5 +104,17 @@ extra4 (latch-up)          running at 14:55  none yet
 =========================  ================  ===========
 
 The marker counts are read from each part's report as it finished
-(``extra0`` took 8,892 s). The DRC run has given no verdict, and the latch-up
-rules are unchecked on the release layout.
+(``extra0`` took 8,892 s). That run ended with the session before the latch-up
+part finished.
+
+A third run at 5 jobs, ``--out`` a folder of its own, started at 15:22 beside
+runs 018 and 019, at the lowest scheduling priority. All nine parts finished,
+the latch-up part last, and the check passed::
+
+    PASS  drc          3 of 3 items passed, 14033 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+So the release layout has no marker of the kit's extra rules, latch-up
+included. The SRAM macros are not checked inside, and the density rules were
+not run.

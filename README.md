@@ -47,13 +47,12 @@ forwarding compare of the labeler that no legal stream can make decide anything 
 Neighbouring words). Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
 current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
 
-The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) were first run on run 017's GDS
-at 10:32 with 3 jobs, beside run 016 and run 017's sign-off run, and the kernel's OOM killer
-ended the DRC run after four of its parts had finished. A second run on the same GDS, with 5 jobs
-and no flow beside it, started at 12:00. By 14:36 eight of its nine parts had finished with no
-marker (`front`, `wells`, `back`, `extra0`, `extra1`, `extra2`, `extra3` and `extra5`, the
-minimum-area rules among them). The latch-up part `extra4` (LU.c, LU.c1) was still running at
-14:55, so the DRC run has no verdict and the latch-up rules are unchecked on the release layout.
+The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) passed on run 017's GDS with
+no marker in any of their nine parts, the minimum-area and latch-up rules (LU.c, LU.c1) among
+them. The run that passed took 14,033 s at 5 jobs, at the lowest scheduling priority beside
+two flow runs. Two earlier runs on the same GDS ended before the latch-up part did, one by the kernel's OOM
+killer and one with its session (runs/017_release_rebuild.rst). The SRAM macros are not
+checked inside, and the density rules were not run.
 
 ## Release 1.0
 
@@ -107,7 +106,7 @@ scripts' platform files in `$FLOW_HOME`.
                      # 8 cores and the project's own checks (about four hours)
     make views-bad   # the view read-back checks on broken copies, which must fail
     signoff run signoff/mitosis_evp_drc_extra.toml --only drc
-                     # the kit's extra DRC rules on the final GDS (over three hours with
+                     # the kit's extra DRC rules on the final GDS (about four hours with
                      # its latch-up part, up to 15 GB; run it alone, never beside the
                      # sign-off run)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
