@@ -25,6 +25,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 016   016_capture_placement  routed, no ECO -1.725   -12.67   -0.042    0        2 (a) 56.9% utilization
 017   017_release_rebuild    GDS, sign-off  -0.658   -0.71    -0.032    0        0     56.9% utilization
 018   018_head_rebuild       routed, no ECO -1.433   -11.15   -0.075    0        0 (a) 56.9% utilization
+019   019_delay_trim         GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -52,3 +53,5 @@ Metal5 shorts. Run 017 rebuilt run 015's flow commit on another machine and gave
 different layout; it is the release layout, and its DRC column is the deck's default.
 Run 018 ran the flow of run 016 with its two fixes and was stopped during its ECO, so its
 figures, like run 016's, are the flow's extraction before the ECO and the router's markers.
+Run 019 started from run 018's databases up to the tree and is read by its sign-off run; its
+DRC column is the deck's default.
