@@ -9,31 +9,40 @@ block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
 ![routed layout, run 017](runs/017_final_route.png)
 
-The block is **not signed off**. Release 1.0 is the routed layout of run 017 on the 56%
-outline of the specification (56.9% utilization, 5.994 mm2 die), built in an empty build
+The block is **not signed off** as a release. Release 1.0 is the routed layout of run 017 on
+the 56% outline of the specification (56.9% utilization, 5.994 mm2 die), built in an empty build
 folder from commit 646ef69 (runs/017_release_rebuild.rst). Its sign-off run passed 25 checks,
-among them routing, DRC, LVS, IR drop, antennas, gatesim, equivalence and crossings, and ended
-in `SIGNOFF FAIL` only on the record check, because runs/signoff.csv still held run 015's
-setup figure. `signoff run --only slack --record` then renewed the setup and hold figures from
-run 017 (power, cell area and wire length stay run 015's, within the check's 2%). Slack, clocks, electrical and, with that
-commit's bench, mutants stay open, with setup -0.658 ns (2 endpoints) and hold -0.032 ns
-(1 endpoint) left. Every miss is in [signoff/pending](signoff/pending) with its cause. The RTL
-is frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
+among them routing, DRC, LVS, IR drop, antennas, gatesim, equivalence and crossings, and left
+slack, clocks and electrical open, with setup -0.658 ns (2 endpoints), hold -0.032 ns
+(1 endpoint), 3 slew misses at SRAM data inputs and 194 ps of clock slew at typical.
+
+The flow at the head of the repository made run 019 (runs/019_delay_trim.rst), in a build
+folder that began with run 018's databases up to the clock tree. Its sign-off run passed every
+check except the three pending rows, which the command asked to remove because nothing failed
+under them any more, and the record check, whose figures were run 017's. `signoff run
+--record` on the same layout then gave `SIGNOFF PASS` (29 passed), with setup +0.068 ns,
+hold +0.030 ns, 132 ps of clock slew and no slew or load miss, and the project's own checks
+passed on it. [signoff/pending](signoff/pending) is empty. Run 019 is not yet a release: one
+`make signoff` in an empty build folder at the head has not been run, the kit's extra DRC
+rules have not run on its GDS, and the integration notes still describe run 017. The RTL is
+frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-| target | limit | measured | source |
+| target | limit | release 1.0 (run 017) | run 019 (head) |
 |---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | bench `+test=peak_workload` on RTL, sign-off run of run 017 |
-| record interval while records wait | 8 cycles | 8 | bench `+test=peak_workload` on RTL, sign-off run of run 017 |
-| record latency | 96 cycles | 50 | bench `+test=latency` on RTL, sign-off run of run 017 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | sign-off run of run 017 |
-| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | sign-off run of run 017 |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%) | sign-off run of run 017 (112.6 mW) |
-| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | `scripts/current_density.py` on run 017's IR files |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | sign-off gatesim, run 017 |
-| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | sign-off run of run 017 |
-| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | sign-off run of run 017 |
+| pixel stalls on the peak workload | 0 cycles | 0 | 0 |
+| record interval while records wait | 8 cycles | 8 | 8 |
+| record latency | 96 cycles | 50 | 50 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | +0.068 ns (slice-4 accumulator); recovery +3.01 ns; fast +2.16 ns, typical +1.52 ns |
+| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode |
+| clock slew, typical corner | 150 ps | **194 ps** (3 pins of the slice-3 entry leaf) | 132 ps |
+| slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.11 mV (0.59%); 111.2 mW |
+| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) |
+| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | 56.7%, 5.994 mm2 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
 In run 017's sign-off run the layout passes routing, DRC with the kit's main rules, LVS,
@@ -47,12 +56,19 @@ forwarding compare of the labeler that no legal stream can make decide anything 
 Neighbouring words). Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
 current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
 
+Run 019's column comes from its two sign-off runs on one layout (`make signoff`, then
+`signoff run --record`), which ran the present bench and caught 27 of 30 mutants. Both passed
+every check of the layout, and the project's four checks passed after the first. Its worst
+paths, layout and maps are runs/019_worst_paths.txt, runs/019_final_route.png,
+runs/019_ir_drop.png and runs/019_current_density.png.
+
 The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) passed on run 017's GDS with
 no marker in any of their nine parts, the minimum-area and latch-up rules (LU.c, LU.c1) among
 them. The run that passed took 14,033 s at 5 jobs, at the lowest scheduling priority beside
-two flow runs. Two earlier runs on the same GDS ended before the latch-up part did, one by the kernel's OOM
-killer and one with its session (runs/017_release_rebuild.rst). The SRAM macros are not
-checked inside, and the density rules were not run.
+two flow runs. Two earlier runs on the same GDS ended before the latch-up part did, one by the
+kernel's OOM killer and one with its session (runs/017_release_rebuild.rst). The SRAM macros
+are not checked inside, and the density rules were not run. These rules have not run on run
+019's GDS.
 
 ## Release 1.0
 
@@ -62,14 +78,17 @@ Release 1.0 is tagged `v1.0` at commit 646ef69. Its layout, views and figures ar
 built from the same commit on another machine. That build folder did not survive its machine,
 and the rebuild gave a different routed layout with the same placement and tree, so the
 release's figures are run 017's (runs/017_release_rebuild.rst). The release is **not signed
-off**, with slack, clocks, electrical and mutants open as listed above and in signoff/pending.
+off**, with slack, clocks and electrical open as listed above.
 
 The commits after the tag change the flow: the ECO's lookup of pin names for the size-up of
 drivers, capture registers placed at their pins before global placement, drivers of SRAM inputs
 put at the pins after hold repair, the split of wide clock leaves and its repeat for fanout, a
-second ECO pass, and nets into capture registers kept out of the ECO's `repair_design`. Run 016
-made a layout with most of them and stopped in its ECO (runs/016_capture_placement.rst). None
-of them has reached a sign-off run.
+second ECO pass, nets into capture registers kept out of the ECO's `repair_design`, the removal
+of hold delay cells that setup misses carry with hold to spare, and Metal4 blocked over the
+macros for the detailed router. Run 016 made a layout with most of them and stopped in its ECO
+(runs/016_capture_placement.rst), and run 018 stopped in its ECO as well
+(runs/018_head_rebuild.rst). Run 019 has all of them and reached `SIGNOFF PASS`
+(runs/019_delay_trim.rst).
 
 ## Layout of the repository
 
