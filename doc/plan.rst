@@ -975,6 +975,12 @@ The repair runs in this order:
 - loads and slews by ``repair_design``, then the next larger size for each
   driver of a load or slew miss that the extraction still shows, since
   ``repair_design`` judges a routed net by the estimate;
+- removal of hold delay cells from setup misses: a cell goes when the hold
+  slack through it, less its delay at the fast corner, stays above 0.1 ns.
+  Hold repair before routing works on estimates with margins, and on run 016's
+  extraction every SRAM data input that missed setup kept 0.35 to 0.79 ns of
+  hold. Cells behind ``ctl_clk`` registers stay, since the session does not
+  time hold on their paths;
 - setup by sizing and pin swaps only, because buffering fails on the routed
   layout (``RSZ-0075``), in three rounds with the SPEF read again after each;
 - hold with a setup margin of 0.05 ns, with the capture registers released.
@@ -990,7 +996,16 @@ it. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
 -0.412 to -0.053 ns on its own extraction (91 cells resized for setup, 84 hold
 buffers), and the sign-off run read the same figures. Its size-up of drivers
 matched no pin name with a bracket in run 015, so bus bits kept their size
-(runs/015_clean_run.rst).
+(runs/015_clean_run.rst). In run 019 the removal took 49 delay cells off the
+setup misses in the first pass and 2 in the second, the worst path went from
+-1.441 to -0.030 ns in the first pass, and the sign-off run read +0.068 ns of
+setup and +0.030 ns of hold (runs/019_delay_trim.rst).
+
+Metal4 is blocked for routing over every macro, 1 um inside its outline. The
+SRAM LEF obstructs Metal4 only in part, and the detailed router filled the gaps
+between the macro's Metal4 supply pins over ``u_pix_delay``, which 233 to 237
+nets cross from south to north in runs 016 and 017. The global router
+already treats the whole outline as blocked on Metal4.
 
 Parasitic estimate
 ------------------
