@@ -21,10 +21,13 @@ folder that began with run 018's databases up to the clock tree. Its sign-off ru
 check except the three pending rows, which the command asked to remove because nothing failed
 under them any more, and the record check, whose figures were run 017's. `signoff run
 --record` on the same layout then gave `SIGNOFF PASS` (29 passed), with setup +0.068 ns,
-hold +0.030 ns, 132 ps of clock slew and no slew or load miss, and the project's own checks
-passed on it. [signoff/pending](signoff/pending) is empty. Run 019 is not yet a release: one
-`make signoff` in an empty build folder at the head has not been run, the kit's extra DRC
-rules have not run on its GDS, and the integration notes still describe run 017. The RTL is
+hold +0.030 ns, 132 ps of clock slew and no slew or load miss. `make signoff` at commit
+6d4268a on run 019's build folder then gave `SIGNOFF PASS` (30 passed, the record check among
+them), and the floorplan check, scan shift, four-state run and current density passed.
+[signoff/pending](signoff/pending) is empty. Run 019 is not yet a release and not yet signed
+off by the project's own rule: one `make signoff` in an empty build folder at the head has not
+been run, the kit's extra DRC rules have not run on its GDS, and the integration notes still
+describe run 017. The RTL is
 frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
