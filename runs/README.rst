@@ -26,6 +26,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 017   017_release_rebuild    GDS, sign-off  -0.658   -0.71    -0.032    0        0     56.9% utilization
 018   018_head_rebuild       routed, no ECO -1.433   -11.15   -0.075    0        0 (a) 56.9% utilization
 019   019_delay_trim         GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
+020   020_clean_signoff      GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -55,3 +56,6 @@ Run 018 ran the flow of run 016 with its two fixes and was stopped during its EC
 figures, like run 016's, are the flow's extraction before the ECO and the router's markers.
 Run 019 started from run 018's databases up to the tree and is read by its sign-off run; its
 DRC column is the deck's default.
+Run 020 is one ``make signoff`` at commit 5b01ba4 in an empty build folder, read by its
+sign-off run. It repeated run 019's layout exactly and gave ``SIGNOFF PASS``; its DRC column
+is the deck's default.

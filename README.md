@@ -7,32 +7,24 @@ labels 8-connected objects run by run, folds each run into a feature entry, and 
 each finished object to the sort classifier as an eight-beat record. It is one flat
 block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
-![routed layout, run 017](runs/017_final_route.png)
+![routed layout, run 020](runs/020_final_route.png)
 
-The block is **not signed off** as a release. Release 1.0 is the routed layout of run 017 on
-the 56% outline of the specification (56.9% utilization, 5.994 mm2 die), built in an empty build
-folder from commit 646ef69 (runs/017_release_rebuild.rst). Its sign-off run passed 25 checks,
-among them routing, DRC, LVS, IR drop, antennas, gatesim, equivalence and crossings, and left
-slack, clocks and electrical open, with setup -0.658 ns (2 endpoints), hold -0.032 ns
-(1 endpoint), 3 slew misses at SRAM data inputs and 194 ps of clock slew at typical.
+The block is **signed off**. `make signoff` at commit 5b01ba4, from a clean checkout in an
+empty build folder at 8 threads and with no input hash renewed by hand, gave `SIGNOFF PASS`
+(30 checks passed, the record check 20 of 20), and the project's floorplan check (56.7%), scan
+shift through all eight chains, four-state run and current density passed. That is run 020
+(runs/020_clean_signoff.rst). It repeated the layout of run 019 (runs/019_delay_trim.rst)
+exactly, so the two runs share every figure below. [signoff/pending](signoff/pending) is
+empty. Release 1.1 is this layout. The RTL is frozen at commit 4d524d1 (doc/plan.rst, RTL
+freeze).
 
-The flow at the head of the repository made run 019 (runs/019_delay_trim.rst), in a build
-folder that began with run 018's databases up to the clock tree. Its sign-off run passed every
-check except the three pending rows, which the command asked to remove because nothing failed
-under them any more, and the record check, whose figures were run 017's. `signoff run
---record` on the same layout then gave `SIGNOFF PASS` (29 passed), with setup +0.068 ns,
-hold +0.030 ns, 132 ps of clock slew and no slew or load miss. `make signoff` at commit
-6d4268a on run 019's build folder then gave `SIGNOFF PASS` (30 passed, the record check among
-them), and the floorplan check, scan shift, four-state run and current density passed.
-[signoff/pending](signoff/pending) is empty. Run 019 is not yet a release and not yet signed
-off by the project's own rule: one `make signoff` in an empty build folder at the head has not
-been run, the kit's extra DRC rules have not run on its GDS, and the integration notes still
-describe run 017. The RTL is
-frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
+Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
+not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
+at SRAM data inputs and 194 ps of clock slew at typical.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run 017) | run 019 (head) |
+| target | limit | release 1.0 (run 017) | release 1.1 (run 020) |
 |---|---|---|---|
 | pixel stalls on the peak workload | 0 cycles | 0 | 0 |
 | record interval while records wait | 8 cycles | 8 | 8 |
@@ -41,7 +33,7 @@ frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
 | hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode |
 | clock slew, typical corner | 150 ps | **194 ps** (3 pins of the slice-3 entry leaf) | 132 ps |
 | slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.11 mV (0.59%); 111.2 mW |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.12 mV (0.59%); 111.2 mW |
 | strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 |
 | memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) |
 | placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros |
@@ -59,11 +51,9 @@ forwarding compare of the labeler that no legal stream can make decide anything 
 Neighbouring words). Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
 current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
 
-Run 019's column comes from its two sign-off runs on one layout (`make signoff`, then
-`signoff run --record`), which ran the present bench and caught 27 of 30 mutants. Both passed
-every check of the layout, and the project's four checks passed after the first. Its worst
-paths, layout and maps are runs/019_worst_paths.txt, runs/019_final_route.png,
-runs/019_ir_drop.png and runs/019_current_density.png.
+The release 1.1 column is run 020's sign-off run, which ran the present bench and caught 27 of
+30 mutants. Its worst paths, layout and maps are runs/020_worst_paths.txt,
+runs/020_final_route.png, runs/020_ir_drop.png and runs/020_current_density.png.
 
 The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) passed on run 017's GDS with
 no marker in any of their nine parts, the minimum-area and latch-up rules (LU.c, LU.c1) among
@@ -72,6 +62,14 @@ two flow runs. Two earlier runs on the same GDS ended before the latch-up part d
 kernel's OOM killer and one with its session (runs/017_release_rebuild.rst). The SRAM macros
 are not checked inside, and the density rules were not run. These rules have not run on run
 019's GDS.
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. Its layout, views and figures are those of run 020, made by one
+`make signoff` at commit 5b01ba4 in an empty build folder at 8 threads. The tagged commit adds
+only the run's record, this README and the integration notes to 5b01ba4, so its RTL,
+constraints, flow and sign-off files are those that built the layout. The hand-off views are
+written by `make views` into build/mitosis_evp/views/, and doc/integration.rst describes them.
 
 ## Release 1.0
 
@@ -83,15 +81,16 @@ and the rebuild gave a different routed layout with the same placement and tree,
 release's figures are run 017's (runs/017_release_rebuild.rst). The release is **not signed
 off**, with slack, clocks and electrical open as listed above.
 
-The commits after the tag change the flow: the ECO's lookup of pin names for the size-up of
+The commits between the two releases change the flow: the ECO's lookup of pin names for the size-up of
 drivers, capture registers placed at their pins before global placement, drivers of SRAM inputs
 put at the pins after hold repair, the split of wide clock leaves and its repeat for fanout, a
 second ECO pass, nets into capture registers kept out of the ECO's `repair_design`, the removal
 of hold delay cells that setup misses carry with hold to spare, and Metal4 blocked over the
 macros for the detailed router. Run 016 made a layout with most of them and stopped in its ECO
 (runs/016_capture_placement.rst), and run 018 stopped in its ECO as well
-(runs/018_head_rebuild.rst). Run 019 has all of them and reached `SIGNOFF PASS`
-(runs/019_delay_trim.rst).
+(runs/018_head_rebuild.rst). Run 019 has all of them and reached `SIGNOFF PASS` in a build
+folder that began with run 018's databases (runs/019_delay_trim.rst), and run 020 repeated it
+from an empty folder (release 1.1).
 
 ## Layout of the repository
 
@@ -125,7 +124,7 @@ scripts' platform files in `$FLOW_HOME`.
                      # SDC and SPEF, GDS, and the hand-off views in build/mitosis_evp/views/
                      # with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
-                     # 8 cores and the project's own checks (about four hours)
+                     # 8 cores and the project's own checks (3 h 24 min in run 020)
     make views-bad   # the view read-back checks on broken copies, which must fail
     signoff run signoff/mitosis_evp_drc_extra.toml --only drc
                      # the kit's extra DRC rules on the final GDS (about four hours with
