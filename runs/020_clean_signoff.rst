@@ -92,6 +92,26 @@ The layout is 020_final_route.png, the worst paths 020_worst_paths.txt and
 the IR and current-density maps 020_ir_drop.png and 020_current_density.png.
 The pictures are byte-equal to run 019's.
 
+Extra DRC rules
+---------------
+
+The kit's extra rules (``signoff/mitosis_evp_drc_extra.toml``) ran on run 019's
+GDS, from 21:15 to 00:18, beside this run, at the lowest scheduling priority
+and with its OOM score at 1000, so that the kernel would end it before the flow
+if memory ran short. It did not::
+
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 10990 s
+            note: density was not checked
+    SIGNOFF PARTIAL mitosis_evp_drc_extra (not signed off): 1 passed; not run: ...
+
+Every one of the nine parts ended with no marker. Since the two GDS files hold
+the same records apart from their dates, this covers run 020's geometry, but the
+rules were not run on run 020's file itself. The SRAM macros were not checked
+inside, and the density rules were not run.
+
 Noticed and left alone
 ----------------------
 

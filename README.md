@@ -55,13 +55,13 @@ The release 1.1 column is run 020's sign-off run, which ran the present bench an
 30 mutants. Its worst paths, layout and maps are runs/020_worst_paths.txt,
 runs/020_final_route.png, runs/020_ir_drop.png and runs/020_current_density.png.
 
-The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`) passed on run 017's GDS with
-no marker in any of their nine parts, the minimum-area and latch-up rules (LU.c, LU.c1) among
-them. The run that passed took 14,033 s at 5 jobs, at the lowest scheduling priority beside
-two flow runs. Two earlier runs on the same GDS ended before the latch-up part did, one by the
-kernel's OOM killer and one with its session (runs/017_release_rebuild.rst). The SRAM macros
-are not checked inside, and the density rules were not run. These rules have not run on run
-019's GDS.
+The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`), which the sign-off
+configuration leaves out at this size, passed on run 019's GDS with no marker in any of their
+nine parts, the minimum-area and latch-up rules (LU.c, LU.c1) among them, in 10,990 s at 5 jobs
+beside run 020. Run 020's GDS has the same records apart from their date fields
+(runs/020_clean_signoff.rst), so this run covers release 1.1's geometry. On run 017's GDS they
+passed as well (14,033 s). The SRAM macros are not checked inside, and the density rules were
+not run.
 
 ## Release 1.1
 
@@ -127,9 +127,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # 8 cores and the project's own checks (3 h 24 min in run 020)
     make views-bad   # the view read-back checks on broken copies, which must fail
     signoff run signoff/mitosis_evp_drc_extra.toml --only drc
-                     # the kit's extra DRC rules on the final GDS (about four hours with
-                     # its latch-up part, up to 15 GB; run it alone, never beside the
-                     # sign-off run)
+                     # the kit's extra DRC rules on the final GDS (three to four hours
+                     # with its latch-up part, up to 15 GB; beside a flow run, start it
+                     # at the lowest priority and with a high OOM score)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
