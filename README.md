@@ -48,7 +48,10 @@ bench of commit 646ef69. The stream_errors run now also sends lines with gaps in
 reach the dropped flags, and a mutants check at commit 7394161 catches 27 of 30 (control logic
 20 of 20). The three survivors are two extra SRAM reads whose data no output uses and a
 forwarding compare of the labeler that no legal stream can make decide anything (doc/plan.rst,
-Neighbouring words). Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
+Neighbouring words). No bench check counts the feature macros' enables against the
+operation table of doc/plan.rst (Operations), so the two extra reads (slice-1 `A_REN` on write
+cycles, slice-4 enable on idle cycles) survive. The command's mutants check can set reads that no
+output uses aside, but on this design it left both as survivors. Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
 current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
 
 The release 1.1 column is run 020's sign-off run, which ran the present bench and caught 27 of
