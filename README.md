@@ -119,7 +119,7 @@ scripts' platform files in `$FLOW_HOME`.
 
     make ci          # the test command: lock, design, bench, mutants and coverage, the
                      # flow through detailed placement, signoff --early and the floorplan
-                     # check on it (17 minutes at commit f979989 in a fresh clone)
+                     # check on it (15 minutes at commit af52575 in a fresh clone)
     make place       # synthesis to detailed placement, databases in build/mitosis_evp/
     make cts grt route final gds views
                      # clock tree, global and detailed routing with the ECO on the routed
