@@ -947,6 +947,11 @@ sign-off run holds the port registers of ``core_clk`` to 0.5 ns, and they
 spread 0.508 ns at the slow corner (``u_record_out.out_tail``, 3.411 ns against
 a mean of 2.903 ns).
 
+Release 1.1 (run 020) gives 2.661 to 3.486 ns after the tree (skew 0.726 ns
+rising and 0.792 ns falling) and 2.641 to 3.525 ns on the extracted layout. It
+meets the insertion target and misses the skew target, while its sign-off run
+holds the ``core_clk`` port registers to 0.283 ns.
+
 Repair with two corners
 ~~~~~~~~~~~~~~~~~~~~~~~
 

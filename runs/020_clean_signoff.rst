@@ -78,7 +78,8 @@ setup, typical / fast          +1.52 / +2.16 ns
 hold, fast / typical / slow    +0.030 / +0.072 / +0.130 ns
 hold, shift mode               the same as functional
 clock slew, typical            132 ps
-clock skew / port skew         0.490 / 0.318 ns
+port-register skew, slow       0.283 ns (core_clk); 0.318 ns
+                               (scan_clk, shift mode)
 slew / capacitance misses      0 / 0 pins
 IR drop at peak (VDD / VSS)    4.60 / 5.69 mV
 power, peak workload           111.2 mW
