@@ -69,8 +69,8 @@ not run.
 ## Release 1.1
 
 Release 1.1 is tagged `v1.1`. Its layout, views and figures are those of run 020, made by one
-`make signoff` at commit 5b01ba4 in an empty build folder at 8 threads. The tagged commit adds
-only the run's record, this README and the integration notes to 5b01ba4, so its RTL,
+`make signoff` at commit 5b01ba4 in an empty build folder at 8 threads. The tagged commit changes
+only documents and run records (README.md, doc/ and runs/) after 5b01ba4, so its RTL,
 constraints, flow and sign-off files are those that built the layout. The hand-off views are
 written by `make views` into build/mitosis_evp/views/, and doc/integration.rst describes them.
 
