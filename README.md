@@ -51,8 +51,9 @@ forwarding compare of the labeler that no legal stream can make decide anything 
 Neighbouring words). No bench check counts the feature macros' enables against the
 operation table of doc/plan.rst (Operations), so the two extra reads (slice-1 `A_REN` on write
 cycles, slice-4 enable on idle cycles) survive. The command's mutants check can set reads that no
-output uses aside, but on this design it left both as survivors. Run 017's worst paths are in runs/017_worst_paths.txt, and its IR and
-current-density maps in runs/017_ir_drop.png and runs/017_current_density.png.
+output uses aside, but on this design it left both as survivors. Run 017's worst paths are in
+runs/017_worst_paths.txt, and its IR and current-density maps in runs/017_ir_drop.png and
+runs/017_current_density.png.
 
 The release 1.1 column is run 020's sign-off run, which ran the present bench and caught 27 of
 30 mutants. Its worst paths, layout and maps are runs/020_worst_paths.txt,
@@ -84,9 +85,9 @@ and the rebuild gave a different routed layout with the same placement and tree,
 release's figures are run 017's (runs/017_release_rebuild.rst). The release is **not signed
 off**, with slack, clocks and electrical open as listed above.
 
-The commits between the two releases change the flow: the ECO's lookup of pin names for the size-up of
-drivers, capture registers placed at their pins before global placement, drivers of SRAM inputs
-put at the pins after hold repair, the split of wide clock leaves and its repeat for fanout, a
+The commits between the two releases change the flow: the ECO's lookup of pin names for the
+size-up of drivers, capture registers placed at their pins before global placement, drivers of
+SRAM inputs put at the pins after hold repair, the split of wide clock leaves and its repeat for fanout, a
 second ECO pass, nets into capture registers kept out of the ECO's `repair_design`, the removal
 of hold delay cells that setup misses carry with hold to spare, and Metal4 blocked over the
 macros for the detailed router. Run 016 made a layout with most of them and stopped in its ECO
