@@ -87,11 +87,11 @@ off**, with slack, clocks and electrical open as listed above.
 
 The commits between the two releases change the flow: the ECO's lookup of pin names for the
 size-up of drivers, capture registers placed at their pins before global placement, drivers of
-SRAM inputs put at the pins after hold repair, the split of wide clock leaves and its repeat for fanout, a
-second ECO pass, nets into capture registers kept out of the ECO's `repair_design`, the removal
-of hold delay cells that setup misses carry with hold to spare, and Metal4 blocked over the
-macros for the detailed router. Run 016 made a layout with most of them and stopped in its ECO
-(runs/016_capture_placement.rst), and run 018 stopped in its ECO as well
+SRAM inputs put at the pins after hold repair, the split of wide clock leaves and its repeat for
+fanout, a second ECO pass, nets into capture registers kept out of the ECO's `repair_design`,
+the removal of hold delay cells that setup misses carry with hold to spare, and Metal4 blocked
+over the macros for the detailed router. Run 016 made a layout with most of them and stopped in
+its ECO (runs/016_capture_placement.rst), and run 018 stopped in its ECO as well
 (runs/018_head_rebuild.rst). Run 019 has all of them and reached `SIGNOFF PASS` in a build
 folder that began with run 018's databases (runs/019_delay_trim.rst), and run 020 repeated it
 from an empty folder (release 1.1).
