@@ -116,10 +116,12 @@ inside, and the density rules were not run.
 Noticed and left alone
 ----------------------
 
-- The record's ``excepted_endpoints`` is 12, against 10 in run 017. One of the
-  two new endpoints is the antenna diode ``ANTENNA_4`` on the ``core_rst_n``
-  input net, which the slack table times under the reset's maximum delay
-  (+7.31 ns at the slow corner). The other was not looked for.
+- The record's ``excepted_endpoints`` is 12, against 10 in run 017. The
+  functional slack tables of run 017 list five endpoints under the reset's
+  maximum delay, and run 020's list six. The new one is the antenna diode
+  ``ANTENNA_4`` on the ``core_rst_n`` input net (+7.31 ns at the slow corner).
+  The count of 12 fits that endpoint at two corners, but we did not read how
+  the command counts.
 - ``6_gds.log`` warns that Metal4 with purpose BLK has no GDS layer, so the
   Metal4 obstructions over the macros (flow/route.tcl) are left out of the GDS.
   They are routing blockages only and have no mask shapes.
