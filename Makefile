@@ -340,3 +340,19 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# RELEASE 1.2 (ERR_GAP), AN ECO ON RELEASE 1.1
+# The patch of eco/ applies to a copy of the RTL, model, bench and case generator in the ECO's
+# build folder, never to the checkout, and the cases are written again from the patched model.
+ECO_BUILD := build/mitosis_evp_gap
+ECO_SRC   := $(ECO_BUILD)/src
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.patched
+$(ECO_SRC)/.patched: eco/err_gap.patch $(RTL_FILES) tb/mitosis_evp_tb.sv model/evp_model.py tools/gen_cases.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model tools $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/err_gap.patch
+	cd $(ECO_SRC) && python3 tools/gen_cases.py > gen_cases.log
+	touch $@

@@ -58,6 +58,8 @@ protocol. It splits the runs of the segmented line that leaves the smoothing
 during that input line, so the records of the objects in that segmented line
 and the next are undefined, and a simulation of the RTL reports the labeler's
 merge-spacing assertion. The block recovers for objects that start after them.
+From release 1.2 on, ``ERR_GAP`` counts the input lines that held a gap, so that
+software can set aside the records of that interval.
 
 ``pix_tready`` is high when the core is out of reset, initialization has ended,
 ``CTRL.STREAM_EN`` is 1 and no BIST runs, except in the 16 cycles after the
@@ -109,6 +111,7 @@ address  name          access fields
 0x0020   ERR_LOST      RC     [15:0] lost runs
 0x0024   ERR_DROP      RC     [15:0] dropped feature operations
 0x0028   REC_COUNT     RC     [15:0] records sent
+0x002C   ERR_GAP       RC     [15:0] input lines with a gap (release 1.2 on)
 0x0030   BIST_CTRL     RW     [0] START (write 1), [1] INJECT, [7:4] INJECT_SEL (0 to 12)
 0x0034   BIST_STATUS   RO     [0] DONE, [1] BUSY, [28:16] FAIL (bit per macro, index below)
 0x1000   COEF          RW     4096 bytes: word at 0x1000 + 16 x column + 4 x channel,
@@ -116,7 +119,15 @@ address  name          access fields
 ======== ============= ====== ===============================================================
 
 RC: read as the count, cleared by a write of any value. Counters saturate at
-0xFFFF. Reset values are 0 apart from ID.
+0xFFFF. Reset values are 0 apart from ID. The counters belong to the control
+reset, so a core reset alone keeps them. In release 1.1, 0x002C names no
+register and answers SLVERR.
+
+``ERR_GAP`` counts a line once if ``pix_tvalid`` is low in any cycle while the
+line is being taken: from its first accepted beat until column 255 is taken or
+``pix_tlast`` ends it early. However many gaps the line holds, it counts once.
+The discard after a long line, the zero fill of a short line and the idle
+cycles between lines are outside that interval and never count.
 
 Macro index for BIST: 0 ``u_ff_coef0``, 1 ``u_ff_coef1``, 2 ``u_line_buf``,
 3 ``u_pix_delay``, 4 ``u_label_mem``, 5 ``u_equiv_mem``, 6 to 12 ``u_feat0`` to
@@ -160,6 +171,15 @@ Requests that meet
      - SLVERR, nothing written.
    * - Write to a read-only register
      - OKAY, ignored.
+   * - Clear of a counter (any RC register) and an event of that counter in
+       the same core_clk cycle
+     - The clear wins: the counter reads 0 afterwards and that event is not
+       counted. The next event counts 1. The timing of both is given in the
+       specification (Registers and counters).
+   * - ``ERR_GAP`` clear while a line is taken, and ``LINE_COUNT`` write
+     - Independent. Clearing ``ERR_GAP`` leaves ``LINE_COUNT`` and the line
+       numbers of the stream alone, and a ``LINE_COUNT`` write leaves
+       ``ERR_GAP`` alone.
    * - Closing read against queued operations of other labels
      - The closing read goes first. A closing label never has queued
        operations of its own.

@@ -677,6 +677,55 @@ datasheet requires. After BIST the labeler tables are initialized again before
 ``pix_tready`` can rise. BIST overwrites the coefficients, so software loads
 them again afterwards.
 
+Registers and counters
+----------------------
+
+``evp_regs`` serves AXI4-Lite on ctl_clk with one access engine. A write is
+taken at the ctl_clk edge at which the engine is idle and holds both the
+address and the data of the write, with no write response waiting; a read is
+taken likewise when no write is ready. Writes that act in the core (counter
+clears, the ``LINE_COUNT`` load and the BIST start) pass as a request and a
+4-bit command to flops on core_clk, which acknowledge it. The counters run on
+core_clk, because core events can fall between ctl_clk edges, and keep the
+control reset.
+
+=============================== ======= =================================
+command                         code    written by
+=============================== ======= =================================
+clear counter 0 to 5            0 to 5  ``ERR_SHORT`` to ``REC_COUNT``
+``LINE_COUNT`` load             6       ``LINE_COUNT``
+BIST start                      7       ``BIST_CTRL`` with START
+clear ``ERR_GAP`` (counter 6)   14      ``ERR_GAP`` (release 1.2 on)
+=============================== ======= =================================
+
+Release 1.1 has a 3-bit command in which counter 6 would decode as the
+``LINE_COUNT`` load, so a clear of ``ERR_GAP`` would reload the line counter
+mid-stream and a ``LINE_COUNT`` write would clear ``ERR_GAP``. Release 1.2 adds
+bit 3, set only for the ``ERR_GAP`` clear, and every decode compares all four
+bits.
+
+The timing of a counter, which the bench needs to make a clear and a count
+meet:
+
+* An event is registered in the unit that finds it and counts at the next
+  core_clk edge. For ``ERR_GAP``, if ``pix_tvalid`` is low at core_clk edge T
+  while a line is being taken (its first beat was taken before T, and column
+  255 or an early ``pix_tlast`` was not), and no earlier edge of that line saw
+  it low, the counter increases at edge T + 1.
+* A clear acts at the second core_clk edge after the ctl_clk edge E at which
+  the engine takes the write. When the write address and data are both
+  accepted at ctl_clk edge H with the engine idle, E is the next ctl_clk edge,
+  so the clear acts four core_clk cycles after H.
+* A clear and a count at the same edge leave the counter at 0 (interface,
+  Requests that meet).
+* A read returns the value held just before the ctl_clk edge at which the
+  engine takes it. The counter reaches 0xFFFF and stays there until cleared.
+
+The gap detector is part of ``evp_pixel_in``: a flag set by the first cycle of
+the line state with ``pix_tvalid`` low and cleared when the line state ends,
+and one register for the event. A core reset clears both and ends the line
+state, so a line cut by a core reset does not count.
+
 Sizing
 ------
 
