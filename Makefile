@@ -356,3 +356,10 @@ $(ECO_SRC)/.patched: eco/err_gap.patch $(RTL_FILES) tb/mitosis_evp_tb.sv model/e
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/err_gap.patch
 	cd $(ECO_SRC) && python3 tools/gen_cases.py > gen_cases.log
 	touch $@
+
+# The patched RTL synthesized by the release's own script, as sign-off's reference for equivalence
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/.patched flow/synth.tcl
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" $(YOSYS) -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
+	ln -sf 1_synth.v $@

@@ -1,0 +1,578 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+package require json
+set block [ord::get_db_block]
+set eco_build $::env(ECO_BUILD)
+set prefix eco_gap
+
+# NAMES
+# Bus bits of the flattened netlist carry escaped brackets in the database.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc register {name} {
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "ECO finds no register $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO finds [$inst getName]/$pin unconnected"
+  }
+  return $net
+}
+
+# RELEASE PARASITICS
+# Timing before the change, on the release's own extraction. Nets that the ECO makes or changes
+# take the placement estimate.
+estimate_parasitics -placement
+read_signoff_spef $::env(START_SPEF)
+set report [open $eco_build/reports/eco_before.txt w]
+puts $report "worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns"
+close $report
+
+# INCREMENTAL GLOBAL ROUTE
+# With the layer adjustments of the release's routing (flow/route.tcl). The router then routes
+# the nets that the ECO makes or changes.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -start_incremental
+
+# TAPS ON THE RELEASE NETLIST
+# Each input of the ECO logic is a net of the release, found from the register that drives or
+# takes it. Each replaced next-state net stays as the input, and its register's D moves to the
+# ECO's output.
+set taps [dict create]
+set replaced [dict create]
+dict set taps engine_idle [pin_net [register {u_regs.engine[0]$_DFF_PN1_}] Q]
+foreach {port name} {
+  aw_full u_regs.aw_full$_DFF_PN0_
+  w_full u_regs.w_full$_DFF_PN0_
+  ar_full u_regs.ar_full$_DFF_PN0_
+  axil_bvalid u_regs.axil_bvalid$_DFFE_PN0P_
+  axil_rvalid u_regs.axil_rvalid$_DFFE_PN0P_
+  core_req_q u_regs.core_req_q$_DFF_PN0_
+  core_ack u_regs.core_ack$_DFF_PN0_
+} {
+  dict set taps $port [pin_net [register $name] Q]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set taps "write_addr\[$bit\]" [pin_net [register "u_regs.write_addr\[$bit\]\$_DFFE_PN0P_"] Q]
+  dict set taps "read_addr\[$bit\]" [pin_net [register "u_regs.read_addr\[$bit\]\$_DFFE_PN0P_"] Q]
+  dict set replaced "rdata_next\[$bit\]" [list rdata_next_eco\[$bit\] [register "u_regs.axil_rdata\[$bit\]\$_DFFE_PN0P_"]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set taps "core_cmd\[$bit\]" [pin_net [register "u_regs.core_cmd\[$bit\]\$_DFFE_PN0P_"] Q]
+  dict set taps "line_state\[$bit\]" [pin_net [register "u_pixel_in.state\[$bit\]\$_DFFE_PN0P_"] Q]
+  dict set replaced "core_cmd_next\[$bit\]" [list core_cmd_next_eco\[$bit\] [register "u_regs.core_cmd\[$bit\]\$_DFFE_PN0P_"]]
+}
+# The engine is one-hot as synthesis recoded it: bit 4 is CORE_WAIT and bit 5 WRITE_RESPONSE
+# (FSM encoding in the synthesis log of release 1.1).
+foreach {port name} {
+  core_wait_next u_regs.engine[4]$_DFF_PN0_
+  write_response_next u_regs.engine[5]$_DFF_PN0_
+  core_req_next u_regs.core_req$_DFFE_PN0P_
+  bresp_error_next u_regs.axil_bresp[1]$_DFFE_PN0P_
+  rresp_error_next u_regs.axil_rresp[1]$_DFFE_PN0P_
+} {
+  dict set replaced $port [list ${port}_eco [register $name]]
+}
+dict for {port entry} $replaced {
+  dict set taps $port [pin_net [lindex $entry 1] D]
+}
+
+# pix_tvalid reaches the pixel input through the port's buffer, whose output is tapped.
+set pix_tvalid [[$block findBTerm pix_tvalid] getNet]
+set port_loads [$pix_tvalid getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set pix_tvalid [pin_net [[lindex $port_loads 0] getInst] X]
+}
+dict set taps pix_tvalid $pix_tvalid
+
+# The release's command decodes take core_req_q through every load but the core_ack register.
+set core_ack [register {u_regs.core_ack$_DFF_PN0_}]
+set decode_pins {}
+foreach iterm [[dict get $taps core_req_q] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $core_ack} {
+    lappend decode_pins $iterm
+  }
+}
+if {![llength $decode_pins]} {
+  error "ECO finds no decode behind core_req_q"
+}
+puts "ECO: [llength $decode_pins] decode pins behind core_req_q"
+
+# NEW REGISTERS
+# Named as synthesis of the patched RTL names them, so that equivalence pairs them by name. Each
+# group joins the clock, reset and scan enable of a register beside which it is placed.
+set register_names [dict create core_cmd_gap {u_regs.core_cmd[3]$_DFFE_PN0P_} err_gap {err_gap$_DFF_PN0_} \
+  gap_seen {u_pixel_in.gap_seen$_DFF_PN0_}]
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set register_names "count\[$bit\]" "u_regs.count\[[expr {96 + $bit}]\]\$_DFFE_PN0P_"
+}
+set register_groups [dict create core_cmd_gap {u_regs.core_cmd[2]$_DFFE_PN0P_} err_gap {u_pixel_in.state[0]$_DFFE_PN0P_} \
+  gap_seen {u_pixel_in.state[0]$_DFFE_PN0P_}]
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set register_groups "count\[$bit\]" {u_regs.count[95]$_DFFE_PN0P_}
+}
+
+# LOGIC
+# The ECO's logic as flow/eco_gap_synth.tcl mapped it: each cell becomes an instance, each inner
+# bit a net, and each port bit the tap or replaced pin above.
+set file [open $eco_build/eco_logic.json]
+set module [dict get [json::json2dict [read $file]] modules evp_gap_eco]
+close $file
+
+set bit_nets [dict create]
+set output_bits [dict create]
+dict for {port info} [dict get $module ports] {
+  set bits [dict get $info bits]
+  set width [llength $bits]
+  for {set index 0} {$index < $width} {incr index} {
+    set name [expr {$width > 1 ? "$port\[$index\]" : $port}]
+    set bit [lindex $bits $index]
+    if {[dict get $info direction] eq "input"} {
+      if {$port in {ctl_clk core_clk ctl_rst_n core_rst_n}} continue
+      if {![dict exists $taps $name]} {
+        error "ECO has no tap for $name"
+      }
+      dict set bit_nets $bit [dict get $taps $name]
+    } else {
+      dict set output_bits $bit $name
+    }
+  }
+}
+
+# Names of the new nets: register outputs as synthesis of the patched RTL names them, others by
+# the logic's own bit number.
+set net_names [dict create]
+dict for {name info} [dict get $module netnames] {
+  set bits [dict get $info bits]
+  set width [llength $bits]
+  for {set index 0} {$index < $width} {incr index} {
+    set bit_name [expr {$width > 1 ? "$name\[$index\]" : $name}]
+    if {[dict exists $register_names $bit_name]} {
+      regsub {\$_DFF.*$} [dict get $register_names $bit_name] {} net_name
+      dict set net_names [lindex $bits $index] $net_name
+    }
+  }
+}
+
+proc bit_net {bit} {
+  global bit_nets net_names block prefix
+  if {![string is integer $bit]} {
+    error "ECO logic has a constant bit $bit"
+  }
+  if {![dict exists $bit_nets $bit]} {
+    set name [expr {[dict exists $net_names $bit] ? [dict get $net_names $bit] : "${prefix}_net_$bit"}]
+    dict set bit_nets $bit [odb::dbNet_create $block [escaped $name]]
+  }
+  return [dict get $bit_nets $bit]
+}
+
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set new_cells {}
+set new_registers [dict create]
+set count 0
+dict for {name cell} [dict get $module cells] {
+  set type [dict get $cell type]
+  set connections [dict get $cell connections]
+  if {[string match sg13g2_dfrbp* $type]} {
+    set q_bit [lindex [dict get $connections Q] 0]
+    set bit_name ""
+    dict for {net_name info} [dict get $module netnames] {
+      set bits [dict get $info bits]
+      set index [lsearch -exact $bits $q_bit]
+      if {$index >= 0 && [dict exists $register_names [expr {[llength $bits] > 1 ? "$net_name\[$index\]" : $net_name}]]} {
+        set bit_name [expr {[llength $bits] > 1 ? "$net_name\[$index\]" : $net_name}]
+      }
+    }
+    if {$bit_name eq ""} {
+      error "ECO register $name drives no named bit"
+    }
+    set inst [odb::dbInst_create $block $scan_master [escaped [dict get $register_names $bit_name]]]
+    dict set new_registers $bit_name $inst
+    foreach pin {D Q} {
+      [$inst findITerm $pin] connect [bit_net [lindex [dict get $connections $pin] 0]]
+    }
+  } else {
+    set master [[ord::get_db] findMaster $type]
+    if {$master eq "NULL"} {
+      error "ECO logic has an unknown cell $type"
+    }
+    set inst [odb::dbInst_create $block $master "${prefix}_[incr count]"]
+    dict for {pin bits} $connections {
+      [$inst findITerm $pin] connect [bit_net [lindex $bits 0]]
+    }
+  }
+  lappend new_cells $inst
+}
+puts "ECO: [llength $new_cells] cells, [dict size $new_registers] of them registers"
+
+# Outputs of the logic take over the replaced D pins and the decode pins.
+dict for {bit name} $output_bits {
+  set net [bit_net $bit]
+  if {$name eq "core_req_q_eco"} {
+    set pins $decode_pins
+  } else {
+    set found 0
+    dict for {port entry} $replaced {
+      if {[lindex $entry 0] eq $name} {
+        set pins [list [[lindex $entry 1] findITerm D]]
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "ECO output $name has no pin"
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# CLOCK, RESET AND SCAN ENABLE OF THE NEW REGISTERS
+# Liberty allows 8 loads a pin, clock nets included, and the release's leaf, reset and scan-enable
+# nets are mostly full. A group that does not fit on its neighbour's net gets a copy of that net's
+# driver, fed from the driver's own input, which must have room for it.
+proc branch_net {net loads name} {
+  global block new_cells
+  set taken [expr {[llength [$net getITerms]] - 1}]
+  if {$taken + $loads <= 8} {
+    return $net
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set input [pin_net $driver A]
+  if {[llength [$input getITerms]] - 1 >= 8} {
+    error "ECO finds no room for $name on [$input getName]"
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  [$buffer findITerm A] connect $input
+  set branch [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $branch
+  lappend new_cells $buffer
+  lappend ::branch_buffers $buffer
+  return $branch
+}
+
+set branch_buffers {}
+set groups [dict create]
+dict for {bit_name group} $register_groups {
+  dict lappend groups $group [dict get $new_registers $bit_name]
+}
+set group_index 0
+dict for {neighbour members} $groups {
+  set reference [register $neighbour]
+  set size [llength $members]
+  incr group_index
+  set clock [branch_net [pin_net $reference CLK] $size ${prefix}_clock_$group_index]
+  set reset [branch_net [pin_net $reference RESET_B] $size ${prefix}_reset_$group_index]
+  set enable [branch_net [pin_net $reference SCE] $size ${prefix}_scan_enable_$group_index]
+  foreach inst $members {
+    [$inst findITerm CLK] connect $clock
+    [$inst findITerm RESET_B] connect $reset
+    [$inst findITerm SCE] connect $enable
+  }
+  dict set groups $neighbour [list $reference $members]
+}
+
+
+# SCAN CHAINS
+# Each group goes into the chain of its neighbour register, right after it, and the chain
+# report follows.
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
+  }
+  if {$depth > 0} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]])} {
+        set found [scan_successor [pin_net [$iterm getInst] X] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set file [open $::env(START_CHAINS)]
+set chain_lines [split [string trimright [read $file]] "\n"]
+close $file
+dict for {neighbour entry} $groups {
+  lassign $entry reference members
+  set successor [scan_successor [pin_net $reference Q] 3]
+  if {$successor eq ""} {
+    error "ECO finds no scan successor of [$reference getName]"
+  }
+  set previous [$successor getNet]
+  $successor disconnect
+  set names {}
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set previous [pin_net $inst Q]
+    lappend names "  [$inst getName]"
+  }
+  $successor connect $previous
+  set index [lsearch -exact $chain_lines "  [$reference getName]"]
+  if {$index < 0} {
+    error "ECO finds [$reference getName] in no chain"
+  }
+  set chain_lines [linsert $chain_lines [expr {$index + 1}] {*}$names]
+  puts "ECO: [llength $members] registers stitched after [$reference getName]"
+}
+set file [open $eco_build/reports/scan_chains.txt w]
+set header -1
+set length 0
+foreach line $chain_lines {
+  if {[string match "chain *" $line]} {
+    if {$header >= 0} {
+      lset chain_lines $header [lreplace [lindex $chain_lines $header] end end $length]
+    }
+    set header [lsearch -exact $chain_lines $line]
+    set length 0
+  } else {
+    incr length
+  }
+}
+lset chain_lines $header [lreplace [lindex $chain_lines $header] end end $length]
+puts $file [join $chain_lines "\n"]
+close $file
+
+# PLACEMENT
+# Each new cell goes to the mean of the cells it connects to, the release's where placed and the
+# new ones as they settle. Clock, reset and scan-enable nets are left out of the mean.
+set placed [dict create]
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set $inst 1
+}
+set logic_cells [lmap inst $new_cells {expr {$inst in $branch_buffers ? [continue] : $inst}}]
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET} || [llength [$net getITerms]] > 20} continue
+    if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+foreach inst $logic_cells {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach other [neighbours $inst] {
+    if {![dict exists $new_set $other]} {
+      lassign [$other getLocation] ox oy
+      set x [expr {$x + $ox}]
+      set y [expr {$y + $oy}]
+      incr count
+    }
+  }
+  dict set placed $inst [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : ""}]
+}
+set known [dict filter $placed script {inst location} {expr {$location ne ""}}]
+set mean_x 0.0
+set mean_y 0.0
+dict for {inst location} $known {
+  set mean_x [expr {$mean_x + [lindex $location 0] / [dict size $known]}]
+  set mean_y [expr {$mean_y + [lindex $location 1] / [dict size $known]}]
+}
+dict for {inst location} $placed {
+  if {$location eq ""} {
+    dict set placed $inst [list $mean_x $mean_y]
+  }
+}
+for {set step 0} {$step < 20} {incr step} {
+  foreach inst $logic_cells {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach other [neighbours $inst] {
+      if {[dict exists $placed $other]} {
+        lassign [dict get $placed $other] ox oy
+      } else {
+        lassign [$other getLocation] ox oy
+      }
+      set x [expr {$x + $ox}]
+      set y [expr {$y + $oy}]
+      incr count
+    }
+    if {$count} {
+      dict set placed $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+
+# Branch buffers sit among the registers that they drive.
+foreach inst $branch_buffers {
+  set loads [[pin_net $inst X] getITerms]
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [dict get $placed [$iterm getInst]] ox oy
+    set x [expr {$x + $ox / ([llength $loads] - 1)}]
+    set y [expr {$y + $oy / ([llength $loads] - 1)}]
+  }
+  dict set placed $inst [list $x $y]
+}
+foreach inst $new_cells {
+  lassign [dict get $placed $inst] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# LEGALIZATION
+# Filler cells give way in a window around each new cell, and the new cells are legalized into
+# those sites with every release cell fixed. Filler goes back into what is left.
+set window_x 25000
+set window_y 12000
+proc open_windows {cells} {
+  global block window_x window_y
+  set boxes {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    lappend boxes [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+proc legalize {cells} {
+  global block
+  puts "ECO: [open_windows $cells] filler cells removed"
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable $inst 1
+  }
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable $inst]} continue
+    dict set status $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+  dict for {inst value} $status {
+    $inst setPlacementStatus $value
+  }
+}
+
+set release_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst]} {
+    dict set release_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+legalize $new_cells
+
+# REPAIR OF WHAT THE ECO TOUCHED
+# Every release cell and net is kept, so repair sizes and buffers only the ECO's own cells and
+# nets: slews and loads, setup by sizing, then hold with a setup margin.
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst] && ![[$inst getMaster] isFiller]} {
+    $inst setDoNotTouch 1
+  }
+}
+set eco_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set eco_nets [$iterm getNet] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets $net]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_design
+repair_timing -setup -sequence sizeup,swap -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $release_cells [$inst getName]] && ![dict exists $new_set $inst] && ![[$inst getMaster] isFiller]} {
+    lappend repaired $inst
+  }
+}
+puts "ECO: repair added [llength $repaired] cells"
+set all_new [concat $new_cells $repaired]
+legalize $all_new
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+filler_placement -prefix ECO_FILLER_ {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# Nothing of the release moved or changed size.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $release_cells $name] && [dict get $release_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    puts "ECO changed release cell $name"
+    incr changed
+  }
+}
+if {$changed} {
+  error "ECO moved or resized $changed release cells"
+}
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $eco_build/reports/congestion_eco.rpt
+detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 2} {incr round} {
+  if {![check_antennas]} break
+  repair_antennas sg13g2_antennanp -iterations 2
+  legalize [lmap inst [$block getInsts] {expr {[dict exists $release_cells [$inst getName]] || [[$inst getMaster] isFiller] ? [continue] : $inst}}]
+  filler_placement -prefix ECO_FILLER_${round}_ {sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $eco_build/reports/eco_antennas.txt
+
+# CHANGE REPORT
+set report [open $eco_build/reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $release_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    lassign [$inst getLocation] x y
+    puts $report [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+}
+close $report
+
+write_db $::env(OUTPUT)
