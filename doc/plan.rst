@@ -828,25 +828,157 @@ rail (three north, two south). The static drop limit is 1.6% at the
 peak-workload power (2% at 1.25 times that power), and strap and via current
 density at most 70% of the technology LEF's limit at 1.25 times that power.
 
-The straps are sized from a first estimate of 60 mW at 1.2 V (50 mA a rail),
-to be replaced by the peak-workload power. TopMetal1 straps of 5 um and
-TopMetal2 straps of 10 um, both every 50.4 um, cover 10% and 20% of the area
-for each net. With feeds from both edges the grid's own drop is about 1 mV, the
-spreading from five taps about 2 mV, and the via stacks and rails below 1 mV,
-against 19.2 mV allowed. At 1.25 times the estimate a tap carries 16 mA, a fifth
-of what a 10 um TopMetal2 strap carries at 70% of its limit. These are hand
-estimates. The sign-off IR run of run 013 (112.7 mW on the peak workload, with
-activity from a simulation without cell delays) gives these static drops:
+The straps were sized from a first estimate of 60 mW at 1.2 V (50 mA a rail),
+which the comments of ``flow/pdn.tcl`` still give: with feeds from both edges
+about 1 mV of drop in the grid itself, about 2 mV of spreading from five taps
+and below 1 mV in the via stacks and rails, against 19.2 mV. What follows is
+the derivation at the measured peak-workload power of release 1.1, 111.2 mW
+(run 020), which is 92.7 mA a rail and 115.8 mA at 1.25 times. Figures marked
+run 020 come from its sign-off IR run (``ir/`` of the sign-off folder) and its
+current-density check; the others are hand estimates from those figures and
+from ``flow/pdn.tcl``.
 
-==== ================= ==================
-rail at peak power     at 1.25 x peak
-==== ================= ==================
-VDD  4.21 mV (0.35%)   5.26 mV (0.44%)
-VSS  5.75 mV (0.48%)   7.19 mV (0.60%)
-==== ================= ==================
+Each net has a TopMetal1 strap of 5 um and a TopMetal2 strap of 10 um every
+50.4 um, with the other net's straps half a pitch away. Both nets together take
+these shares of the two top layers over the core (run 020's database; a track
+is lost where a signal wire of minimum width cannot keep the layer's spacing to
+a strap):
 
-At 1.25 times that power the worst strap or via of run 013 carries 39.9% of the
-technology LEF's limit (a VSS Metal1 rail), and TopMetal2 at most 14.6%.
+========= =========== ====== ==============================================
+layer     straps in   area   tracks lost
+          50.4 um
+========= =========== ====== ==============================================
+TopMetal1 2 x 5 um    19.8%  480 of 1,214 (39.5%); over the feature-macro
+                             column 134 of 344 (39.0%)
+TopMetal2 2 x 10 um   39.7%  338 of 532 (64%) at its 2 um spacing, 465 (87%)
+                             at the 5 um that TM2.bR asks beside a wide strap
+========= =========== ====== ==============================================
+
+A TopMetal1 signal wire keeps 1.64 um from a strap, so a 5 um strap closes every
+track (2.28 um pitch) whose centre lies within 2.46 um of it, 4 or 5 of the 22.1
+tracks in a pitch, and the tracks lost are twice the area. The global router of
+run 020 counts the straps as about 20% of TopMetal1 (32.1% less capacity with
+the 15% adjustment of ``flow/route.tcl``). TopMetal2 carries no signal of the
+block and the chip routes none over it, so its share costs no routing.
+
+Run 020 (111.2 mW on the peak workload) gives these static drops:
+
+==== ================= ================== ===============
+rail at peak power     at 1.25 x peak     limit at 1.25 x
+==== ================= ================== ===============
+VDD  4.60 mV (0.38%)   5.75 mV (0.48%)    24 mV (2%)
+VSS  5.69 mV (0.47%)   7.12 mV (0.59%)    24 mV (2%)
+==== ================= ================== ===============
+
+The drop at 1.25 times uses 24% (VDD) and 30% (VSS) of its limit, and VSS would
+reach 1.6% at about 3.4 times the measured peak power. At 1.25 times the worst
+strap or via carries 32.0% of the technology LEF's limit (a VSS Metal1 rail)
+against 70% allowed. The worst of each layer in run 020's current-density check
+(``scripts/current_density.py``, which reads the via limits per cut), against
+DCCURRENTDENSITY AVERAGE of ``sg13g2_tech.lef``:
+
+=========== ============ ================== =====
+layer       LEF limit    worst at 1.25 x    share
+=========== ============ ================== =====
+Metal1 rail 1 mA/um      0.320 mA/um        32.0%
+Metal5      2 mA/um      0.316 mA/um        15.8%
+TopMetal2   16 mA/um     2.30 mA/um         14.4%
+Metal4      2 mA/um      0.251 mA/um        12.6%
+TopMetal1   15 mA/um     1.60 mA/um         10.7%
+TopVia2     10 mA a cut  0.833 mA a cut     8.3%
+TopVia1     1.4 mA a cut 0.103 mA a cut     7.4%
+Via1 to 4   0.4 mA a cut 0.0118 mA a cut    2.9%
+=========== ============ ================== =====
+
+Every worst figure is on VSS. Metal4 and Metal5 are the macros' pins and the
+straps over them.
+
+Each rail's 92.7 mA enters at its five landings (15.5 to 23.1 mA each at peak,
+doc/integration.rst, Landing currents), goes down TopVia2 into the TopMetal1
+straps and from them down about 11,600 via stacks (12 cuts on each of Via1 to
+Via4, 5 TopVia1 cuts) to the Metal1 rails. The 13 macros draw 6.7 mW (5.6 mA a
+rail) through the Metal5 straps. All of the current thus passes the TopMetal1
+straps, while a rail segment carries at most 0.113 mA at peak. Splitting the IR
+run's dissipation by layer (each segment's current squared times its
+resistance, from ``VDD.current.csv`` and ``VSS.current.csv``; summed over the
+cells, current times drop gives the same power) gives each layer's part of the
+mean drop at peak, weighted by cell current:
+
+=============================== ============= =============
+part of the drop (run 020)      VDD           VSS
+=============================== ============= =============
+mean drop                       3.22 mV       4.84 mV
+TopMetal1 straps                1.44 mV (45%) 1.93 mV (40%)
+TopMetal2 straps and landings   1.26 mV (39%) 1.79 mV (37%)
+Metal1 rails, Metal4, Metal5    0.08 mV (2%)  0.15 mV (3%)
+vias and the rest               0.44 mV (14%) 0.97 mV (20%)
+=============================== ============= =============
+
+The drop is thus in the two top layers, not in the rails. The first estimate
+(about 4 mV at 60 mW) comes to about 7.4 mV at 111.2 mW, on the safe side of
+run 020's worst 5.69 mV.
+
+At 1.25 times a landing carries 23.2 mA on average and 28.8 mA at the worst
+(the VSS landing on the south edge at x = 726.96 um). As a hand estimate, this
+is what that whole current would take of each path below a landing if it went
+into that path alone, beside run 020's worst figure on the same path:
+
+========================== ====== ============== ==============
+path                       limit  28.8 mA alone  run 020 worst
+========================== ====== ============== ==============
+TopMetal2 landing, 20 um   320 mA 9.0%           8.5%
+TopMetal2 strap, 10 um     160 mA 18.0%          14.4%
+TopMetal1 strap, 5 um      75 mA  38.4%          10.7%
+TopVia2 array, 10 cuts     100 mA 28.8%          8.3%
+========================== ====== ============== ==============
+
+Even a whole landing in one strap or one via array stays under 70%, and the grid
+spreads it: run 020's worst TopMetal1 segment, on the strap under that landing,
+carries 8.0 mA at 1.25 times. The Metal1 figure depends on the cells along a
+rail and on the spacing of the stacks (the strap pitch), not on strap widths.
+
+TopMetal1 is also the top signal layer, and the slice channels cross the
+feature-macro column (x = 1,932.4 to 2,716.9 um, y = 602.1 to 2,138.4 um) on
+Metal5 and TopMetal1. There 32 straps close 134 of 344 TopMetal1 tracks, and run
+020 routes 41.7 mm of TopMetal1 on 140 of the 210 open tracks (55% of its
+76.4 mm of TopMetal1 signal wire). A thinner strap closes fewer tracks. The
+figures below for 3 um and 2.5 um are estimates scaled from run 020, not runs:
+the strap keeps its current (a thinner strap would move some of it onto
+TopMetal2, so this is on the safe side), TopMetal1 density and TopMetal1's part
+of the drop scale by 5 um over the width, and the via part of the drop by the
+cuts lost (TopVia2 from 10 to 5 cuts at either width, TopVia1 from 5 to 3 at
+3 um and to 2 at 2.5 um, taken as 2 and 2.5 times).
+
+=============================== ========= ========== ==========
+TopMetal1 strap                 5 um      3 um       2.5 um
+=============================== ========= ========== ==========
+source                          run 020   estimate   estimate
+tracks closed over the column   134       111        103
+tracks given back there         0         23         31
+TopMetal1 area, both nets       19.8%     11.9%      9.9%
+TopMetal1, share of LEF limit   10.7%     17.8%      21.3%
+TopVia2, share of LEF limit     8.3%      16.7%      16.7%
+TopVia1, share of LEF limit     7.4%      12.3%      18.4%
+VDD drop at 1.25 x              5.75 mV   8.3 mV     9.5 mV
+VSS drop at 1.25 x              7.12 mV   10.4 mV    12.1 mV
+VSS drop at 1.25 x, of 24 mV    30%       43%        50%
+=============================== ========= ========== ==========
+
+Via1 to Via4 would reach at most 5.9% (6 or 7 cuts instead of 12). At either
+width the worst density would stay the VSS Metal1 rail at 32.0%, and even if the
+whole VSS drop grew 2.5 times it would be 17.8 mV (1.48%). A thinner strap
+would give back 23 or 31 of the column's 344 tracks (7% or 9%). It would also
+lower TopMetal1's part of the kit's 25% minimum density (TM1.c), which fill has
+to make up; the density rules were not run.
+
+Release 1.1 keeps the 5 um straps. Its layout is signed off with them (run
+020), and ``flow/pdn.tcl`` is frozen with the release: a thinner strap changes
+every TopVia1 and TopVia2 array and the routing over the whole core, and needs a
+new layout, IR run and current-density check. Run 020 did not need the tracks:
+global routing ended with no overflow, and 70 of the open TopMetal1 tracks over
+the column carry no wire. A thinner TopMetal1 strap is a change for a later
+release whose channels need those tracks. Run 013 (112.7 mW) gave nearly the
+same drops (VSS 7.19 mV, 0.60%, at 1.25 times) and 39.9% on a VSS Metal1 rail.
 
 Each landing is a TopMetal2 stub from its rail's outermost strap to the die
 edge, and the block pin is that stub. In run 006 VDD had the outer strap at
@@ -948,9 +1080,33 @@ spread 0.508 ns at the slow corner (``u_record_out.out_tail``, 3.411 ns against
 a mean of 2.903 ns).
 
 Release 1.1 (run 020) gives 2.661 to 3.486 ns after the tree (skew 0.726 ns
-rising and 0.792 ns falling) and 2.641 to 3.525 ns on the extracted layout. It
-meets the insertion target and misses the skew target, while its sign-off run
-holds the ``core_clk`` port registers to 0.283 ns.
+rising and 0.792 ns falling) and 2.641 to 3.525 ns on the extracted layout
+(0.793 and 0.839 ns). It meets the insertion target and misses the skew target,
+while its sign-off run holds the ``core_clk`` port registers to 0.283 ns and the
+``scan_clk`` ones to 0.318 ns, so the sign-off clocks check passes.
+
+The target stays at 0.5 ns, and the miss is an open item of the project in
+``signoff/pending`` (``mitosis_evp_clock_tree_skew``, a key that the sign-off
+command leaves to the project). Re-derived from the same budgets, the routed
+design does not show that 0.5 ns was more than needed. After run 020's tree the
+fast corner spreads 0.401 ns rising and 0.423 ns falling, about 0.55 of the slow
+figure, as the derivation assumed. A register whose capture clock is in the late
+tail then needs 0.42 ns plus 50 ps of uncertainty against at least 0.2 ns of
+clock to Q, so a path with less than about 0.27 ns of logic needs delay cells.
+Without any logic the budgets would allow 0.15 ns at the fast corner, about
+0.3 ns at the slow one, so they ask for less than 0.5 ns, not more. Hold is met
+at every corner (+0.030 ns fast) only after about 1,500 hold buffers (959 after
+the tree, 344 after global routing, 157 in the ECO and 55 in the fast-corner and
+shift sessions), and setup (+0.068 ns) only after the ECO took 51 delay cells
+back off setup misses. Neither margin has room to give.
+
+The spread left has the causes found on the trial tree. Both rising extremes of
+run 020 are registers of the ungated tree, which the gate moves do not touch
+(``u_record_out.tail[20]`` at 2.661 ns and ``u_record_out.beat[188]`` at
+3.387 ns, against a mean of 3.097 ns), and the falling one adds a register of
+the slice-6 accumulator branch (2.694 ns). The gate step moved 59 gates and
+found no tree net within reach for 19 labeler entry gates (+0.108 to +0.236 ns
+from the mean), where the trial tree had one slice branch.
 
 Repair with two corners
 ~~~~~~~~~~~~~~~~~~~~~~~
