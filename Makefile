@@ -154,6 +154,26 @@ check-floorplan: $(BUILD)/3_place.odb
 	INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# MANIFEST
+# The SHA-256 of every stage's database and output in $(BUILD), GDS and SPEF with their dates
+# blanked (scripts/manifest.py). manifest writes one and fails on a missing stage, unless
+# MANIFEST_FLAGS=--partial for a folder not taken that far; manifest-compare prints match or differs
+# per entry against release 1.1's manifest (runs/020_manifest.txt) and exits 0 either way, 1 on a
+# difference with MANIFEST_FLAGS=--strict, 2 on a missing file or manifest. For the ECO:
+#   make manifest-compare BUILD=... MANIFEST_FLAGS="--only final.odb,final.gds --subject start"
+# manifest-bad runs each check on bad copies of a folder that matches the manifest (BUILD is only read).
+.PHONY: manifest manifest-compare manifest-bad
+RELEASE_MANIFEST := runs/020_manifest.txt
+MANIFEST_FLAGS ?=
+manifest: MANIFEST ?= $(BUILD)/manifest.txt
+manifest-compare manifest-bad: MANIFEST ?= $(RELEASE_MANIFEST)
+manifest:
+	$(PYTHON_EXE) scripts/manifest.py write $(BUILD) --output $(MANIFEST) $(MANIFEST_FLAGS)
+manifest-compare:
+	$(PYTHON_EXE) scripts/manifest.py compare $(BUILD) $(MANIFEST) $(MANIFEST_FLAGS)
+manifest-bad:
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/manifest_bad/run.sh $(BUILD) $(MANIFEST) build/manifest_bad
+
 # Layout picture for runs/ and the README
 image: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/layout_image.py
