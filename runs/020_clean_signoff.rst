@@ -69,6 +69,12 @@ file:
 So run 019's figures, worst paths and maps are also run 020's, and the extra
 DRC run on run 019's GDS checked the same geometry as run 020's.
 
+Release 1.1's manifest is runs/020_manifest.txt, which ``make manifest`` wrote
+from run 020's build folder. It holds the SHA-256 of 41 stage files, views and
+IR maps, with the GDS and SPEF dates blanked. ``make manifest-compare`` on run
+019's build folder found 39 of the 41 entries matching. Only ``5_1_slow.odb``
+and ``5_1_grt.odb`` differ, as described above.
+
 =============================  ===============================
 item                           run 020
 =============================  ===============================
