@@ -172,7 +172,7 @@ ci-flow: $(BUILD)/3_gplace.odb
 # The test command of the README: the locked limits, the design and the bench with its mutants and coverage,
 # the flow through global placement, then stitching and detailed placement, the early sign-off of
 # the placed database and the floorplan check on it, which needs legal cells and stitched chains.
-# The bench and the flow run side by side.
+# The bench and the flow run side by side. The unit tests follow.
 ci:
 	mkdir -p $(BUILD)
 	@status=0; \
@@ -188,11 +188,13 @@ ci:
 	  INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/ci_floorplan.log; \
 	  floorplan_status=$${PIPESTATUS[0]}; \
 	fi; \
+	$(MAKE) unit-regs > $(BUILD)/ci_unit_regs.log 2>&1; unit_regs_status=$$?; \
+	tail -n 8 $(BUILD)/ci_unit_regs.log; \
 	passed=0; failed=0; \
-	for result in $$function_status $$flow_status $$early_status $$floorplan_status; do \
+	for result in $$function_status $$flow_status $$early_status $$floorplan_status $$unit_regs_status; do \
 	  if [ $$result -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: function $$function_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status"; \
+	echo "ci: function $$function_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status, unit_regs $$unit_regs_status"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -356,3 +358,32 @@ $(ECO_SRC)/.patched: eco/err_gap.patch $(RTL_FILES) tb/mitosis_evp_tb.sv model/e
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/err_gap.patch
 	cd $(ECO_SRC) && python3 tools/gen_cases.py > gen_cases.log
 	touch $@
+
+# UNIT TESTS
+# The unit bench of evp_regs runs on the ECO's patched copy of the RTL. unit-regs-bad breaks a
+# further copy with each patch of tests/cases/regs_bad and must see the bench fail with the line
+# that the case's .expect file holds.
+UNIT_BUILD     := build/unit
+REGS_BAD_CASES := count_wins wrap three_bit_command swapped_inputs
+
+.PHONY: unit-regs unit-regs-bad
+unit-regs: eco-src
+	mkdir -p $(UNIT_BUILD)
+	printf '%s\n' $(ECO_SRC)/rtl/evp_pkg.sv $(ECO_SRC)/rtl/evp_regs.sv tb/evp_regs_tb.sv > $(UNIT_BUILD)/regs.files
+	scripts/unit_test.sh evp_regs_tb $(UNIT_BUILD)/regs.files $(UNIT_BUILD)/regs
+
+unit-regs-bad: eco-src
+	@for case in $(REGS_BAD_CASES); do \
+	  copy=$(UNIT_BUILD)/regs_bad/$$case; \
+	  rm -rf $$copy; mkdir -p $$copy/rtl; \
+	  cp $(ECO_SRC)/rtl/evp_pkg.sv $(ECO_SRC)/rtl/evp_regs.sv $$copy/rtl/; \
+	  patch -d $$copy -p1 --batch --forward --no-backup-if-mismatch < tests/cases/regs_bad/$$case.patch > $$copy/patch.log \
+	    || { echo "unit-regs-bad: $$case.patch does not apply"; exit 1; }; \
+	  printf '%s\n' $$copy/rtl/evp_pkg.sv $$copy/rtl/evp_regs.sv tb/evp_regs_tb.sv > $$copy/regs.files; \
+	  if scripts/unit_test.sh evp_regs_tb $$copy/regs.files $$copy/run > $$copy/result.txt; then \
+	    echo "unit-regs-bad: $$case passed the bench"; exit 1; \
+	  fi; \
+	  grep -F -f tests/cases/regs_bad/$$case.expect $$copy/result.txt \
+	    || { echo "unit-regs-bad: $$case failed without the expected line"; tail -n 5 $$copy/result.txt; exit 1; }; \
+	  echo "unit-regs-bad: $$case fails as expected"; \
+	done

@@ -101,7 +101,7 @@ from an empty folder (release 1.1).
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `mitosis_evp` is the top |
-| tb/ | the self-checking top-level bench, the four-state and scan shift benches |
+| tb/ | the self-checking top-level bench, the four-state and scan shift benches, the unit bench of `evp_regs` |
 | model/ | the bit-exact reference model (Python) |
 | tools/ | `gen_cases.py`, which writes the bench's inputs and expected outputs into tests/cases/ |
 | constraints/ | SDC for the functional and the scan shift mode |
@@ -135,12 +135,21 @@ scripts' platform files in `$FLOW_HOME`.
                      # with its latch-up part, up to 15 GB; beside a flow run, start it
                      # at the lowest priority and with a high OOM score)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
+    make unit-regs   # the unit bench of evp_regs on the release 1.2 RTL (the patched copy
+                     # of make eco-src), also part of make ci
+    make unit-regs-bad
+                     # the same bench on broken copies of that evp_regs, which must fail
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
 (floorplan, landing and scan targets), `scripts/scan_shift.sh` (a shift through all eight chains
 of the routed netlist in Verilator), `scripts/four_state.sh` (a four-state Icarus run in which no
 control output is unknown after reset) and `scripts/current_density.py` (strap and via current
-density at 1.25 times the peak-workload power, with the IR and current-density maps). The views
+density at 1.25 times the peak-workload power, with the IR and current-density maps).
+`scripts/unit_test.sh` builds a unit bench in Verilator (or Icarus with `UNIT_SIMULATOR=icarus`)
+and passes only when the bench's last line is its pass line. `tb/evp_regs_tb.sv` drives the
+event inputs of `evp_regs` directly and checks counter saturation, a clear against an event in
+each core_clk cycle around the clear, and the core command of every clear, the `LINE_COUNT`
+load and the BIST start. The views
 are read back by `scripts/check_views_lef.py` (LEF against GDS) and `scripts/check_views_timing.py`
 (the Liberty views against the flat layout). Each has been seen to fail on a bad input in
 tests/cases/. `scripts/clock_tree_report.tcl` writes the insertion delay and skew of each clock
