@@ -179,8 +179,9 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function \
 	  > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
 	$(MAKE) ci-flow place > $(BUILD)/ci_flow.log 2>&1; flow_status=$$?; \
+	$(MAKE) unit-feature > $(BUILD)/ci_unit.log 2>&1; unit_status=$$?; \
 	wait $$function_job; function_status=$$?; \
-	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_flow.log; \
+	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_flow.log; tail -n 12 $(BUILD)/ci_unit.log; \
 	early_status=1; floorplan_status=1; \
 	if [ $$flow_status -eq 0 ]; then \
 	  signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early 2>&1 | tee $(BUILD)/ci_early.log; \
@@ -189,10 +190,10 @@ ci:
 	  floorplan_status=$${PIPESTATUS[0]}; \
 	fi; \
 	passed=0; failed=0; \
-	for result in $$function_status $$flow_status $$early_status $$floorplan_status; do \
+	for result in $$function_status $$flow_status $$early_status $$floorplan_status $$unit_status; do \
 	  if [ $$result -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: function $$function_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status"; \
+	echo "ci: function $$function_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status, unit_feature $$unit_status"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -335,6 +336,37 @@ IR_DIR ?= $(SIGNOFF_OUT)/ir
 current-density: | $(LOGS)
 	$(PYTHON_EXE) scripts/current_density.py $(IR_DIR) --odb $(BUILD)/final.odb --maps $(BUILD)/views \
 	  2>&1 | tee $(LOGS)/current_density.log
+
+# UNIT TESTS
+# The feature store alone with its seven macros (scripts/unit_test.sh, tb/evp_feature_store_tb.sv):
+# every enable of every macro matched to an operation of the table in doc/plan.rst (Feature port,
+# Operations), in build/unit/feature. unit-feature-bad applies each patch of
+# tests/cases/feature_enables_bad to its own copy of rtl/ in build/unit/feature_bad and succeeds only
+# if the test fails on every copy with the line that the patch's .expect file matches.
+.PHONY: unit-feature unit-feature-bad
+UNIT_BAD := build/unit/feature_bad
+unit-feature:
+	scripts/unit_test.sh feature
+
+unit-feature-bad:
+	@status=0; \
+	for patch in tests/cases/feature_enables_bad/*.patch; do \
+	  name=$$(basename $$patch .patch); copy=$(UNIT_BAD)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl || { status=1; continue; }; \
+	  if ! patch -p1 --batch --forward -d $$copy < $$patch > $$copy/patch.log 2>&1; then \
+	    echo "$$name: the patch does not apply (see $$copy/patch.log)"; status=1; continue; \
+	  fi; \
+	  if scripts/unit_test.sh feature --rtl $$copy/rtl --out $$copy/run > $$copy/result.txt 2>&1; then \
+	    echo "$$name: the test PASSES on the patched copy (see $$copy/result.txt)"; status=1; continue; \
+	  fi; \
+	  line=$$(grep -m 1 -E -f $${patch%.patch}.expect $$copy/result.txt); \
+	  if [ -n "$$line" ]; then \
+	    echo "$$name: the test fails as expected: $$line"; grep -E '^UNIT_TEST FAIL' $$copy/result.txt; \
+	  else \
+	    echo "$$name: the test fails without the expected line:"; tail -n 5 $$copy/result.txt; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
