@@ -15,7 +15,7 @@ export BUILD RTL_FILES
 
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds views signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route final gds views signoff release-signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
 all: place
 
 # INPUT HASHES
@@ -315,12 +315,20 @@ views-maps: current-density
 	test -s $(VIEWS)/current_density.png
 
 # SIGN-OFF
-# The whole sign-off run on 8 cores, then the project's own checks: the floorplan check on the final
-# database, the scan shift through every chain of the final netlist, the four-state run, and the
-# strap and via current density from the sign-off run's IR files with the maps for the views. Every
-# one runs, and the target fails if any did.
+# Release 1.1, then the ECO of release 1.2 on it (eco-signoff, below). Each layout gets the whole
+# sign-off run on 8 cores and the project's own checks: the floorplan check on the final database,
+# the scan shift through every chain of the final netlist, the four-state run, and the strap and via
+# current density from the sign-off run's IR files with the maps for the views. Every one runs, and
+# the target fails if any did.
+.PHONY: release-signoff
+signoff:
+	@$(MAKE) release-signoff; release_status=$$?; \
+	$(MAKE) eco-signoff; eco_status=$$?; \
+	echo "signoff: release 1.1 $$release_status, release 1.2 $$eco_status"; \
+	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-signoff: $(BUILD)/final.gds views
+release-signoff: $(BUILD)/final.gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 2>&1 | tee $(BUILD)/signoff_run.log; \
 	signoff_status=$${PIPESTATUS[0]}; \
@@ -446,3 +454,66 @@ unit-regs-bad: eco-src
 	    || { echo "unit-regs-bad: $$case failed without the expected line"; tail -n 5 $$copy/result.txt; exit 1; }; \
 	  echo "unit-regs-bad: $$case fails as expected"; \
 	done
+
+# THE ECO
+# make eco runs the ECO alone on an existing release build: the ECO's logic is mapped, the start
+# database and GDS are compared with release 1.1's manifest, and flow/eco_gap.tcl changes the routed
+# database. The final database, GDS and views of the ECO then come from the release's own scripts
+# and rules in the ECO's folder, with the ECO's database taken as given there.
+ECO_MANIFEST := runs/020_manifest.txt
+
+define eco_inputs
+$(ECO_BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call eco_inputs,logic,eco/evp_gap_eco.sv flow/eco_gap_synth.tcl))
+$(eval $(call eco_inputs,eco,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/reports/scan_chains.txt \
+  $(ECO_BUILD)/eco_logic.json $(SETUP) flow/eco_gap.tcl))
+$(eval $(call eco_inputs,final,$(ECO_BUILD)/eco.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
+
+$(ECO_BUILD)/eco_logic.json: $(ECO_BUILD)/logic.inputs
+	ECO_BUILD=$(ECO_BUILD) $(YOSYS) -l $(ECO_BUILD)/logs/eco_logic.log -c flow/eco_gap_synth.tcl
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/manifest.py compare $(BUILD) $(ECO_MANIFEST) \
+	  --only final.odb,final.gds --subject start 2>&1 | tee $(ECO_BUILD)/reports/start_manifest.txt
+	grep -q '^start matches release 1.1 manifest: ' $(ECO_BUILD)/reports/start_manifest.txt
+	ECO_BUILD=$(ECO_BUILD) INPUT=$(BUILD)/final.odb START_SPEF=$(BUILD)/final.spef \
+	  START_CHAINS=$(BUILD)/reports/scan_chains.txt SDC=constraints/func.sdc OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_gap.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
+	BUILD=$(ECO_BUILD) CORNERS=slow INPUT=$(ECO_BUILD)/eco.odb SDC=constraints/func.sdc \
+	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+
+# The ECO keeps the landings, so the release's tap report serves the views and the IR run.
+$(ECO_BUILD)/reports/power_taps.txt: $(BUILD)/reports/power_taps.txt
+	cp $< $@
+
+ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb
+
+.PHONY: eco eco-views eco-signoff
+eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/power_taps.txt
+	$(ECO_MAKE) $(ECO_BUILD)/final.gds
+	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds views
+
+# Both layouts: the release is built and signed off first, then the ECO on it.
+ECO_SIGNOFF_OUT := build/signoff/mitosis_evp_gap
+eco-signoff: eco
+	@signoff run signoff/mitosis_evp_gap.toml -j 8 2>&1 | tee $(ECO_BUILD)/signoff_run.log; \
+	signoff_status=$${PIPESTATUS[0]}; \
+	INPUT=$(ECO_BUILD)/final.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/logs/check_floorplan_final.log; \
+	floorplan_status=$${PIPESTATUS[0]}; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt; \
+	scan_status=$$?; \
+	scripts/four_state.sh --design eco/design.json 2>&1 | tee $(ECO_BUILD)/logs/four_state.log; \
+	four_status=$${PIPESTATUS[0]}; \
+	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds views-maps IR_DIR=$(ECO_SIGNOFF_OUT)/ir; density_status=$$?; \
+	echo "eco-signoff: command $$signoff_status, floorplan $$floorplan_status, scan_shift $$scan_status, four_state $$four_status, current_density $$density_status"; \
+	grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" $(ECO_BUILD)/signoff_run.log | tail -n 1; \
+	[ $$signoff_status -eq 0 ] && [ $$floorplan_status -eq 0 ] && [ $$scan_status -eq 0 ] && \
+	  [ $$four_status -eq 0 ] && [ $$density_status -eq 0 ]

@@ -165,3 +165,70 @@ Second review
        by age. The three-channel entry uses 442 of 448 bits.
      - ``+test=pool_exhaustion`` and ``+test=peak_workload`` compare height
        with the model
+
+Review of the ERR_GAP change
+----------------------------
+
+Release 1.2 adds the ``ERR_GAP`` counter as an ECO on the routed layout of
+release 1.1 (Mitosis-EVP specification, Registers and counters; ECO of release
+1.2). The change was reviewed against the requirements, the interface and the
+two RTL units it touches before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Counter 6 (``ERR_GAP`` at 0x002C) has the 3-bit command index 6,
+       which is the ``LINE_COUNT`` load. A clear of ``ERR_GAP`` mid-stream
+       would reload the line counter from the last written value, and a
+       ``LINE_COUNT`` write would clear ``ERR_GAP``. Equivalence cannot see
+       it, since the resynthesized RTL would carry the same fault.
+     - serious
+     - ``core_cmd`` gets a fourth bit, set only for the ``ERR_GAP`` clear
+       (command 14), and every decode compares four bits. The ECO gates the
+       release's decodes with that bit, and its cells count in the ECO's
+       bounds.
+     - BENCH_E1; ``make unit-regs`` (command of every clear, the
+       ``LINE_COUNT`` load and the BIST start; fails on the 3-bit compare)
+   * - E2
+     - A line without ``pix_tlast`` on column 255 is discarded with
+       ``pix_tready`` high, and its source's idle cycles fall before the
+       line's ``pix_tlast``. A gap defined as "``pix_tvalid`` low before the
+       last beat" counts that line, although nothing split it.
+     - serious
+     - The interval is the line state of ``evp_pixel_in``: from the first
+       accepted beat to column 255 or an early ``pix_tlast``.
+     - BENCH_E2
+   * - E3
+     - The ECO starts from a rebuild of release 1.1, which is not committed.
+       Runs 015 and 017 of one commit routed differently on two machines
+       (an ECO start of -1.550 against -0.920 ns), so a frozen check against
+       the rebuild can pass on a start that is not release 1.1.
+     - serious
+     - ``make eco`` compares the start database and the date-blanked GDS
+       with release 1.1's manifest (runs/020_manifest.txt) and writes the
+       result to the ECO's reports; the run record and the README say
+       whether they matched.
+     - ECO run record
+   * - E4
+     - Saturation needs 65,535 counted lines of at least 273 cycles each,
+       far beyond the bench, which may not reach inside the block and
+       already has its twelve runs.
+     - serious
+     - Saturation and the clear-and-count collision are checked by a unit
+       bench of ``evp_regs`` in ``make ci``.
+     - ``make unit-regs``; ``make unit-regs-bad`` fails on a counter that
+       wraps and on one whose count wins over the clear
+
+Found sound: a sign-off configuration of the ECO that includes the block's
+locked limits passes ``signoff lock``; the read and SLVERR decodes extend to
+0x002C without reaching ``BIST_CTRL``; the counters run on core_clk with the
+control reset, so a core reset alone keeps ``ERR_GAP``; the scan hold of the
+sign-off configuration covers new scan flops; the counter-to-read-data path is
+timed from core_clk to ctl_clk.

@@ -1258,3 +1258,57 @@ shift simulation). Coverage over the 12 bench runs is 99.2% of lines and 98.5%
 of branches in the sign-off run of run 013, with no exclusion, and coverage
 runs in CI. From here on an RTL change needs a reason from a report, a review
 row or a failing test, written in its commit and in runs/.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 adds ``ERR_GAP`` (Registers and counters) as an ECO on the routed
+database of release 1.1, which stays as it was built: its RTL, constraints and
+flow are not edited, and ``make`` still rebuilds it. The RTL, model, bench and
+case-generator change is ``eco/err_gap.patch``, which ``make eco-src`` applies
+to a copy in the ECO's build folder. ``flow/eco_gap.tcl`` makes the same change
+on release 1.1's ``final.odb``:
+
+* The added logic is written once, in ``eco/evp_gap_eco.sv``, between taps on
+  release registers: the one-hot access engine of ``evp_regs`` (bit 0 idle,
+  bit 4 CORE_WAIT, bit 5 WRITE_RESPONSE, as synthesis recoded it), the address
+  and handshake registers, the D nets of the registers whose next state
+  changes (``axil_rdata[15:0]``, ``axil_rresp[1]``, ``axil_bresp[1]``,
+  ``core_req``, ``core_cmd[2:0]``, engine bits 4 and 5), the state of
+  ``evp_pixel_in`` and ``pix_tvalid``. Every release decode of ``core_cmd``
+  passes through one gate on ``core_req_q``, so the ECO gates that input with
+  bit 3 of the command. ``flow/eco_gap_synth.tcl`` maps the logic as the
+  release's synthesis does.
+* The 19 new registers (``core_cmd[3]``, the gap flag and event, 16 counter
+  bits) are scan flops named as synthesis of the patched RTL names them, so
+  that equivalence pairs them by name. Each group takes the clock, reset and
+  scan enable of a release register beside it; where that net has no room
+  under Liberty's fanout limit of 8, a copy of its driver is fed from the
+  driver's input, one level up for the clock so that the group keeps its
+  neighbours' insertion delay. Each group is stitched into its neighbour's
+  chain right after it.
+* Each new cell goes to the mean of the cells it connects to. Filler cells
+  give way in a window around it, and detailed placement places the new cells
+  with every release cell fixed. Repair then works on the ECO's own cells and
+  nets alone, with every release cell and net kept.
+* The detailed router, in a session that did not route the design, routes every
+  net with a route guide from scratch (runs 009 and 013 recorded the cost). The
+  incremental global route gives guides to the new nets and to the release nets
+  whose pins changed, and the guides of all other nets are removed, so those
+  nets keep their wires. Changed release nets lose their wires and are routed
+  again.
+
+The change's size sets the bounds of the ECO's own sign-off goals:
+
+================ ===== =====================================================
+figure           bound derived from
+================ ===== =====================================================
+cells_moved      0     placement is kept: no release cell moves
+cells_added      300   206 mapped cells (19 registers), at most 50 buffers on
+                       tapped nets, at most 9 clock, reset and scan-enable
+                       branch buffers, and repair within 10% of the logic
+nets_rerouted    150   24 next-state nets, the decode input, the tapped nets
+                       (about 50), the scan links of three groups and their
+                       clock, reset and scan-enable nets, with 1.5 times
+                       margin
+================ ===== =====================================================

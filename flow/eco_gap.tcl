@@ -30,8 +30,10 @@ proc pin_net {inst pin} {
 # RELEASE PARASITICS
 # Timing before the change, on the release's own extraction. Nets that the ECO makes or changes
 # take the placement estimate.
+# The corners' copies are written beside the SPEF, so it is copied into the ECO's folder first.
+file copy -force $::env(START_SPEF) $eco_build/start.spef
 estimate_parasitics -placement
-read_signoff_spef $::env(START_SPEF)
+read_signoff_spef $eco_build/start.spef
 set report [open $eco_build/reports/eco_before.txt w]
 puts $report "worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns"
 close $report
@@ -45,6 +47,19 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -start_incremental
+
+# Pins of every release net, to find the nets that the ECO changes
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set release_nets [dict create]
+foreach net [$block getNets] {
+  dict set release_nets [$net getName] [net_pins $net]
+}
 
 # TAPS ON THE RELEASE NETLIST
 # Each input of the ECO logic is a net of the release, found from the register that drives or
@@ -92,7 +107,7 @@ dict for {port entry} $replaced {
 # pix_tvalid reaches the pixel input through the port's buffer, whose output is tapped.
 set pix_tvalid [[$block findBTerm pix_tvalid] getNet]
 set port_loads [$pix_tvalid getITerms]
-if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   set pix_tvalid [pin_net [[lindex $port_loads 0] getInst] X]
 }
 dict set taps pix_tvalid $pix_tvalid
@@ -131,6 +146,33 @@ set file [open $eco_build/eco_logic.json]
 set module [dict get [json::json2dict [read $file]] modules evp_gap_eco]
 close $file
 
+# Loads that each bit of the logic drives
+set sinks [dict create]
+dict for {name cell} [dict get $module cells] {
+  dict for {pin bits} [dict get $cell connections] {
+    if {[dict get $cell port_directions $pin] eq "input"} {
+      dict incr sinks [lindex $bits 0]
+    }
+  }
+}
+
+# A tapped net that would pass 8 loads takes one buffer of the ECO's instead, which drives the
+# logic's loads on a net of its own.
+set tap_buffers {}
+proc tap_net {net bit} {
+  global block prefix sinks tap_buffers
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads + [dict get $sinks $bit] <= 8} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${prefix}_tap_[llength $tap_buffers]]
+  [$buffer findITerm A] connect $net
+  set branch [odb::dbNet_create $block ${prefix}_tap_[llength $tap_buffers]_net]
+  [$buffer findITerm X] connect $branch
+  lappend tap_buffers $buffer
+  return $branch
+}
+
 set bit_nets [dict create]
 set output_bits [dict create]
 dict for {port info} [dict get $module ports] {
@@ -144,7 +186,7 @@ dict for {port info} [dict get $module ports] {
       if {![dict exists $taps $name]} {
         error "ECO has no tap for $name"
       }
-      dict set bit_nets $bit [dict get $taps $name]
+      dict set bit_nets $bit [tap_net [dict get $taps $name] $bit]
     } else {
       dict set output_bits $bit $name
     }
@@ -215,7 +257,8 @@ dict for {name cell} [dict get $module cells] {
   }
   lappend new_cells $inst
 }
-puts "ECO: [llength $new_cells] cells, [dict size $new_registers] of them registers"
+set new_cells [concat $new_cells $tap_buffers]
+puts "ECO: [llength $new_cells] cells, [dict size $new_registers] of them registers, [llength $tap_buffers] tap buffers"
 
 # Outputs of the logic take over the replaced D pins and the decode pins.
 dict for {bit name} $output_bits {
@@ -242,26 +285,31 @@ dict for {bit name} $output_bits {
 
 # CLOCK, RESET AND SCAN ENABLE OF THE NEW REGISTERS
 # Liberty allows 8 loads a pin, clock nets included, and the release's leaf, reset and scan-enable
-# nets are mostly full. A group that does not fit on its neighbour's net gets a copy of that net's
-# driver, fed from the driver's own input, which must have room for it.
-proc branch_net {net loads name} {
+# nets are mostly full. A group that does not fit on its neighbour's net gets a copy of a buffer of
+# that net's tree, fed from that buffer's own input: one level up for the clock, so the new
+# registers keep the depth of their neighbours, and up to the first net with room for the reset
+# and scan-enable trees, whose timing has slack to spare.
+proc branch_net {net loads name levels} {
   global block new_cells
-  set taken [expr {[llength [$net getITerms]] - 1}]
-  if {$taken + $loads <= 8} {
+  if {[llength [$net getITerms]] - 1 + $loads <= 8} {
     return $net
   }
-  set driver [[$net getFirstOutput] getInst]
-  set input [pin_net $driver A]
-  if {[llength [$input getITerms]] - 1 >= 8} {
-    error "ECO finds no room for $name on [$input getName]"
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set input [pin_net $driver A]
+    if {[llength [$input getITerms]] - 1 < 8} {
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      [$buffer findITerm A] connect $input
+      set branch [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm X] connect $branch
+      lappend new_cells $buffer
+      lappend ::branch_buffers $buffer
+      return $branch
+    }
+    set net $input
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  [$buffer findITerm A] connect $input
-  set branch [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm X] connect $branch
-  lappend new_cells $buffer
-  lappend ::branch_buffers $buffer
-  return $branch
+  error "ECO finds no room for $name"
 }
 
 set branch_buffers {}
@@ -274,9 +322,9 @@ dict for {neighbour members} $groups {
   set reference [register $neighbour]
   set size [llength $members]
   incr group_index
-  set clock [branch_net [pin_net $reference CLK] $size ${prefix}_clock_$group_index]
-  set reset [branch_net [pin_net $reference RESET_B] $size ${prefix}_reset_$group_index]
-  set enable [branch_net [pin_net $reference SCE] $size ${prefix}_scan_enable_$group_index]
+  set clock [branch_net [pin_net $reference CLK] $size ${prefix}_clock_$group_index 1]
+  set reset [branch_net [pin_net $reference RESET_B] $size ${prefix}_reset_$group_index 8]
+  set enable [branch_net [pin_net $reference SCE] $size ${prefix}_scan_enable_$group_index 8]
   foreach inst $members {
     [$inst findITerm CLK] connect $clock
     [$inst findITerm RESET_B] connect $reset
@@ -506,19 +554,13 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-set eco_nets [dict create]
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set eco_nets [$iterm getNet] 1
-    }
-  }
-}
 foreach net [$block getNets] {
-  if {![dict exists $eco_nets $net]} {
+  if {[dict exists $release_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
     $net setDoNotTouch 1
   }
 }
+estimate_parasitics -placement
+read_signoff_spef $eco_build/start.spef
 repair_design
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
@@ -554,14 +596,44 @@ if {$changed} {
 }
 
 # ROUTING
+# The detailed router, in a session that did not route the design, routes every net that has a
+# route guide, so only the ECO's nets keep theirs: the new nets and the release nets whose pins
+# changed, which lose their wires and are routed again. The release's other wires stay as
+# they are.
 global_route -end_incremental -congestion_report_file $eco_build/reports/congestion_eco.rpt
-detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set rerouted {}
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $release_nets $name]} {
+    incr added
+  } elseif {[dict get $release_nets $name] ne [net_pins $net]} {
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } else {
+    $net clearGuides
+  }
+}
+puts "ECO routes $added new nets and [llength $rerouted] changed release nets"
+set report [open $eco_build/reports/eco_rerouted_nets.txt w]
+puts $report [join $rerouted "\n"]
+close $report
+
+# A session that did not route the design reports about 1,670 Metal1 and Metal2 spacing markers on
+# release 1.1's untouched wires, which no iteration changes (1,668 and 1,667 in the first two
+# iterations with one net to route), while sign-off's own router check of the release finds none.
+# Each iteration takes about 6 minutes over the whole die, so the router stops after 6, and the
+# markers that remain are judged against the release's in the DRC report.
+detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 6 -verbose 1
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas]} break
   repair_antennas sg13g2_antennanp -iterations 2
   legalize [lmap inst [$block getInsts] {expr {[dict exists $release_cells [$inst getName]] || [[$inst getMaster] isFiller] ? [continue] : $inst}}]
   filler_placement -prefix ECO_FILLER_${round}_ {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
 }
 check_antennas -report_file $eco_build/reports/eco_antennas.txt
 

@@ -21,8 +21,12 @@ foreach cell {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} {
 }
 dfflibmap -liberty $stdcell_lib {*}$dont_use
 opt
+set constraints [open $build/eco_abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
 abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
-  -D 7353 -liberty $stdcell_lib {*}$dont_use -constr $build/abc.constr
+  -D 7353 -liberty $stdcell_lib {*}$dont_use -constr $build/eco_abc.constr
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
 patch_file=""
+design=design.json
 
 fail() {
   echo "four_state: $1"
@@ -20,8 +21,13 @@ while [ $# -gt 0 ]; do
       patch_file=$2
       shift 2
       ;;
+    --design)
+      [ $# -ge 2 ] || fail "--design needs a file"
+      design=$2
+      shift 2
+      ;;
     *)
-      fail "unknown option $1 (only --patch FILE)"
+      fail "unknown option $1 (--patch FILE, --design FILE)"
       ;;
   esac
 done
@@ -56,12 +62,14 @@ for model in "${models[@]}"; do
 done
 
 # SOURCES
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list of design.json"
-[ -n "$rtl" ] || fail "design.json lists no files"
+[ -f "$design" ] || fail "missing $design"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
+[ -n "$rtl" ] || fail "$design lists no files"
 
 if [ -z "$patch_file" ]; then
   work=build/four_state/run
+  [ "$design" = design.json ] || work=build/four_state/$(basename "$(dirname "$design")")
   rm -rf "$work"
   mkdir -p "$work" || fail "cannot create $work"
   sources=()
