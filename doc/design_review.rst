@@ -194,8 +194,11 @@ two RTL units it touches before its RTL was written.
        (command 14), and every decode compares four bits. The ECO gates the
        release's decodes with that bit, and its cells count in the ECO's
        bounds.
-     - BENCH_E1; ``make unit-regs`` (command of every clear, the
-       ``LINE_COUNT`` load and the BIST start; fails on the 3-bit compare)
+     - ``+test=stream_errors`` (a clear mid-line with open objects, their
+       records and ``LINE_COUNT`` compared; ``ERR_GAP`` read before and after
+       a ``LINE_COUNT`` write), ``+test=axil``; ``make unit-regs`` (command
+       of every clear, the ``LINE_COUNT`` load and the BIST start; fails on
+       the 3-bit compare)
    * - E2
      - A line without ``pix_tlast`` on column 255 is discarded with
        ``pix_tready`` high, and its source's idle cycles fall before the
@@ -204,7 +207,9 @@ two RTL units it touches before its RTL was written.
      - serious
      - The interval is the line state of ``evp_pixel_in``: from the first
        accepted beat to column 255 or an early ``pix_tlast``.
-     - BENCH_E2
+     - ``+test=stream_errors`` (short lines of 100 and 1 beats and a long
+       line of 300 beats leave ``ERR_GAP`` at 0; a long line with gaps only
+       in its discard is not counted)
    * - E3
      - The ECO starts from a rebuild of release 1.1, which is not committed.
        Runs 015 and 017 of one commit routed differently on two machines

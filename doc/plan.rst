@@ -724,7 +724,11 @@ meet:
 The gap detector is part of ``evp_pixel_in``: a flag set by the first cycle of
 the line state with ``pix_tvalid`` low and cleared when the line state ends,
 and one register for the event. A core reset clears both and ends the line
-state, so a line cut by a core reset does not count.
+state once its synchronizer releases it into the core, at the second core_clk
+edge after ``core_rst_n`` falls. A gap sampled before that edge still counts,
+so a source that drops ``pix_tvalid`` in the cycle in which it asserts the
+reset has that line counted. A line cut by a core reset otherwise does not
+count.
 
 Sizing
 ------

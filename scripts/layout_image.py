@@ -8,6 +8,12 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+
+# Cells to mark, one instance name first on each line (the ECO's cell report)
+marked = set()
+if len(sys.argv) > 3:
+    with open(sys.argv[3]) as handle:
+        marked = {line.split()[0] for line in handle if line.strip()}
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
@@ -28,10 +34,15 @@ components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 picture = db.Layout()
 picture.dbu = 1.0 / units
 canvas = picture.create_cell("layout")
-layers = {kind: picture.layer(number, 0) for number, kind in enumerate(("die", "macro", "flop", "cell"), 1)}
+layers = {kind: picture.layer(number, 0) for number, kind in enumerate(("die", "macro", "flop", "cell", "marked"), 1)}
 canvas.shapes(layers["die"]).insert(db.Box(*die))
-for master, x, y, orientation in re.findall(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
+# A marked cell is drawn as a square of 12 um, so that it shows at this scale.
+mark = 6 * units
+for name, master, x, y, orientation in re.findall(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
     if master.startswith("sg13g2_fill"):
+        continue
+    if name.replace("\\", "") in marked or name in marked:
+        canvas.shapes(layers["marked"]).insert(db.Box(int(x) - mark, int(y) - mark, int(x) + mark, int(y) + mark))
         continue
     width, height = (round(size * units) for size in sizes[master])
     if orientation in ("E", "W", "FE", "FW"):
@@ -50,7 +61,8 @@ view.set_config("text-visible", "false")
 view.load_layout(gds_file, False)
 view.clear_layers()
 for number, fill, frame in ((2, 0xffe0a030, 0xff805000), (3, 0xff3070c0, 0xff3070c0),
-                            (4, 0xffb0b0b0, 0xffb0b0b0), (1, 0xff000000, 0xff000000)):
+                            (4, 0xffb0b0b0, 0xffb0b0b0), (5, 0xffe02020, 0xffa00000),
+                            (1, 0xff000000, 0xff000000)):
     props = lay.LayerPropertiesNode()
     props.source = f"{number}/0@1"
     props.fill_color = fill
