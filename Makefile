@@ -192,16 +192,22 @@ ci-flow: $(BUILD)/3_gplace.odb
 # The test command of the README: the locked limits, the design and the bench with its mutants and coverage,
 # the flow through global placement, then stitching and detailed placement, the early sign-off of
 # the placed database and the floorplan check on it, which needs legal cells and stitched chains.
-# The bench and the flow run side by side. The unit tests follow.
+# The bench and the flow run side by side, with the function checks of release 1.2 (the patched copy
+# of make eco-src) beside them. The unit tests follow.
 ci:
 	mkdir -p $(BUILD)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function \
 	  > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) eco-src > $(BUILD)/ci_eco_src.log 2>&1; \
+	signoff run signoff/mitosis_evp_gap.toml --only design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff_function_gap \
+	  > $(BUILD)/ci_function_gap.log 2>&1 & gap_job=$$!; \
 	$(MAKE) ci-flow place > $(BUILD)/ci_flow.log 2>&1; flow_status=$$?; \
 	$(MAKE) unit-feature > $(BUILD)/ci_unit.log 2>&1; unit_status=$$?; \
 	wait $$function_job; function_status=$$?; \
-	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_flow.log; tail -n 12 $(BUILD)/ci_unit.log; \
+	wait $$gap_job; gap_status=$$?; \
+	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_function_gap.log; tail -n 20 $(BUILD)/ci_flow.log; \
+	tail -n 12 $(BUILD)/ci_unit.log; \
 	early_status=1; floorplan_status=1; \
 	if [ $$flow_status -eq 0 ]; then \
 	  signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early 2>&1 | tee $(BUILD)/ci_early.log; \
@@ -212,10 +218,11 @@ ci:
 	$(MAKE) unit-regs > $(BUILD)/ci_unit_regs.log 2>&1; unit_regs_status=$$?; \
 	tail -n 8 $(BUILD)/ci_unit_regs.log; \
 	passed=0; failed=0; \
-	for result in $$function_status $$flow_status $$early_status $$floorplan_status $$unit_status $$unit_regs_status; do \
+	for result in $$function_status $$gap_status $$flow_status $$early_status $$floorplan_status $$unit_status \
+	  $$unit_regs_status; do \
 	  if [ $$result -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: function $$function_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status, unit_feature $$unit_status, unit_regs $$unit_regs_status"; \
+	echo "ci: function $$function_status, function_gap $$gap_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status, unit_feature $$unit_status, unit_regs $$unit_regs_status"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -421,8 +428,9 @@ $(ECO_SRC)/.patched: eco/err_gap.patch $(RTL_FILES) tb/mitosis_evp_tb.sv model/e
 
 # The patched RTL synthesized by the release's own script, as sign-off's reference for equivalence
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/.patched flow/synth.tcl
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+$(ECO_RTL): $(ECO_SRC)/.patched ;
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
 	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" $(YOSYS) -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
 	ln -sf 1_synth.v $@
 
@@ -469,6 +477,7 @@ $(ECO_BUILD)/$(1).inputs: $(2) FORCE
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 endef
 
+$(eval $(call eco_inputs,synth,$(ECO_RTL) flow/synth.tcl))
 $(eval $(call eco_inputs,logic,eco/evp_gap_eco.sv flow/eco_gap_synth.tcl))
 $(eval $(call eco_inputs,eco,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/reports/scan_chains.txt \
   $(ECO_BUILD)/eco_logic.json $(SETUP) flow/eco_gap.tcl))
@@ -477,7 +486,7 @@ $(eval $(call eco_inputs,final,$(ECO_BUILD)/eco.odb $(SETUP) flow/final.tcl scri
 $(ECO_BUILD)/eco_logic.json: $(ECO_BUILD)/logic.inputs
 	ECO_BUILD=$(ECO_BUILD) $(YOSYS) -l $(ECO_BUILD)/logs/eco_logic.log -c flow/eco_gap_synth.tcl
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs $(BUILD)/final.gds
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs | $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/manifest.py compare $(BUILD) $(ECO_MANIFEST) \
 	  --only final.odb,final.gds --subject start 2>&1 | tee $(ECO_BUILD)/reports/start_manifest.txt
 	grep -q '^start matches release 1.1 manifest: ' $(ECO_BUILD)/reports/start_manifest.txt
@@ -496,7 +505,7 @@ $(ECO_BUILD)/reports/power_taps.txt: $(BUILD)/reports/power_taps.txt
 ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb
 
 .PHONY: eco eco-views eco-signoff
-eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/power_taps.txt
+eco: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/power_taps.txt
 	$(ECO_MAKE) $(ECO_BUILD)/final.gds
 	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds views
 

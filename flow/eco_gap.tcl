@@ -598,9 +598,29 @@ if {$changed} {
 # ROUTING
 # The detailed router, in a session that did not route the design, routes every net that has a
 # route guide, so only the ECO's nets keep theirs: the new nets and the release nets whose pins
-# changed, which lose their wires and are routed again. The release's other wires stay as
-# they are.
+# changed, which lose their wires and are routed again. Release wires on Metal1 and Metal2 over a
+# new cell block its pin access, and the router cannot move a net without a guide (the first
+# trial ended with 413 Metal2 shorts there), so those nets also lose their wires and are routed
+# again in their own guides. The release's other wires stay as they are.
 global_route -end_incremental -congestion_report_file $eco_build/reports/congestion_eco.rpt
+set file [open $eco_build/eco_cell_boxes.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $release_cells [$inst getName]] || [[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  puts $file "[expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 300}] [expr {[$box yMax] + 300}]"
+}
+close $file
+write_def $eco_build/eco_placed.def
+exec python3 scripts/eco_wires_over.py $eco_build/eco_placed.def $eco_build/eco_cell_boxes.txt \
+  $eco_build/eco_wires_over.txt >@ stdout
+set file [open $eco_build/eco_wires_over.txt]
+set over [dict create]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set over $name 1
+}
+close $file
+file delete $eco_build/eco_placed.def
+
 set rerouted {}
 set added 0
 foreach net [$block getNets] {
@@ -608,7 +628,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $release_nets $name]} {
     incr added
-  } elseif {[dict get $release_nets $name] ne [net_pins $net]} {
+  } elseif {[dict get $release_nets $name] ne [net_pins $net] || [dict exists $over $name]} {
     lappend rerouted $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -617,7 +637,7 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-puts "ECO routes $added new nets and [llength $rerouted] changed release nets"
+puts "ECO routes $added new nets and [llength $rerouted] release nets, [dict size $over] of them under new cells"
 set report [open $eco_build/reports/eco_rerouted_nets.txt w]
 puts $report [join $rerouted "\n"]
 close $report
@@ -625,17 +645,71 @@ close $report
 # A session that did not route the design reports about 1,670 Metal1 and Metal2 spacing markers on
 # release 1.1's untouched wires, which no iteration changes (1,668 and 1,667 in the first two
 # iterations with one net to route), while sign-off's own router check of the release finds none.
-# Each iteration takes about 6 minutes over the whole die, so the router stops after 6, and the
+# Each iteration takes about 6 minutes over the whole die, so the router stops after 8, and the
 # markers that remain are judged against the release's in the DRC report.
-detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 6 -verbose 1
+detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
+
+# Markers on the ECO's nets, against those on release nets that it left alone
+proc eco_markers {report_file} {
+  global release_nets rerouted
+  set touched [dict create]
+  foreach name $rerouted {
+    dict set touched $name 1
+  }
+  set file [open $report_file]
+  set own 0
+  set other 0
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    # Names keep their escaped brackets, so the line is split on blanks, not read as a list.
+    set mine 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regsub {^net:} $source {} name]} continue
+      if {![dict exists $release_nets $name] || [dict exists $touched $name]} {
+        set mine 1
+      }
+    }
+    if {$mine} {
+      incr own
+    } else {
+      incr other
+    }
+  }
+  close $file
+  puts "ECO router markers: $own on the ECO's nets, $other on release nets that it left alone"
+  return $own
+}
+eco_markers $eco_build/reports/eco_drc.rpt
+
+# The routed ECO before antenna repair, for diagnosis
+write_db $eco_build/eco_routed.odb
+
+# ANTENNAS
+# Diodes at the violating pins. Jumpers alone left both violating nets of a trial as they were. A
+# diode that finds no site in its window gets a window three times as large.
 for {set round 0} {$round < 2} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas sg13g2_antennanp -iterations 2
-  legalize [lmap inst [$block getInsts] {expr {[dict exists $release_cells [$inst getName]] || [[$inst getMaster] isFiller] ? [continue] : $inst}}]
+  if {![check_antennas -report_violating_nets]} break
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    dict set present $inst 1
+  }
+  repair_antennas sg13g2_antennanp -iterations 1
+  set diodes [lmap inst [$block getInsts] {expr {[dict exists $present $inst] ? [continue] : $inst}}]
+  foreach inst $diodes {
+    puts "ECO: diode [$inst getName] at [$inst getLocation]"
+  }
+  if {[catch {legalize $diodes} message]} {
+    puts "ECO: diode legalization failed ($message), wider windows"
+    set window_x [expr {3 * $window_x}]
+    set window_y [expr {3 * $window_y}]
+    legalize $diodes
+  }
   filler_placement -prefix ECO_FILLER_${round}_ {sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
   detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
 }
 check_antennas -report_file $eco_build/reports/eco_antennas.txt
+eco_markers $eco_build/reports/eco_drc.rpt
 
 # CHANGE REPORT
 set report [open $eco_build/reports/eco_cells.txt w]

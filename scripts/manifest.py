@@ -67,6 +67,29 @@ EXPECTED = [
      + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
 ]
 
+# The ECO's folder (make eco): synthesis of the patched RTL, the ECO's logic and database, then the
+# release's final stage and views in that folder.
+VIEWS = [(24, "views/" + name) for name in
+         ["mitosis_evp.gds", "mitosis_evp.v", "mitosis_evp_pg.v", "mitosis_evp.lef"]
+         + [f"mitosis_evp_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("spef", "lib")]
+         + ["mitosis_evp_func.sdc", "mitosis_evp_shift.sdc"]
+         ] + [(25, "views/" + name) for name in
+              ["ir_drop.png", "current_density.png"]
+              + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]]
+EXPECTED_ECO = [
+    (1, "1_synth.v"),
+    (2, "eco_logic.json"),
+    (3, "eco.odb"),
+    (17, "final.odb"),
+    (18, "final.v"),
+    (19, "final_pg.v"),
+    (20, "final.def"),
+    (21, "final.sdc"),
+    (22, "final.spef"),
+    (23, "final.gds"),
+] + VIEWS
+FLOWS = {"release": EXPECTED, "eco": EXPECTED_ECO}
+
 BLANKED_NOTE = "dates blanked"
 CHUNK = 8 << 20
 
@@ -207,8 +230,9 @@ def write(args):
     folder = Path(args.folder)
     if not folder.is_dir():
         raise ManifestError(f"no build folder {folder}")
-    present = [(rank, name) for rank, name in EXPECTED if (folder / name).is_file()]
-    missing = [(rank, name) for rank, name in EXPECTED if not (folder / name).is_file()]
+    expected = FLOWS[args.flow]
+    present = [(rank, name) for rank, name in expected if (folder / name).is_file()]
+    missing = [(rank, name) for rank, name in expected if not (folder / name).is_file()]
     if missing and not args.partial:
         raise ManifestError(f"{folder}: {len(missing)} expected file(s) missing: "
                             + " ".join(name for _, name in missing)
@@ -240,7 +264,7 @@ def write(args):
         header.append(f"# partial: {len(missing)} expected file(s) missing, the folder was not taken that far: "
                       + " ".join(name for _, name in missing))
     else:
-        header.append(f"# complete: all {len(EXPECTED)} expected files")
+        header.append(f"# complete: all {len(expected)} expected files of the {args.flow} flow")
     output = Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     temporary = output.with_name(output.name + ".tmp")
@@ -318,7 +342,7 @@ def compare(args):
             differing.append(name)
             print(f"differs  {shown}{suffix}  manifest {expected[:16]}, folder {digest[:16]}")
     if not args.only:
-        extra = [name for _, name in EXPECTED if name not in listed and (folder / name).is_file()]
+        extra = [name for _, name in FLOWS[args.flow] if name not in listed and (folder / name).is_file()]
         if extra:
             print(f"not compared: {len(extra)} expected file(s) in the folder that the manifest does not list: "
                   + " ".join(extra))
@@ -339,6 +363,8 @@ def main():
                         help="allow files missing at the end of the flow; the manifest lists them")
     writer.add_argument("--label", help='name of the build in the header, e.g. "release 1.1 (run 020)"')
     writer.add_argument("--built-at", help="commit that built the folder, if known")
+    writer.add_argument("--flow", choices=sorted(FLOWS), default="release",
+                        help="the release's folder or the ECO's (make eco)")
     comparer = modes.add_parser("compare", help="compare a build folder against a manifest")
     comparer.add_argument("folder")
     comparer.add_argument("manifest")
@@ -347,6 +373,8 @@ def main():
                           help="compare these entries only, optionally against a file elsewhere")
     comparer.add_argument("--subject", help='name in the summary line, e.g. "start" (default: the folder)')
     comparer.add_argument("--label", help="manifest name in the summary line (default: its label)")
+    comparer.add_argument("--flow", choices=sorted(FLOWS), default="release",
+                          help="the release's folder or the ECO's (make eco)")
     args = parser.parse_args()
     try:
         return write(args) if args.mode == "write" else compare(args)
