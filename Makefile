@@ -426,6 +426,10 @@ $(ECO_SRC)/.patched: eco/err_gap.patch $(RTL_FILES) tb/mitosis_evp_tb.sv model/e
 	cd $(ECO_SRC) && python3 tools/gen_cases.py > gen_cases.log
 	touch $@
 
+# The ECO's own stages are left out of the sub-make that writes the ECO's GDS and views with BUILD
+# set to the ECO's folder, where the release's stage rules would name the same files.
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # The patched RTL synthesized by the release's own script, as sign-off's reference for equivalence
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO_RTL): $(ECO_SRC)/.patched ;
@@ -497,6 +501,8 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs | $(BUILD)/final.gds
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
 	BUILD=$(ECO_BUILD) CORNERS=slow INPUT=$(ECO_BUILD)/eco.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+
+endif
 
 # The ECO keeps the landings, so the release's tap report serves the views and the IR run.
 $(ECO_BUILD)/reports/power_taps.txt: $(BUILD)/reports/power_taps.txt
