@@ -388,7 +388,7 @@ set length 0
 foreach line $chain_lines {
   if {[string match "chain *" $line]} {
     if {$header >= 0} {
-      lset chain_lines $header [lreplace [lindex $chain_lines $header] end end $length]
+      lset chain_lines $header [regsub {\d+$} [lindex $chain_lines $header] $length]
     }
     set header [lsearch -exact $chain_lines $line]
     set length 0
@@ -396,7 +396,7 @@ foreach line $chain_lines {
     incr length
   }
 }
-lset chain_lines $header [lreplace [lindex $chain_lines $header] end end $length]
+lset chain_lines $header [regsub {\d+$} [lindex $chain_lines $header] $length]
 puts $file [join $chain_lines "\n"]
 close $file
 
@@ -685,31 +685,54 @@ eco_markers $eco_build/reports/eco_drc.rpt
 write_db $eco_build/eco_routed.odb
 
 # ANTENNAS
-# Diodes at the violating pins. Jumpers alone left both violating nets of a trial as they were. A
-# diode that finds no site in its window gets a window three times as large.
+# Diodes at the violating pins, legalized by the repair itself with the filler taken out first
+# (with the filler in place it found no site for either diode of a trial). Jumpers alone left both
+# violating nets of a trial as they were.
 for {set round 0} {$round < 2} {incr round} {
-  if {![check_antennas -report_violating_nets]} break
-  set present [dict create]
-  foreach inst [$block getInsts] {
-    dict set present $inst 1
-  }
+  if {![check_antennas]} break
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
-  set diodes [lmap inst [$block getInsts] {expr {[dict exists $present $inst] ? [continue] : $inst}}]
-  foreach inst $diodes {
-    puts "ECO: diode [$inst getName] at [$inst getLocation]"
-  }
-  if {[catch {legalize $diodes} message]} {
-    puts "ECO: diode legalization failed ($message), wider windows"
-    set window_x [expr {3 * $window_x}]
-    set window_y [expr {3 * $window_y}]
-    legalize $diodes
-  }
-  filler_placement -prefix ECO_FILLER_${round}_ {sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
+  filler_placement -prefix ECO_FILLER_${round}_ {sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $eco_build/reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
 }
 check_antennas -report_file $eco_build/reports/eco_antennas.txt
 eco_markers $eco_build/reports/eco_drc.rpt
+
+# RELEASE WIRES
+# A session that did not route the design reads the release's clock wires without their TAPER
+# segments, which is where its 1,660 spacing markers lie, and writes 941 of them back wider at
+# their pins. Every release net that the ECO did not route again takes its wire back from the
+# start database, which holds the same vias and pins.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(INPUT)
+set start_block [[$start_db getChip] getBlock]
+set routed_again [dict create]
+foreach name $rerouted {
+  dict set routed_again $name 1
+}
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $release_nets $name] || [dict exists $routed_again $name] || [$net getSigType] in {POWER GROUND}} continue
+  set source [[$start_block findNet $name] getWire]
+  if {$source eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [odb::dbWire_create $net] append $source
+  incr restored
+}
+odb::dbDatabase_destroy $start_db
+puts "ECO: $restored release wires taken back from the start database"
+
+# Nothing of the release moved or changed size, diodes included.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $release_cells $name] && [dict get $release_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    error "ECO moved or resized release cell $name"
+  }
+}
 
 # CHANGE REPORT
 set report [open $eco_build/reports/eco_cells.txt w]

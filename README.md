@@ -14,9 +14,16 @@ empty build folder at 8 threads and with no input hash renewed by hand, gave `SI
 (30 checks passed, the record check 20 of 20), and the project's floorplan check (56.7%), scan
 shift through all eight chains, four-state run and current density passed. That is run 020
 (runs/020_clean_signoff.rst). It repeated the layout of run 019 (runs/019_delay_trim.rst)
-exactly, so the two runs share every figure below. [signoff/pending](signoff/pending) is
-empty. Release 1.1 is this layout. The RTL is frozen at commit 4d524d1 (doc/plan.rst, RTL
+exactly, so the two runs share every figure below. Release 1.1 is this layout.
+[signoff/pending](signoff/pending) holds one row of the project's own, the clock-tree skew
+target of the specification, which the sign-off command does not check (Open items below). The RTL is frozen at commit 4d524d1 (doc/plan.rst, RTL
 freeze).
+
+Release 1.2 adds one register, `ERR_GAP` at 0x002C, which counts input lines with a gap in
+them (doc/interface.rst, Registers). It is made as an ECO on release 1.1's routed database: the
+RTL, constraints and flow of release 1.1 stay as they are, the RTL, model and bench change is
+one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
+(doc/plan.rst, ECO of release 1.2). RELEASE12_STATUS
 
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
 not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
@@ -46,12 +53,7 @@ checks on run 017, the floorplan check, the scan shift through all eight chains,
 run and the current density passed. Mutants were 25 of 30 against 26 in that run, which used the
 bench of commit 646ef69. The stream_errors run now also sends lines with gaps inside them, which
 reach the dropped flags, and a mutants check at commit 7394161 catches 27 of 30 (control logic
-20 of 20). The three survivors are two extra SRAM reads whose data no output uses and a
-forwarding compare of the labeler that no legal stream can make decide anything (doc/plan.rst,
-Neighbouring words). No bench check counts the feature macros' enables against the
-operation table of doc/plan.rst (Operations), so the two extra reads (slice-1 `A_REN` on write
-cycles, slice-4 enable on idle cycles) survive. The command's mutants check can set reads that no
-output uses aside, but on this design it left both as survivors. Run 017's worst paths are in
+20 of 20); the survivors are under Open items. Run 017's worst paths are in
 runs/017_worst_paths.txt, and its IR and current-density maps in runs/017_ir_drop.png and
 runs/017_current_density.png.
 
@@ -59,13 +61,44 @@ The release 1.1 column is run 020's sign-off run, which ran the present bench an
 30 mutants. Its worst paths, layout and maps are runs/020_worst_paths.txt,
 runs/020_final_route.png, runs/020_ir_drop.png and runs/020_current_density.png.
 
-The kit's extra DRC rules (`signoff/mitosis_evp_drc_extra.toml`), which the sign-off
-configuration leaves out at this size, passed on run 019's GDS with no marker in any of their
-nine parts, the minimum-area and latch-up rules (LU.c, LU.c1) among them, in 10,990 s at 5 jobs
-beside run 020. Run 020's GDS has the same records apart from their date fields
-(runs/020_clean_signoff.rst), so this run covers release 1.1's geometry. On run 017's GDS they
-passed as well (14,033 s). The SRAM macros are not checked inside, and the density rules were
-not run.
+The kit's extra DRC rules passed on run 019's GDS, whose records equal run 020's apart from
+their dates (runs/020_clean_signoff.rst), and on run 017's GDS (14,033 s); Open items says what
+was not run.
+
+## Open items
+
+Each item names the run that gave its figure.
+
+- **Mutants.** The sign-off mutants check caught 27 of 30 in run 020 (bar 26) and 20 of 20 in
+  control logic, and 27 of 30 with release 1.2's bench on its RTL (`signoff run
+  signoff/mitosis_evp_gap.toml --only mutants`, same survivors). Two survivors are extra SRAM
+  reads whose data no output uses: slice-1 `A_REN` on write cycles and the slice-4 macro
+  enable on idle cycles. The top-level bench may not reach inside the block, so `make
+  unit-feature` (tb/evp_feature_store_tb.sv) covers them: it matches every enable of the seven
+  feature macros to the operation table of doc/plan.rst (Operations), passes on the RTL and
+  fails on both changes applied to a copy (`make unit-feature-bad`). The sign-off check does not
+  run that test, so it still counts both as survivors. The third survivor, the labeler's
+  forwarding compare (`evp_labeler.sv` line 86), decides nothing on a legal stream and has no
+  test. A second draw of the same check (`--seed 2`) catches 25 of 30 with the bench of either
+  release (survivors in the record output, flat field, run sums, label pool, the feature
+  store's drop path and four registers without reset), below the bar; no test was added for
+  them.
+- **Clock-tree skew.** The specification's target of 0.5 ns after the tree (placement
+  estimate, slow corner) is missed at 0.726 ns rising and 0.792 ns falling (run 020), from
+  ungated leaf clusters and gated branches with no tree net within reach. It stands in
+  signoff/pending under a key of the project's own; the sign-off clocks check, which holds the
+  port registers, passes at 0.283 ns (doc/plan.rst, Skew and insertion targets).
+- **Detailed routing time.** Run 020's detailed route took 45 iterations, most of them over
+  `u_pix_delay`, where slice-5 and slice-6 addend registers sit south of the macro. Not fixed.
+- **Extra DRC rules.** The kit's extra rules (`signoff/mitosis_evp_drc_extra.toml`), which the
+  sign-off configuration leaves out at this size, passed on run 019's GDS with no marker in all
+  nine parts, latch-up included (10,990 s). Run 020's GDS has the same records apart from their
+  dates, but the rules have not run on that file itself, nor on release 1.2's GDS.
+- **Density rules** of the deck were not run.
+- **SRAM macros** are black boxes to DRC and LVS and were not checked inside.
+- The Metal4 routing blockages over the macros have no GDS layer (a warning of the GDS step);
+  they steer the router only.
+RELEASE12_OPEN
 
 ## Release 1.1
 
@@ -128,7 +161,18 @@ scripts' platform files in `$FLOW_HOME`.
                      # SDC and SPEF, GDS, and the hand-off views in build/mitosis_evp/views/
                      # with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
-                     # 8 cores and the project's own checks (3 h 24 min in run 020)
+                     # 8 cores and the project's own checks, for release 1.1 and then for
+                     # the ECO of release 1.2 on it (release 1.1 alone: 3 h 24 min in run
+                     # 020; make release-signoff)
+    make eco         # the ECO of release 1.2 alone, on an existing release build: the patched
+                     # RTL synthesized, the start compared with runs/020_manifest.txt, the
+                     # ECO, final database, GDS and views in build/mitosis_evp_gap/
+    make eco-signoff # make eco, the sign-off run of signoff/mitosis_evp_gap.toml and the
+                     # project's own checks on the ECO's layout
+    make manifest manifest-compare
+                     # SHA-256 of every stage's database, and of the GDS and SPEF with their
+                     # dates blanked, to compare a rebuild stage by stage (MANIFEST_FLAGS=
+                     # "--flow eco" for the ECO's folder)
     make views-bad   # the view read-back checks on broken copies, which must fail
     signoff run signoff/mitosis_evp_drc_extra.toml --only drc
                      # the kit's extra DRC rules on the final GDS (three to four hours
@@ -139,6 +183,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # of make eco-src), also part of make ci
     make unit-regs-bad
                      # the same bench on broken copies of that evp_regs, which must fail
+    make unit-feature unit-feature-bad
+                     # the feature store's macro enables against the operation table, on
+                     # rtl/ (part of make ci) and on two broken copies, which must fail
 
 The project's own checks cover what the sign-off command does not: `scripts/check_floorplan.tcl`
 (floorplan, landing and scan targets), `scripts/scan_shift.sh` (a shift through all eight chains
