@@ -1299,8 +1299,16 @@ on release 1.1's ``final.odb``:
   net with a route guide from scratch (runs 009 and 013 recorded the cost). The
   incremental global route gives guides to the new nets and to the release nets
   whose pins changed, and the guides of all other nets are removed, so those
-  nets keep their wires. Changed release nets lose their wires and are routed
-  again.
+  nets keep their wires. Release wires on Metal1 and Metal2 over a new cell
+  block its pin access, and the router does not move a net without a guide, so
+  those nets also lose their wires and are routed again in their own release
+  guides. Changed release nets lose their wires and are routed again.
+* Such a session reads the release's clock wires without their TAPER segments
+  and writes some of them back wider at their pins (run 022). After routing,
+  every release net that the ECO did not route again therefore takes its wire
+  back from the start database.
+* Antenna violations on the ECO's nets get diodes, placed by the repair with
+  the filler taken out, and are routed in the same session.
 
 The change's size sets the bounds of the ECO's own sign-off goals:
 
@@ -1310,9 +1318,13 @@ figure           bound derived from
 cells_moved      0     placement is kept: no release cell moves
 cells_added      300   206 mapped cells (19 registers), at most 50 buffers on
                        tapped nets, at most 9 clock, reset and scan-enable
-                       branch buffers, and repair within 10% of the logic
-nets_rerouted    150   24 next-state nets, the decode input, the tapped nets
-                       (about 50), the scan links of three groups and their
-                       clock, reset and scan-enable nets, with 1.5 times
-                       margin
+                       branch buffers, repair and antenna diodes within 10%
+                       of the logic
+nets_rerouted    700   the release nets whose pins change (24 next-state
+                       nets, the decode input, about 50 tapped nets, three
+                       scan links and the clock, reset and scan-enable nets
+                       of three groups: about 90), and the release nets with
+                       Metal1 or Metal2 wires over a new cell, which the
+                       trials of run 022 found at about 1.6 a cell, taken at
+                       2.5 a cell for about 240 cells
 ================ ===== =====================================================

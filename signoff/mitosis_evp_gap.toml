@@ -89,4 +89,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 700
