@@ -516,9 +516,12 @@ eco: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/power_taps
 	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds views
 
 # Both layouts: the release is built and signed off first, then the ECO on it.
-ECO_SIGNOFF_OUT := build/signoff/mitosis_evp_gap
+# The first run of a configuration has no rows in runs/signoff.csv to compare with:
+# make eco-signoff ECO_SIGNOFF_FLAGS=--record writes them.
+ECO_SIGNOFF_OUT   := build/signoff/mitosis_evp_gap
+ECO_SIGNOFF_FLAGS ?=
 eco-signoff: eco
-	@signoff run signoff/mitosis_evp_gap.toml -j 8 2>&1 | tee $(ECO_BUILD)/signoff_run.log; \
+	@signoff run signoff/mitosis_evp_gap.toml -j 8 $(ECO_SIGNOFF_FLAGS) 2>&1 | tee $(ECO_BUILD)/signoff_run.log; \
 	signoff_status=$${PIPESTATUS[0]}; \
 	INPUT=$(ECO_BUILD)/final.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/logs/check_floorplan_final.log; \
