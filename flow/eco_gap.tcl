@@ -166,8 +166,23 @@ proc tap_net {net bit} {
     return $net
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${prefix}_tap_[llength $tap_buffers]]
-  [$buffer findITerm A] connect $net
   set branch [odb::dbNet_create $block ${prefix}_tap_[llength $tap_buffers]_net]
+  # A net that is already full gives the buffer its scan link, which has time to spare.
+  if {$loads >= 8} {
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $branch
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "ECO finds [$net getName] full and without a scan link to move"
+    }
+  }
+  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   lappend tap_buffers $buffer
   return $branch
@@ -318,17 +333,22 @@ dict for {bit_name group} $register_groups {
   dict lappend groups $group [dict get $new_registers $bit_name]
 }
 set group_index 0
+# A branch takes at most 8 registers, so the 16 counter bits get two of each.
 dict for {neighbour members} $groups {
   set reference [register $neighbour]
-  set size [llength $members]
   incr group_index
-  set clock [branch_net [pin_net $reference CLK] $size ${prefix}_clock_$group_index 1]
-  set reset [branch_net [pin_net $reference RESET_B] $size ${prefix}_reset_$group_index 8]
-  set enable [branch_net [pin_net $reference SCE] $size ${prefix}_scan_enable_$group_index 8]
-  foreach inst $members {
-    [$inst findITerm CLK] connect $clock
-    [$inst findITerm RESET_B] connect $reset
-    [$inst findITerm SCE] connect $enable
+  for {set first 0} {$first < [llength $members]} {incr first 8} {
+    set part [lrange $members $first [expr {$first + 7}]]
+    set size [llength $part]
+    set name ${group_index}_[expr {$first / 8}]
+    set clock [branch_net [pin_net $reference CLK] $size ${prefix}_clock_$name 1]
+    set reset [branch_net [pin_net $reference RESET_B] $size ${prefix}_reset_$name 8]
+    set enable [branch_net [pin_net $reference SCE] $size ${prefix}_scan_enable_$name 8]
+    foreach inst $part {
+      [$inst findITerm CLK] connect $clock
+      [$inst findITerm RESET_B] connect $reset
+      [$inst findITerm SCE] connect $enable
+    }
   }
   dict set groups $neighbour [list $reference $members]
 }
