@@ -67,7 +67,14 @@ foreach net [$block getNets] {
 # ECO's output.
 set taps [dict create]
 set replaced [dict create]
-dict set taps engine_idle [pin_net [register {u_regs.engine[0]$_DFF_PN1_}] Q]
+# engine[0] resets to 1 and sits in a flop that resets to 0, so the flop holds its inverse: Q_N
+# carries the idle state itself.
+set idle_register [register {u_regs.engine[0]$_DFF_PN1_}]
+set idle_pin [$idle_register findITerm Q_N]
+if {[$idle_pin getNet] eq "NULL"} {
+  $idle_pin connect [odb::dbNet_create $block ${prefix}_engine_idle]
+}
+dict set taps engine_idle [$idle_pin getNet]
 foreach {port name} {
   aw_full u_regs.aw_full$_DFF_PN0_
   w_full u_regs.w_full$_DFF_PN0_
