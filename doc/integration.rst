@@ -18,6 +18,14 @@ DEF are byte-equal, their GDS files differ only in date fields, and their
 sign-off figures are equal. The figures below were read on run 019 and hold for
 run 020 as well.
 
+Release 1.2 adds the ``ERR_GAP`` register (0x002C, interface, Registers) as an
+ECO on release 1.1's routed layout (run 021, runs/021_release12_eco.rst). It keeps
+the outline, every pin shape and its order, the landings and the placement of
+every release 1.1 cell, so the chip's floorplan, supply feeds and pin
+assignment need no change. What changes for the chip is in Release 1.2 below.
+Release 1.2 is not signed off yet (README, Release 1.2), so release 1.1 is the
+release to integrate.
+
 Release 1.0 (run 017, tag ``v1.0``) has the same outline, pins and landings, so the
 chip's floorplan and supply feeds need no change between the two. Their timing
 views, port slacks and supply currents differ, and a figure holds only for the run
@@ -612,6 +620,36 @@ The Liberty views have these limits, and the chip should allow for them:
   against +0.368 ns. In run 006 ``pix_tvalid`` was 0.273 ns apart (+0.270 ns in
   the view, -0.003 ns flat). The chip should keep about 0.27 ns of margin on its
   input checks against the block.
+
+Release 1.2
+-----------
+
+The ECO (Mitosis-EVP specification, ECO of release 1.2) adds 229 cells to
+release 1.1's layout, among them 19 scan flops, and moves or resizes none. Its
+views are written by ``make eco`` into build/mitosis_evp_gap/views/ under the
+same names and are read back by the same checks. For the chip:
+
+* Software sees ``ERR_GAP`` at 0x002C, read-clear like the other error
+  counters. In release 1.1 that address answers SLVERR.
+* The core command of ``evp_regs`` has a fourth bit. It is internal to the
+  block.
+* The new flops join three chains right after a neighbour, so two chains grow:
+
+  ===== =============== ================ ===============================
+  chain input           output           flops (release 1.1 / 1.2)
+  ===== =============== ================ ===============================
+  1     ``scan_in[1]``  ``scan_out[1]``  2,082 / 2,100
+  2     ``scan_in[2]``  ``scan_out[2]``  2,082 / 2,083
+  ===== =============== ================ ===============================
+
+  The other six chains keep their lengths, and the chains stay within 10% of
+  each other (2,082 to 2,100). The floorplan check traced all eight chains
+  on run 021's ECO layout with these lengths.
+* Timing, power and the IR maps of release 1.2 are those of its own sign-off
+  run. On run 021's ECO layout every worst slack equals release 1.1's (setup
+  +0.068 ns, hold +0.030 ns), the peak-workload power is 111.4 mW and the
+  static drop 5.71 mV. That layout is not a release: its sign-off failed on
+  fanout and on the ECO's function (runs/021_release12_eco.rst).
 
 Sign-off results
 ----------------

@@ -27,6 +27,8 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 018   018_head_rebuild       routed, no ECO -1.433   -11.15   -0.075    0        0 (a) 56.9% utilization
 019   019_delay_trim         GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
 020   020_clean_signoff      GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
+021   021_release12_eco      GDS, sign-off  +0.068   0        +0.030    0        0     56.7% (1.1), 56.8% (ECO)
+022   022_eco_trials         ECO trials     none     none     none      none     1,660 run 020's layout
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -59,3 +61,9 @@ DRC column is the deck's default.
 Run 020 is one ``make signoff`` at commit 5b01ba4 in an empty build folder, read by its
 sign-off run. It repeated run 019's layout exactly and gave ``SIGNOFF PASS``; its DRC column
 is the deck's default.
+Run 021 rebuilt release 1.1 at commit 4afed07 in an empty build folder (``SIGNOFF PASS``, its
+manifest matching release 1.1's in 40 of 41 entries) and ran the ECO of release 1.2 on it, whose
+sign-off failed on fanout, equivalence and the gate-level bench; its figures above are the
+sign-off run's on both layouts. Run 022's DRC column is the router's count in a session that did
+not route the design (none of them on the ECO's nets). The rows of ``mitosis_evp_gap`` in
+signoff.csv are run 021's ECO layout, written by ``--record``.

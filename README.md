@@ -23,7 +23,10 @@ Release 1.2 adds one register, `ERR_GAP` at 0x002C, which counts input lines wit
 them (doc/interface.rst, Registers). It is made as an ECO on release 1.1's routed database: the
 RTL, constraints and flow of release 1.1 stay as they are, the RTL, model and bench change is
 one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
-(doc/plan.rst, ECO of release 1.2). RELEASE12_STATUS
+(doc/plan.rst, ECO of release 1.2). Release 1.2 is **not signed off**: its first ECO run (run
+021) failed sign-off on fanout and, through a tap on the wrong output of one flop, on
+equivalence and the gate-level bench; both are fixed in the script, and the second run (run 023)
+was still running when this was written. Release 1.1 stays the signed-off release.
 
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
 not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
@@ -98,7 +101,66 @@ Each item names the run that gave its figure.
 - **SRAM macros** are black boxes to DRC and LVS and were not checked inside.
 - The Metal4 routing blockages over the macros have no GDS layer (a warning of the GDS step);
   they steer the router only.
-RELEASE12_OPEN
+- **Release 1.2 sign-off.** See Release 1.2: run 021's ECO failed on fanout, equivalence and the
+  gate-level bench, and run 023 repeats it with both causes fixed. `make signoff` has not yet
+  run as one command over both layouts from a clean checkout: run 021 ran its release half at
+  commit 4afed07 and its ECO half with `make eco-signoff` in the same build folder.
+- **ECO script.** The added logic of the ECO is first simulated by the sign-off run's gate-level
+  bench on the routed netlist; no quicker check of the ECO's netlist runs before the layout
+  work, which is how run 021 reached sign-off with a tap on the wrong output of a flop.
+- **ECO routing session.** A routing session that did not route the design reports about 1,660
+  Metal1 and Metal2 spacing markers on release 1.1's clock wires, which it reads without their
+  TAPER segments; the ECO restores those wires, and sign-off's router check of run 021's ECO
+  layout found none. Each routing iteration of that session walks the whole die (about 2 to 6
+  minutes).
+- **Flow reports.** The ECO's own final timing report, in which `scan_en` is left free, shows the
+  scan-enable pins of the new counter flops at -0.006 ns in functional mode (run 021); sign-off
+  holds `scan_en` at 0 in that mode and times the shift mode at `scan_clk`.
+
+## Release 1.2
+
+Release 1.2 adds `ERR_GAP` (0x002C, read-clear): the number of input lines in which `pix_tvalid`
+was low in a cycle while the line was being taken, from its first beat until column 255 or an
+early `pix_tlast`, counted once a line and saturating at 0xFFFF (doc/interface.rst, Registers). A
+clear and a count in the same cycle leave 0, as for every counter. The clears now reach the core
+as a 4-bit command, in which the `ERR_GAP` clear is 14, so that it no longer decodes as the
+`LINE_COUNT` load (doc/plan.rst, Registers and counters; doc/design_review.rst, E1 to E4).
+
+It is an ECO on release 1.1's routed database, and release 1.1's RTL, constraints and flow are
+not edited, so `make` still rebuilds release 1.1 (run 021 rebuilt it at commit 4afed07 with
+`SIGNOFF PASS` and the same figures, and matched its manifest, runs/020_manifest.txt, in 40 of
+41 entries and in the ECO's start, the database and the date-blanked GDS). The pieces:
+
+| piece | file |
+|---|---|
+| RTL, model, bench and case-generator change, one patch applied to a copy by `make eco-src` | eco/err_gap.patch |
+| the added logic between taps on release registers, and its mapping | eco/evp_gap_eco.sv, flow/eco_gap_synth.tcl |
+| the ECO on the routed database | flow/eco_gap.tcl |
+| sign-off of the ECO: the locked limits, `[frozen]` against release 1.1's final database, goals on the frozen figures | signoff/mitosis_evp_gap.toml |
+| unit bench of `evp_regs` (saturation, clear against count, command encoding), in `make ci` | tb/evp_regs_tb.sv |
+
+The ECO keeps ports, pins, their order, the outline and the placement of every release cell. It
+maps the added logic into 206 cells with 19 scan flops, named as synthesis of the patched RTL
+names them and stitched into chains 1 and 2, places them on free sites beside the logic they
+join, routes only its own nets and the release nets whose pins change or whose Metal1 and Metal2
+wires cross a new cell, and takes every other release wire back from the start database after
+routing (runs/022_eco_trials.rst gives the trials that led there). The bench checks `ERR_GAP`
+against the model within the existing twelve runs (16 of 16 on the patched RTL, mutants 27 of 30
+with control logic 20 of 20, coverage passing).
+
+| figure (sign-off run) | release 1.1 (runs 020, 021) | ECO, first attempt (run 021) |
+|---|---|---|
+| verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: electrical (4 pins over the fanout limit), equivalence, RTL comparison and gate-level bench (idle tap) |
+| frozen: ports, pins, pin order, outline, placement | | unchanged |
+| cells added, removed, resized, moved (goals 300, -, -, 0) | | 227, 0, 0, 0 |
+| nets rerouted (goal 700) | | 641 |
+| setup, slow / hold, fast (both modes) | +0.068 / +0.030 ns | +0.068 / +0.030 ns |
+| routing markers, DRC, LVS, antennas | none, pass, pass, pass | none, pass, pass, pass |
+| power, IR drop at peak | 111.2 mW, 5.69 mV | 111.4 mW, 5.71 mV |
+| placed cells, utilization | 105,102, 56.7% | 105,331, 56.8% |
+
+The bench figures (stalls 0, record interval 8, latency 50 cycles) are those of release 1.1 on
+the patched RTL as well. runs/021_release12_eco.rst has the run and its two causes.
 
 ## Release 1.1
 
