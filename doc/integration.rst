@@ -624,8 +624,9 @@ The Liberty views have these limits, and the chip should allow for them:
 Release 1.2
 -----------
 
-The ECO (Mitosis-EVP specification, ECO of release 1.2) adds 229 cells to
-release 1.1's layout, among them 19 scan flops, and moves or resizes none. Its
+The ECO (Mitosis-EVP specification, ECO of release 1.2) adds 227 cells to
+release 1.1's layout in run 021, among them 19 scan flops, and two antenna
+diodes, and moves or resizes none. Its
 views are written by ``make eco`` into build/mitosis_evp_gap/views/ under the
 same names and are read back by the same checks. For the chip:
 
