@@ -91,8 +91,14 @@ Two causes:
 
 Neither was seen before sign-off: the trials of run 022 judged routing and the
 frozen figures, and the added logic was not simulated in the netlist before the
-layout runs. Of the project's own checks on this layout, the floorplan check passed
-(chains 2,082 to 2,100 flops, utilization 56.8%).
+layout runs. The project's own checks on this layout all passed::
+
+    eco-signoff: command 1, floorplan 0, scan_shift 0, four_state 0, current_density 0
+
+(chains 2,082 to 2,100 flops, utilization 56.8%, the shift through all eight
+chains of the ECO's netlist, the four-state run on the patched RTL, and current
+density at most 30.9% of the LEF limit on a VDD Metal1 rail at 1.25 times).
+Its layout picture, with the ECO's cells in red, is runs/021_eco_route.png.
 
 The second attempt is run 023 (the same release folder, copied, and the ECO at
 commit b9f0841). It was still running when this record was written.
