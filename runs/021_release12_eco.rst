@@ -97,7 +97,8 @@ layout runs. The project's own checks on this layout all passed::
 
 (chains 2,082 to 2,100 flops, utilization 56.8%, the shift through all eight
 chains of the ECO's netlist, the four-state run on the patched RTL, and current
-density at most 30.9% of the LEF limit on a VDD Metal1 rail at 1.25 times).
+density at most 32.0% of the LEF limit on a VSS Metal1 rail at 1.25 times,
+as in release 1.1).
 Its layout picture, with the ECO's cells in red, is runs/021_eco_route.png.
 
 The second attempt is run 023 (the same release folder, copied, and the ECO at
