@@ -43,7 +43,7 @@ The ECO, first attempt
 
 The ECO session took 55 minutes (09:30 to 10:25), beside two other flows. It
 mapped the added logic into 206 cells with 19 registers, added 3 tap buffers,
-3 branch buffers, 9 repair buffers and 2 antenna diodes, and routed 227 new
+9 branch buffers, 9 repair buffers and 2 antenna diodes, and routed 227 new
 nets and 441 release nets (82 whose pins changed, 359 with wires over a new
 cell). The router ended with no marker on the ECO's nets, and 104,761 release
 wires were taken back from the start database.
