@@ -32,4 +32,39 @@ new net and a release net that it did not route (``eco_gap_net_192`` and
 ``_055321_`` at 993.06, 586.89 um), and the three iterations after the antenna
 repair left it. Sign-off's router check judges whether it is real.
 
-RUN023_SIGNOFF
+Equivalence, ahead of the sign-off run
+--------------------------------------
+
+While the views were written, ``signoff run ... --only equiv,routing`` ran on
+the ECO's final database in a folder of its own::
+
+    FAIL  equiv        5 of 6 items passed, 194 s
+          fail registers: 132 of 16683 registers' next states differ from the synthesised netlist:
+          u_regs.axil_rdata[0], u_regs.axil_rdata[10], ... and 127 more
+
+The 132 are ``axil_rdata[15:0]``, ``axil_rresp[1]``, ``core_cmd[3]``,
+``core_req``, engine bit 5 and the 112 counter bits. Run 021's
+``axil_bresp[1]``, ``core_cmd[2:0]`` and engine bit 4 now match. The check
+compares each register's next state over all values of the registers, and ABC
+gives a counterexample for each of these. Our reading, not yet shown on a
+counterexample: the ECO's terms are right only while the one-hot engine holds
+exactly one state. Synthesis of the patched RTL ORs the terms of every set
+state bit (the case statement becomes a parallel multiplexer, and the FSM's
+next state a sum of transitions), while the ECO overrides the release's
+next state as a whole, for example ``core_req`` as the release's next state
+or the ERR_GAP write, and engine bit 5 as the release's and not that write. The
+two differ only where several state bits are set, which the engine cannot
+reach, but the check does not exclude those values, and the counter bits
+follow from ``core_cmd[3]``.
+
+A third attempt must give those registers exactly the patched synthesis's
+function over every value of the engine's bits: each changed term added beside
+the release's own terms of the same state bit, which needs the engine's other
+transitions into WRITE_RESPONSE (from CORE_RELEASE and COEF_RELEASE) and the
+other branches of the read data as taps, or a patch of the RTL that changes
+no FSM transition (the ERR_GAP write answered like the release's counter
+writes, through the same branch). Neither was tried in this session.
+
+The sign-off run of ``make eco-signoff`` was still running when this record
+was written; its gate-level bench on the final netlist shows whether the fixed
+idle tap gives the right function on every reachable state.

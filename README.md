@@ -25,8 +25,11 @@ RTL, constraints and flow of release 1.1 stay as they are, the RTL, model and be
 one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
 (doc/plan.rst, ECO of release 1.2). Release 1.2 is **not signed off**: its first ECO run (run
 021) failed sign-off on fanout and, through a tap on the wrong output of one flop, on
-equivalence and the gate-level bench; both are fixed in the script, and the second run (run 023)
-was still running when this was written. Release 1.1 stays the signed-off release.
+equivalence and the gate-level bench. The second run (run 023) fixed both causes, but its
+equivalence check still finds 132 registers whose next state differs from the synthesized patched
+RTL, in register values that the one-hot engine cannot reach (runs/023_eco_second.rst), and its
+full sign-off run was still running when this was written. Release 1.1 stays the signed-off
+release.
 
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
 not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
@@ -102,7 +105,10 @@ Each item names the run that gave its figure.
 - The Metal4 routing blockages over the macros have no GDS layer (a warning of the GDS step);
   they steer the router only.
 - **Release 1.2 sign-off.** See Release 1.2: run 021's ECO failed on fanout, equivalence and the
-  gate-level bench, and run 023 repeats it with both causes fixed. `make signoff` has not yet
+  gate-level bench; run 023 fixed both causes and still fails equivalence on the registers whose
+  next state the ECO overrides (132 registers), which a third attempt must build term by term as
+  synthesis does (runs/023_eco_second.rst). Its router also kept one Metal2 spacing marker
+  between a new net and a release net. `make signoff` has not yet
   run as one command over both layouts from a clean checkout: run 021 ran its release half at
   commit 4afed07 and its ECO half with `make eco-signoff` in the same build folder.
 - **ECO script.** The added logic of the ECO is first simulated by the sign-off run's gate-level
