@@ -65,6 +65,24 @@ other branches of the read data as taps, or a patch of the RTL that changes
 no FSM transition (the ERR_GAP write answered like the release's counter
 writes, through the same branch). Neither was tried in this session.
 
+Routing, ahead of the sign-off run
+----------------------------------
+
+The same run's router check failed::
+
+    FAIL  routing      4 of 8 items passed, 889 s
+          fail rules/Metal_Spacing/Metal2: 3 ... _055321_ and eco_gap_net_192 at 993.138 586.972 um ...
+          fail rules/Short/Metal2: 11 ... _054142_ and _054479_ at 1077.120 546.420 um ...
+          fail rules/Short/Metal3: 7 ... _000711_ and u_pixel_in.state[1] at 633.817 625.380 um ...
+
+Most markers lie between two release nets, one routed again and one that the
+ECO left without a guide (``_054142_``, the engine's Q beside the new Q_N tap,
+and ``_000711_`` beside the pixel input's state). The router had moved those
+unguided nets while it cleared its markers, and the restore of every unguided
+release wire from the start database put them back over the new routes. Run
+021 had no such case and passed. The restore exists for the clock nets whose
+TAPER segments the session drops, so it must take back only nets with a
+non-default rule; that change was not made in this session.
+
 The sign-off run of ``make eco-signoff`` was still running when this record
-was written; its gate-level bench on the final netlist shows whether the fixed
-idle tap gives the right function on every reachable state.
+was written, so its gate-level bench result on the final netlist is not here.

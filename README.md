@@ -107,8 +107,9 @@ Each item names the run that gave its figure.
 - **Release 1.2 sign-off.** See Release 1.2: run 021's ECO failed on fanout, equivalence and the
   gate-level bench; run 023 fixed both causes and still fails equivalence on the registers whose
   next state the ECO overrides (132 registers), which a third attempt must build term by term as
-  synthesis does (runs/023_eco_second.rst). Its router also kept one Metal2 spacing marker
-  between a new net and a release net. `make signoff` has not yet
+  synthesis does (runs/023_eco_second.rst). Its routing also fails sign-off's router check (3
+  Metal2 spacing markers, 18 shorts): the restore of unguided release wires put back nets that
+  the router had moved, and must be kept to the clock nets with a non-default rule. `make signoff` has not yet
   run as one command over both layouts from a clean checkout: run 021 ran its release half at
   commit 4afed07 and its ECO half with `make eco-signoff` in the same build folder.
 - **ECO script.** The added logic of the ECO is first simulated by the sign-off run's gate-level
