@@ -84,5 +84,11 @@ release wire from the start database put them back over the new routes. Run
 TAPER segments the session drops, so it must take back only nets with a
 non-default rule; that change was not made in this session.
 
-The sign-off run of ``make eco-signoff`` was still running when this record
-was written, so its gate-level bench result on the final netlist is not here.
+In the full sign-off run of ``make eco-signoff``, the gate-level bench passed
+on the synthesized patched RTL and on the ECO's final netlist, every run from
+three random starts and from all ones, axil and stream_errors included
+(``PASS  gatesim  24 of 24``), with electrical, slack, clocks, frozen and power
+passing as well. The bench thus finds the ECO's function right on the states
+that it reaches, which supports the reading of the equivalence failure above.
+The run was still going (RTL comparison, routing, DRC, LVS, mutants) when
+this record was written.

@@ -27,8 +27,8 @@ one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
 021) failed sign-off on fanout and, through a tap on the wrong output of one flop, on
 equivalence and the gate-level bench. The second run (run 023) fixed both causes, but its
 equivalence check still finds 132 registers whose next state differs from the synthesized patched
-RTL, in register values that the one-hot engine cannot reach (runs/023_eco_second.rst), and its
-full sign-off run was still running when this was written. Release 1.1 stays the signed-off
+RTL, in register values that the one-hot engine cannot reach, while its gate-level bench passes
+24 of 24 on the final netlist; its router check also fails (runs/023_eco_second.rst). Release 1.1 stays the signed-off
 release.
 
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
