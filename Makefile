@@ -490,10 +490,28 @@ $(eval $(call eco_inputs,final,$(ECO_BUILD)/eco.odb $(SETUP) flow/final.tcl scri
 $(ECO_BUILD)/eco_logic.json: $(ECO_BUILD)/logic.inputs
 	ECO_BUILD=$(ECO_BUILD) $(YOSYS) -l $(ECO_BUILD)/logs/eco_logic.log -c flow/eco_gap_synth.tcl
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs | $(BUILD)/final.gds
+# The changed netlist comes first and must pass sign-off's equivalence check against the
+# resynthesized patched RTL before any placement or routing starts.
+ECO_NETLIST_OUT := build/signoff/mitosis_evp_gap_netlist
+
+$(ECO_BUILD)/eco_netlist.odb: $(ECO_BUILD)/eco.inputs | $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/manifest.py compare $(BUILD) $(ECO_MANIFEST) \
 	  --only final.odb,final.gds --subject start 2>&1 | tee $(ECO_BUILD)/reports/start_manifest.txt
 	grep -q '^start matches release 1.1 manifest: ' $(ECO_BUILD)/reports/start_manifest.txt
+	ECO_STOP=netlist ECO_BUILD=$(ECO_BUILD) INPUT=$(BUILD)/final.odb START_SPEF=$(BUILD)/final.spef \
+	  START_CHAINS=$(BUILD)/reports/scan_chains.txt SDC=constraints/func.sdc OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_gap.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_netlist.log
+
+$(ECO_BUILD)/reports/netlist_equiv.txt: $(ECO_BUILD)/eco_netlist.odb $(ECO_BUILD)/synth.v
+	rm -f $@
+	signoff run signoff/mitosis_evp_gap.toml -j 8 --only equiv -D stage=eco_netlist --out $(ECO_NETLIST_OUT) \
+	  2>&1 | tee $(ECO_BUILD)/logs/netlist_equiv.log
+	$(PYTHON_EXE) -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["equiv"]; \
+	  print("netlist equiv", check["status"]); sys.exit(check["status"] != "pass")' \
+	  $(ECO_NETLIST_OUT)/report.json > $@.new
+	mv $@.new $@
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs $(ECO_BUILD)/reports/netlist_equiv.txt | $(BUILD)/final.gds
 	ECO_BUILD=$(ECO_BUILD) INPUT=$(BUILD)/final.odb START_SPEF=$(BUILD)/final.spef \
 	  START_CHAINS=$(BUILD)/reports/scan_chains.txt SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_gap.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log

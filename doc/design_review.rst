@@ -190,7 +190,7 @@ two RTL units it touches before its RTL was written.
        ``LINE_COUNT`` write would clear ``ERR_GAP``. Equivalence cannot see
        it, since the resynthesized RTL would carry the same fault.
      - serious
-     - ``core_cmd`` gets a fourth bit, set only for the ``ERR_GAP`` clear
+     - The core command gets a fourth bit, 1 only for the ``ERR_GAP`` clear
        (command 14), and every decode compares four bits. The ECO gates the
        release's decodes with that bit, and its cells count in the ECO's
        bounds.

@@ -701,8 +701,10 @@ clear ``ERR_GAP`` (counter 6)   14      ``ERR_GAP`` (release 1.2 on)
 Release 1.1 has a 3-bit command in which counter 6 would decode as the
 ``LINE_COUNT`` load, so a clear of ``ERR_GAP`` would reload the line counter
 mid-stream and a ``LINE_COUNT`` write would clear ``ERR_GAP``. Release 1.2 adds
-bit 3, set only for the ``ERR_GAP`` clear, and every decode compares all four
-bits.
+bit 3 in a register of its own beside the access engine, and every decode
+compares all four bits. Every write that the engine takes in IDLE loads bit 3,
+with 1 only for a write to ``ERR_GAP``. The core reads the command only while a
+request is open, so the loads by other writes change nothing.
 
 The timing of a counter, which the bench needs to make a clear and a count
 meet:
@@ -1274,21 +1276,35 @@ to a copy in the ECO's build folder. ``flow/eco_gap.tcl`` makes the same change
 on release 1.1's ``final.odb``:
 
 * The added logic is written once, in ``eco/evp_gap_eco.sv``, between taps on
-  release registers: the one-hot access engine of ``evp_regs`` (bit 0 idle,
-  bit 4 CORE_WAIT, bit 5 WRITE_RESPONSE, as synthesis recoded it), the address
-  and handshake registers, the D nets of the registers whose next state
-  changes (``axil_rdata[15:0]``, ``axil_rresp[1]``, ``axil_bresp[1]``,
-  ``core_req``, ``core_cmd[2:0]``, engine bits 4 and 5), the state of
-  ``evp_pixel_in`` and ``pix_tvalid``. Every release decode of ``core_cmd``
-  passes through one gate on ``core_req_q``, so the ECO gates that input with
-  bit 3 of the command. ``flow/eco_gap_synth.tcl`` maps the logic as the
-  release's synthesis does.
-* The 19 new registers (``core_cmd[3]``, the gap flag and event, 16 counter
-  bits) are scan flops named as synthesis of the patched RTL names them, so
-  that equivalence pairs them by name. Each group takes the clock, reset and
-  scan enable of a release register beside it; where that net has no room
-  under Liberty's fanout limit of 8, a copy of its driver is fed from the
-  driver's input, one level up for the clock so that the group keeps its
+  release registers: the one-hot access engine of ``evp_regs`` as synthesis
+  recoded it (bit 0 IDLE, 1 COEF_RELEASE, 2 CORE_RELEASE, 4 CORE_WAIT,
+  5 WRITE_RESPONSE, 6 COEF_WAIT), the address, handshake and request
+  registers, the D nets of the registers whose next state changes
+  (``axil_rdata[15:0]``, ``axil_rresp[1]``, ``axil_bresp[1]``, ``core_req``,
+  ``core_cmd[2:0]``, engine bits 4 and 5), the state of ``evp_pixel_in`` and
+  ``pix_tvalid``. Every release decode of ``core_cmd`` passes through one gate
+  on ``core_req_q``, so the ECO gates that input with bit 3 of the command.
+  ``flow/eco_gap_synth.tcl`` maps the logic as the release's synthesis does.
+* Equivalence compares each register's next state over every value of the
+  registers, including values of the engine that are not one-hot and never
+  occur. Each changed next state is therefore the one that synthesis gives the
+  patched RTL for all of them, not only for the reachable states. Where
+  another engine bit is set beside IDLE, synthesis lets that bit's branch
+  decide ``core_req``, the read data and the read response, and the ECO's
+  terms do the same. The patched RTL is written so that the release's
+  registers keep their names and the engine's logic stays as it was: the
+  ``ERR_GAP`` counter is a register of its own (``gap_count``) beside the
+  array of counters 0 to 5, and command bit 3 (``core_cmd_gap``) is loaded
+  outside the engine.
+* ``make eco`` first builds the changed netlist alone and runs the sign-off
+  equivalence check on it (``-D stage=eco_netlist``), and places nothing until
+  that check passes.
+* The 19 new registers (``core_cmd_gap``, the gap flag and event, the 16 bits
+  of ``gap_count``) are scan flops named as synthesis of the patched RTL names
+  them, so that equivalence pairs them by name. Each group takes the clock,
+  reset and scan enable of a release register beside it; where that net has
+  no room under Liberty's fanout limit of 8, a copy of its driver is fed from
+  the driver's input, one level up for the clock so that the group keeps its
   neighbours' insertion delay. Each group is stitched into its neighbour's
   chain right after it.
 * Each new cell goes to the mean of the cells it connects to. Filler cells
@@ -1305,8 +1321,10 @@ on release 1.1's ``final.odb``:
   guides. Changed release nets lose their wires and are routed again.
 * Such a session reads the release's clock wires without their TAPER segments
   and writes some of them back wider at their pins (run 022). After routing,
-  every release net that the ECO did not route again therefore takes its wire
-  back from the start database.
+  each release net with a non-default rule whose path the router left as it
+  was takes its wire back from the start database. A net that the router moved
+  keeps the router's wire, since taking it back puts it over the new routes
+  (run 023).
 * Antenna violations on the ECO's nets get diodes, placed by the repair with
   the filler taken out, and are routed in the same session.
 
@@ -1316,14 +1334,14 @@ The change's size sets the bounds of the ECO's own sign-off goals:
 figure           bound derived from
 ================ ===== =====================================================
 cells_moved      0     placement is kept: no release cell moves
-cells_added      300   206 mapped cells (19 registers), at most 50 buffers on
+cells_added      300   228 mapped cells (19 registers), at most 20 buffers on
                        tapped nets, at most 9 clock, reset and scan-enable
                        branch buffers, repair and antenna diodes within 10%
-                       of the logic
+                       of the logic (23): 280
 nets_rerouted    700   the release nets whose pins change (24 next-state
-                       nets, the decode input, about 50 tapped nets, three
+                       nets, the decode input, about 60 tapped nets, three
                        scan links and the clock, reset and scan-enable nets
-                       of three groups: about 90), and the release nets with
+                       of three groups: about 100), and the release nets with
                        Metal1 or Metal2 wires over a new cell, which the
                        trials of run 022 found at about 1.6 a cell, taken at
                        2.5 a cell for about 240 cells

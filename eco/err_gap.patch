@@ -149,7 +149,7 @@ diff -ru a/rtl/evp_pixel_in.sv b/rtl/evp_pixel_in.sv
 diff -ru a/rtl/evp_regs.sv b/rtl/evp_regs.sv
 --- a/rtl/evp_regs.sv
 +++ b/rtl/evp_regs.sv
-@@ -53,13 +53,14 @@
+@@ -53,7 +53,8 @@
    input  logic              err_blank,
    input  logic              err_lost,
    input  logic              err_drop,
@@ -159,13 +159,6 @@ diff -ru a/rtl/evp_regs.sv b/rtl/evp_regs.sv
  );
  
    localparam logic [31:0] ID_VALUE = 32'h4556_5031;
-   localparam logic [1:0]  OKAY     = 2'b00;
-   localparam logic [1:0]  SLVERR   = 2'b10;
--  localparam int          COUNTERS = 6;
-+  localparam int          COUNTERS = 7;
-   localparam int          COUNT_W  = 16;
- 
-   // Register offsets
 @@ -69,13 +70,21 @@
    localparam logic [15:0] ADDR_THRESHOLD   = 16'h000C;
    localparam logic [15:0] ADDR_LINE_COUNT  = 16'h0010;
@@ -202,40 +195,83 @@ diff -ru a/rtl/evp_regs.sv b/rtl/evp_regs.sv
    assign write_counter_index = 3'((write_addr - ADDR_ERR_SHORT) >> 2);
    assign read_counter_index  = 3'((read_addr - ADDR_ERR_SHORT) >> 2);
  
-@@ -172,7 +181,7 @@
-   logic                    coef_spoiled;      // core reset seen during a coefficient read
+@@ -173,7 +182,9 @@
    logic                    core_req;
    logic                    core_ack;
--  logic [2:0]              core_cmd;
-+  logic [3:0]              core_cmd;
+   logic [2:0]              core_cmd;
++  logic                    core_cmd_gap;      // command bit 3
    logic [COUNT_W-1:0]      count [COUNTERS];
++  logic [COUNT_W-1:0]      gap_count;         // counter 6, ERR_GAP
    logic [31:0]             read_value;
    logic                    read_ok;
-@@ -255,7 +264,7 @@
-               end
-             end else if (write_counter) begin
-               core_req <= 1'b1;
--              core_cmd <= write_counter_index;
-+              core_cmd <= clear_command(write_counter_index);
-               engine   <= CORE_WAIT;
-             end else begin
-               case (write_addr)
-@@ -405,13 +414,13 @@
-   // core_clk. They saturate and are cleared by a write.
-   logic [COUNTERS-1:0] event_pulse;
+   logic                    write_ready;
+@@ -187,7 +198,7 @@
+     read_value = '0;
+     read_ok    = read_aligned;
+     if (read_counter) begin
+-      read_value = {16'h0, count[read_counter_index]};
++      read_value = {16'h0, (read_counter_index == 3'(GAP_INDEX)) ? gap_count : count[read_counter_index]};
+     end else begin
+       case (read_addr)
+         ADDR_ID:          read_value = ID_VALUE;
+@@ -377,6 +388,18 @@
+     end
+   end
  
--  assign event_pulse = {rec_sent, err_drop, err_lost, err_blank, err_long, err_short};
-+  assign event_pulse = {err_gap, rec_sent, err_drop, err_lost, err_blank, err_long, err_short};
++  // COMMAND BIT 3
++  // Every write taken in IDLE loads it, which is harmless since the core reads
++  // the command only under a request. It stays outside the engine, so the
++  // engine's logic is that of release 1.1.
++  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
++    if (!ctl_rst_n) begin
++      core_cmd_gap <= 1'b0;
++    end else if (engine == IDLE && write_ready) begin
++      core_cmd_gap <= write_counter && (write_counter_index == 3'(GAP_INDEX));
++    end
++  end
++
+   // CORE SIDE OF THE HANDSHAKE
+   // ctl_clk is core_clk gated, so these flops take the request one core
+   // cycle later over a fully timed path. They belong to the control domain
+@@ -395,8 +418,8 @@
+     end else begin
+       core_req_q <= core_req;
+       core_ack   <= core_req_q;
+-      lc_wr_en   <= core_pulse && (core_cmd == CMD_LINE_COUNT);
+-      bist_start <= core_pulse && (core_cmd == CMD_BIST_START);
++      lc_wr_en   <= core_pulse && ({core_cmd_gap, core_cmd} == CMD_LINE_COUNT);
++      bist_start <= core_pulse && ({core_cmd_gap, core_cmd} == CMD_BIST_START);
+     end
+   end
  
-   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+@@ -411,7 +434,7 @@
      always_ff @(posedge core_clk or negedge ctl_rst_n) begin
        if (!ctl_rst_n) begin
          count[i] <= '0;
 -      end else if (core_pulse && core_cmd == 3'(i)) begin
-+      end else if (core_pulse && core_cmd == clear_command(3'(i))) begin
++      end else if (core_pulse && {core_cmd_gap, core_cmd} == clear_command(3'(i))) begin
          count[i] <= '0;
        end else if (event_pulse[i] && count[i] != '1) begin
          count[i] <= count[i] + COUNT_W'(1);
+@@ -419,6 +442,18 @@
+     end
+   end
+ 
++  // ERR_GAP stands apart from the array, so that counters 0 to 5 keep their
++  // register names.
++  always_ff @(posedge core_clk or negedge ctl_rst_n) begin
++    if (!ctl_rst_n) begin
++      gap_count <= '0;
++    end else if (core_pulse && {core_cmd_gap, core_cmd} == clear_command(3'(GAP_INDEX))) begin
++      gap_count <= '0;
++    end else if (err_gap && gap_count != '1) begin
++      gap_count <= gap_count + COUNT_W'(1);
++    end
++  end
++
+   // core_rst_n is not used here: the counters and the handshake keep the
+   // control reset, and the core state arrives as core_in_reset.
+   logic unused_reset;
 diff -ru a/rtl/mitosis_evp.sv b/rtl/mitosis_evp.sv
 --- a/rtl/mitosis_evp.sv
 +++ b/rtl/mitosis_evp.sv

@@ -5,8 +5,15 @@ module evp_gap_eco (
   input  logic        ctl_rst_n,        // control reset as the counters see it
   input  logic        core_rst_n,       // core reset as evp_pixel_in sees it
 
-  // Access engine, one-hot: engine[0] idle
-  input  logic        engine_idle,
+  // Access engine, one-hot as synthesis recoded it
+  input  logic        engine_idle,      // engine[0]
+  input  logic        coef_release,     // engine[1]
+  input  logic        core_release,     // engine[2]
+  input  logic        core_wait,        // engine[4]
+  input  logic        coef_wait,        // engine[6]
+  input  logic        engine_write,
+  input  logic        coef_ack,
+  input  logic        core_req,
   input  logic        aw_full,
   input  logic        w_full,
   input  logic        ar_full,
@@ -46,29 +53,32 @@ module evp_gap_eco (
   localparam logic [2:0]  LINE         = 3'd1;
 
   // ACCESS ENGINE
+  // An ERR_GAP write goes to CORE_WAIT with command 14 in place of SLVERR. Each
+  // next state is the one that synthesis gives the patched RTL for every value of
+  // the engine, unused ones included, so that equivalence holds register by
+  // register: where another engine bit is set as well, its own branch decides
+  // core_req, the read data and the read response.
   logic write_ready;
   logic write_gap;
   logic read_gap;
-  logic command_load;
   logic core_cmd_gap;                   // bit 3 of core_cmd
 
   assign write_ready = aw_full && w_full && !axil_bvalid;
   assign write_gap   = engine_idle && write_ready && (write_addr == ADDR_ERR_GAP);
-  assign read_gap    = engine_idle && !write_ready && ar_full && !axil_rvalid && (read_addr == ADDR_ERR_GAP);
+  assign read_gap    = engine_idle && !write_ready && ar_full && !axil_rvalid && (read_addr == ADDR_ERR_GAP) && !coef_wait;
 
-  // An ERR_GAP write goes to CORE_WAIT with command 14 in place of SLVERR.
   assign core_wait_next_eco      = core_wait_next || write_gap;
-  assign write_response_next_eco = write_response_next && !write_gap;
-  assign core_req_next_eco       = core_req_next || write_gap;
+  assign write_response_next_eco = write_gap ? (core_release && !core_ack || coef_release && !coef_ack && engine_write)
+                                             : write_response_next;
+  assign core_req_next_eco       = write_gap ? (!core_wait || !core_ack && core_req) : core_req_next;
   assign core_cmd_next_eco       = write_gap ? 3'd6 : core_cmd_next;
   assign bresp_error_next_eco    = bresp_error_next && !write_gap;
-  assign command_load            = engine_idle && core_wait_next_eco;
 
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       core_cmd_gap <= 1'b0;
-    end else if (command_load) begin
-      core_cmd_gap <= write_gap;
+    end else if (engine_idle && write_ready) begin
+      core_cmd_gap <= write_addr == ADDR_ERR_GAP;
     end
   end
 
@@ -100,20 +110,20 @@ module evp_gap_eco (
   end
 
   // ERR_GAP COUNTER
-  logic [15:0] count;
+  logic [15:0] gap_count;
 
   always_ff @(posedge core_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
-      count <= '0;
+      gap_count <= '0;
     end else if (clear_gap) begin
-      count <= '0;
-    end else if (err_gap && count != '1) begin
-      count <= count + 16'd1;
+      gap_count <= '0;
+    end else if (err_gap && gap_count != '1) begin
+      gap_count <= gap_count + 16'd1;
     end
   end
 
   // READ DATA
-  assign rdata_next_eco       = read_gap ? count : rdata_next;
+  assign rdata_next_eco       = read_gap ? gap_count : rdata_next;
   assign rresp_error_next_eco = rresp_error_next && !read_gap;
 
 endmodule

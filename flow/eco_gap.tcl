@@ -83,6 +83,13 @@ foreach {port name} {
   axil_rvalid u_regs.axil_rvalid$_DFFE_PN0P_
   core_req_q u_regs.core_req_q$_DFF_PN0_
   core_ack u_regs.core_ack$_DFF_PN0_
+  core_req u_regs.core_req$_DFFE_PN0P_
+  engine_write u_regs.engine_write$_DFFE_PN0P_
+  coef_ack u_flat_field.coef_ack$_DFFE_PN0P_
+  coef_release u_regs.engine[1]$_DFF_PN0_
+  core_release u_regs.engine[2]$_DFF_PN0_
+  core_wait u_regs.engine[4]$_DFF_PN0_
+  coef_wait u_regs.engine[6]$_DFF_PN0_
 } {
   dict set taps $port [pin_net [register $name] Q]
 }
@@ -96,8 +103,8 @@ for {set bit 0} {$bit < 3} {incr bit} {
   dict set taps "line_state\[$bit\]" [pin_net [register "u_pixel_in.state\[$bit\]\$_DFFE_PN0P_"] Q]
   dict set replaced "core_cmd_next\[$bit\]" [list core_cmd_next_eco\[$bit\] [register "u_regs.core_cmd\[$bit\]\$_DFFE_PN0P_"]]
 }
-# The engine is one-hot as synthesis recoded it: bit 4 is CORE_WAIT and bit 5 WRITE_RESPONSE
-# (FSM encoding in the synthesis log of release 1.1).
+# The engine is one-hot as synthesis recoded it (FSM encoding in the synthesis log of release 1.1):
+# bit 1 is COEF_RELEASE, 2 CORE_RELEASE, 4 CORE_WAIT, 5 WRITE_RESPONSE and 6 COEF_WAIT.
 foreach {port name} {
   core_wait_next u_regs.engine[4]$_DFF_PN0_
   write_response_next u_regs.engine[5]$_DFF_PN0_
@@ -135,15 +142,15 @@ puts "ECO: [llength $decode_pins] decode pins behind core_req_q"
 # NEW REGISTERS
 # Named as synthesis of the patched RTL names them, so that equivalence pairs them by name. Each
 # group joins the clock, reset and scan enable of a register beside which it is placed.
-set register_names [dict create core_cmd_gap {u_regs.core_cmd[3]$_DFFE_PN0P_} err_gap {err_gap$_DFF_PN0_} \
+set register_names [dict create core_cmd_gap {u_regs.core_cmd_gap$_DFFE_PN0P_} err_gap {err_gap$_DFF_PN0_} \
   gap_seen {u_pixel_in.gap_seen$_DFF_PN0_}]
 for {set bit 0} {$bit < 16} {incr bit} {
-  dict set register_names "count\[$bit\]" "u_regs.count\[[expr {96 + $bit}]\]\$_DFFE_PN0P_"
+  dict set register_names "gap_count\[$bit\]" "u_regs.gap_count\[$bit\]\$_DFFE_PN0P_"
 }
 set register_groups [dict create core_cmd_gap {u_regs.core_cmd[2]$_DFFE_PN0P_} err_gap {u_pixel_in.state[0]$_DFFE_PN0P_} \
   gap_seen {u_pixel_in.state[0]$_DFFE_PN0P_}]
 for {set bit 0} {$bit < 16} {incr bit} {
-  dict set register_groups "count\[$bit\]" {u_regs.count[95]$_DFFE_PN0P_}
+  dict set register_groups "gap_count\[$bit\]" {u_regs.count[95]$_DFFE_PN0P_}
 }
 
 # LOGIC
@@ -426,6 +433,12 @@ foreach line $chain_lines {
 lset chain_lines $header [regsub {\d+$} [lindex $chain_lines $header] $length]
 puts $file [join $chain_lines "\n"]
 close $file
+
+# The changed netlist alone, for equivalence ahead of the layout work
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "netlist"} {
+  write_db $::env(OUTPUT)
+  exit
+}
 
 # PLACEMENT
 # Each new cell goes to the mean of the cells it connects to, the release's where placed and the
@@ -729,8 +742,21 @@ eco_markers $eco_build/reports/eco_drc.rpt
 # RELEASE WIRES
 # A session that did not route the design reads the release's clock wires without their TAPER
 # segments, which is where its 1,660 spacing markers lie, and writes 941 of them back wider at
-# their pins. Every release net that the ECO did not route again takes its wire back from the
-# start database, which holds the same vias and pins.
+# their pins. A net with a non-default rule whose path the router left as it was takes its wire
+# back from the start database, which holds the same vias and pins. Every other release net keeps
+# the router's wire: taking back nets that the router had moved out of the way put them over new
+# routes in run 023.
+proc wire_path {wire} {
+  set path {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if {$opcode in {0 2 4 5 6 7 8 9 10}} {
+      lappend path $opcode [$wire getData $index]
+    }
+  }
+  return $path
+}
+
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(INPUT)
 set start_block [[$start_db getChip] getBlock]
@@ -739,19 +765,28 @@ foreach name $rerouted {
   dict set routed_again $name 1
 }
 set restored 0
+set moved {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $release_nets $name] || [dict exists $routed_again $name] || [$net getSigType] in {POWER GROUND}} continue
   set source [[$start_block findNet $name] getWire]
-  if {$source eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {$source eq "NULL" || $wire eq "NULL"} continue
+  if {[wire_path $source] ne [wire_path $wire]} {
+    lappend moved $name
+    continue
   }
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  odb::dbWire_destroy $wire
   [odb::dbWire_create $net] append $source
   incr restored
 }
 odb::dbDatabase_destroy $start_db
-puts "ECO: $restored release wires taken back from the start database"
+puts "ECO: $restored release wires with a non-default rule taken back from the start database"
+puts "ECO: [llength $moved] release nets moved by the router keep its wires: [lrange $moved 0 19]"
+set report [open $eco_build/reports/eco_moved_nets.txt w]
+puts $report [join $moved "\n"]
+close $report
 
 # Nothing of the release moved or changed size, diodes included.
 foreach inst [$block getInsts] {

@@ -3,10 +3,15 @@ name = "mitosis_evp_gap"
 design = "eco/design.json"
 patience = 3
 
+# The ECO's final database, or with -D stage=eco_netlist its changed netlist before placement,
+# which make eco has judged for equivalence alone before the layout work
+[vars]
+stage = "final"
+
 # The patched RTL resynthesized, so that equivalence judges the ECO's netlist against the change
 [files]
 synth = "build/mitosis_evp_gap/synth.v"
-odb = "build/mitosis_evp_gap/final.odb"
+odb = "build/mitosis_evp_gap/$stage.odb"
 gds = "build/mitosis_evp_gap/final.gds"
 
 [[macro]]
@@ -81,7 +86,7 @@ reason = "netlist, logic and clock_tree change with the function: new registers,
 # Bounds from the size of the change (Mitosis-EVP specification, ECO of release 1.2)
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 300
 
 [[goal]]
 figure = "cells_moved"
