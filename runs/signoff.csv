@@ -22,7 +22,7 @@ mitosis_evp_gap,bench_record_interval_cycles,8
 mitosis_evp_gap,bench_record_latency_cycles,50
 mitosis_evp_gap,bench_stream_end_ns,206846
 mitosis_evp_gap,bench_stream_start_ns,122944
-mitosis_evp_gap,cell_area_um2,2.20081e+06
+mitosis_evp_gap,cell_area_um2,2.20108e+06
 mitosis_evp_gap,core_area_um2,5.88797e+06
 mitosis_evp_gap,die_area_um2,5.99408e+06
 mitosis_evp_gap,excepted_endpoints,12
@@ -30,8 +30,8 @@ mitosis_evp_gap,exceptions,8
 mitosis_evp_gap,hold_slack_ns,0.030231
 mitosis_evp_gap,max_delays_ns,7.353
 mitosis_evp_gap,period_ns,7.353
-mitosis_evp_gap,power_mw,111.429
+mitosis_evp_gap,power_mw,111.466
 mitosis_evp_gap,setup_slack_ns,0.068333
-mitosis_evp_gap,synth_cells,81633
+mitosis_evp_gap,synth_cells,81573
 mitosis_evp_gap,timed_endpoints,104993
-mitosis_evp_gap,wire_length_um,7.95288e+06
+mitosis_evp_gap,wire_length_um,7.95939e+06

@@ -79,7 +79,8 @@ VIEWS = [(24, "views/" + name) for name in
 EXPECTED_ECO = [
     (1, "1_synth.v"),
     (2, "eco_logic.json"),
-    (3, "eco.odb"),
+    (3, "eco_netlist.odb"),
+    (4, "eco.odb"),
     (17, "final.odb"),
     (18, "final.v"),
     (19, "final_pg.v"),
