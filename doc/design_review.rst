@@ -220,7 +220,8 @@ two RTL units it touches before its RTL was written.
        with release 1.1's manifest (runs/020_manifest.txt) and writes the
        result to the ECO's reports; the run record and the README say
        whether they matched.
-     - runs/021_release12_eco.rst (the start of run 021 matched the manifest)
+     - runs/021_release12_eco.rst and runs/025_eco_third.rst (the starts of
+       runs 021 and 025 matched the manifest)
    * - E4
      - Saturation needs 65,535 counted lines of at least 273 cycles each,
        far beyond the bench, which may not reach inside the block and

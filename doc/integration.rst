@@ -19,12 +19,12 @@ sign-off figures are equal. The figures below were read on run 019 and hold for
 run 020 as well.
 
 Release 1.2 adds the ``ERR_GAP`` register (0x002C, interface, Registers) as an
-ECO on release 1.1's routed layout (run 021, runs/021_release12_eco.rst). It keeps
+ECO on release 1.1's routed layout (run 025, runs/025_eco_third.rst). It keeps
 the outline, every pin shape and its order, the landings and the placement of
 every release 1.1 cell, so the chip's floorplan, supply feeds and pin
 assignment need no change. What changes for the chip is in Release 1.2 below.
-Release 1.2 is not signed off yet (README, Release 1.2), so release 1.1 is the
-release to integrate.
+Release 1.2 passed its own sign-off in run 025 and is tagged ``v1.2``; the README
+(Release 1.2) says what is still open.
 
 Release 1.0 (run 017, tag ``v1.0``) has the same outline, pins and landings, so the
 chip's floorplan and supply feeds need no change between the two. Their timing
@@ -624,8 +624,8 @@ The Liberty views have these limits, and the chip should allow for them:
 Release 1.2
 -----------
 
-The ECO (Mitosis-EVP specification, ECO of release 1.2) adds 227 cells to
-release 1.1's layout in run 021, among them 19 scan flops, and two antenna
+The ECO (Mitosis-EVP specification, ECO of release 1.2) adds 248 cells to
+release 1.1's layout in run 025, among them 19 scan flops and four antenna
 diodes, and moves or resizes none. Its
 views are written by ``make eco`` into build/mitosis_evp_gap/views/ under the
 same names and are read back by the same checks. For the chip:
@@ -645,12 +645,12 @@ same names and are read back by the same checks. For the chip:
 
   The other six chains keep their lengths, and the chains stay within 10% of
   each other (2,082 to 2,100). The floorplan check traced all eight chains
-  on run 021's ECO layout with these lengths.
+  on run 025's ECO layout with these lengths, and the scan shift passed
+  through all of them.
 * Timing, power and the IR maps of release 1.2 are those of its own sign-off
-  run. On run 021's ECO layout every worst slack equals release 1.1's (setup
-  +0.068 ns, hold +0.030 ns), the peak-workload power is 111.4 mW and the
-  static drop 5.71 mV. That layout is not a release: its sign-off failed on
-  fanout and on the ECO's function (runs/021_release12_eco.rst).
+  run. On run 025's ECO layout every worst slack equals release 1.1's (setup
+  +0.068 ns, hold +0.030 ns), the peak-workload power is 111.5 mW and the
+  static drop 5.71 mV (runs/025_eco_third.rst). Its sign-off passed.
 
 Sign-off results
 ----------------

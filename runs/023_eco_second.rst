@@ -92,3 +92,9 @@ passing as well. The bench thus finds the ECO's function right on the states
 that it reaches, which supports the reading of the equivalence failure above.
 The run was still going (RTL comparison, routing, DRC, LVS, mutants) when
 this record was written.
+
+The session ended while the sign-off run was still going, so the RTL
+comparison, routing, DRC, LVS and mutants of this layout have no result.
+Run 025 later showed that the 112 counter bits differed by name and not as a
+consequence of command bit 3, as read above: with seven counters in one array,
+synthesis moves every release counter up by 16 bits (runs/025_eco_third.rst).

@@ -23,13 +23,11 @@ Release 1.2 adds one register, `ERR_GAP` at 0x002C, which counts input lines wit
 them (doc/interface.rst, Registers). It is made as an ECO on release 1.1's routed database: the
 RTL, constraints and flow of release 1.1 stay as they are, the RTL, model and bench change is
 one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
-(doc/plan.rst, ECO of release 1.2). Release 1.2 is **not signed off**: its first ECO run (run
-021) failed sign-off on fanout and, through a tap on the wrong output of one flop, on
-equivalence and the gate-level bench. The second run (run 023) fixed both causes, but its
-equivalence check still finds 132 registers whose next state differs from the synthesized patched
-RTL, in register values that the one-hot engine cannot reach, while its gate-level bench passes
-24 of 24 on the final netlist; its router check also fails (runs/023_eco_second.rst). Release 1.1 stays the signed-off
-release.
+(doc/plan.rst, ECO of release 1.2). Its third ECO run, run 025 at commit edb7540, gave
+`SIGNOFF PASS` for `signoff/mitosis_evp_gap.toml` (30 checks passed) with every own check passing
+on the ECO's layout (runs/025_eco_third.rst); runs 021 and 023 failed and are recorded. Release
+1.2 is tagged `v1.2`. One `make signoff` over both layouts from a clean checkout has not yet run
+(Open items).
 
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
 not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
@@ -37,20 +35,20 @@ at SRAM data inputs and 194 ps of clock slew at typical.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run 017) | release 1.1 (run 020) |
-|---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | 0 |
-| record interval while records wait | 8 cycles | 8 | 8 |
-| record latency | 96 cycles | 50 | 50 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | +0.068 ns (slice-4 accumulator); recovery +3.01 ns; fast +2.16 ns, typical +1.52 ns |
-| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode |
-| clock slew, typical corner | 150 ps | **194 ps** (3 pins of the slice-3 entry leaf) | 132 ps |
-| slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.12 mV (0.59%); 111.2 mW |
-| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) |
-| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros |
-| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | 56.7%, 5.994 mm2 |
+| target | limit | release 1.0 (run 017) | release 1.1 (run 020) | release 1.2 (run 025) |
+|---|---|---|---|---|
+| pixel stalls on the peak workload | 0 cycles | 0 | 0 | 0 |
+| record interval while records wait | 8 cycles | 8 | 8 | 8 |
+| record latency | 96 cycles | 50 | 50 | 50 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | +0.068 ns (slice-4 accumulator); recovery +3.01 ns; fast +2.16 ns, typical +1.52 ns | +0.068 ns (the same path); recovery +3.00 ns; fast +2.16 ns, typical +1.52 ns |
+| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode |
+| clock slew, typical corner | 150 ps | **194 ps** (3 pins of the slice-3 entry leaf) | 132 ps | 132 ps |
+| slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none | none |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.12 mV (0.59%); 111.2 mW | VDD 4.61 mV (0.38%) at peak, 5.76 mV (0.48%) at 1.25 x; VSS 5.71 mV (0.48%), 7.14 mV (0.59%); 111.5 mW |
+| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) | pass (24 of 24) |
+| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros | 105,354 cells and 13 macros (248 added by the ECO) |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | 56.7%, 5.994 mm2 | 56.8%, 5.994 mm2 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
 In run 017's sign-off run the layout passes routing, DRC with the kit's main rules, LVS,
@@ -66,6 +64,10 @@ runs/017_current_density.png.
 The release 1.1 column is run 020's sign-off run, which ran the present bench and caught 27 of
 30 mutants. Its worst paths, layout and maps are runs/020_worst_paths.txt,
 runs/020_final_route.png, runs/020_ir_drop.png and runs/020_current_density.png.
+
+The release 1.2 column is run 025's sign-off run of `signoff/mitosis_evp_gap.toml`, with the
+bench on the patched RTL (runs/025_eco_third.rst); its layout picture, with the ECO's cells
+marked, is runs/025_eco_route.png.
 
 The kit's extra DRC rules passed on run 019's GDS, whose records equal run 020's apart from
 their dates (runs/020_clean_signoff.rst), and on run 017's GDS (14,033 s); Open items says what
@@ -104,21 +106,17 @@ Each item names the run that gave its figure.
 - **SRAM macros** are black boxes to DRC and LVS and were not checked inside.
 - The Metal4 routing blockages over the macros have no GDS layer (a warning of the GDS step);
   they steer the router only.
-- **Release 1.2 sign-off.** See Release 1.2: run 021's ECO failed on fanout, equivalence and the
-  gate-level bench; run 023 fixed both causes and still fails equivalence on the registers whose
-  next state the ECO overrides (132 registers), which a third attempt must build term by term as
-  synthesis does (runs/023_eco_second.rst). Its routing also fails sign-off's router check (3
-  Metal2 spacing markers, 18 shorts): the restore of unguided release wires put back nets that
-  the router had moved, and must be kept to the clock nets with a non-default rule. `make signoff` has not yet
-  run as one command over both layouts from a clean checkout: run 021 ran its release half at
-  commit 4afed07 and its ECO half with `make eco-signoff` in the same build folder.
-- **ECO script.** The added logic of the ECO is first simulated by the sign-off run's gate-level
-  bench on the routed netlist; no quicker check of the ECO's netlist runs before the layout
-  work, which is how run 021 reached sign-off with a tap on the wrong output of a flop.
+- **One `make signoff` over both layouts.** Release 1.2's sign-off (run 025) ran `make eco` and
+  `make eco-signoff` in a build folder that began with a copy of run 021's release 1.1 rebuild,
+  whose final database and GDS match release 1.1's manifest. `make signoff` as one command from
+  a clean checkout, release 1.1 rebuilt and then the ECO, has not run: it takes about five
+  hours. Run 024 (`make release-signoff` at commit 6c05528 from a clean clone in an empty
+  folder) is its release half.
 - **ECO routing session.** A routing session that did not route the design reports about 1,660
   Metal1 and Metal2 spacing markers on release 1.1's clock wires, which it reads without their
-  TAPER segments; the ECO restores those wires, and sign-off's router check of run 021's ECO
-  layout found none. Each routing iteration of that session walks the whole die (about 2 to 6
+  TAPER segments, and 3,318 after the antenna round (run 025). The ECO takes those 941 wires
+  back from the start database, and sign-off's router check of run 025's layout found no
+  violation. Each routing iteration of that session walks the whole die (about 2 to 6
   minutes).
 - **Flow reports.** The ECO's own final timing report, in which `scan_en` is left free, shows the
   scan-enable pins of the new counter flops at -0.006 ns in functional mode (run 021); sign-off
@@ -145,29 +143,36 @@ not edited, so `make` still rebuilds release 1.1 (run 021 rebuilt it at commit 4
 | the ECO on the routed database | flow/eco_gap.tcl |
 | sign-off of the ECO: the locked limits, `[frozen]` against release 1.1's final database, goals on the frozen figures | signoff/mitosis_evp_gap.toml |
 | unit bench of `evp_regs` (saturation, clear against count, command encoding), in `make ci` | tb/evp_regs_tb.sv |
+| release 1.2's manifest (run 025) | runs/025_manifest.txt |
 
 The ECO keeps ports, pins, their order, the outline and the placement of every release cell. It
-maps the added logic into 206 cells with 19 scan flops, named as synthesis of the patched RTL
-names them and stitched into chains 1 and 2, places them on free sites beside the logic they
-join, routes only its own nets and the release nets whose pins change or whose Metal1 and Metal2
-wires cross a new cell, and takes every other release wire back from the start database after
-routing (runs/022_eco_trials.rst gives the trials that led there). The bench checks `ERR_GAP`
-against the model within the existing twelve runs (16 of 16 on the patched RTL, mutants 27 of 30
-with control logic 20 of 20, coverage passing).
+maps the added logic into 228 cells with 19 scan flops, named as synthesis of the patched RTL
+names them and stitched into chains 1 and 2. Each changed next state is the one that synthesis
+gives the patched RTL for every value of the registers, including engine values that never
+occur, and `make eco` runs sign-off's equivalence check on the changed netlist before it places
+anything. The ECO places the new cells on free sites beside the logic they join, routes only its
+own nets and the release nets whose pins change or whose Metal1 and Metal2 wires cross a new
+cell, and takes back from the start database the clock wires whose TAPER segments the routing
+session drops (runs/022_eco_trials.rst gives the trials that led there). The bench checks
+`ERR_GAP` against the model within the existing twelve runs (16 of 16 on the patched RTL,
+mutants 27 of 30 with control logic 20 of 20, coverage passing).
 
-| figure (sign-off run) | release 1.1 (runs 020, 021) | ECO, first attempt (run 021) |
-|---|---|---|
-| verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: electrical (4 pins over the fanout limit), equivalence, RTL comparison and gate-level bench (idle tap) |
-| frozen: ports, pins, pin order, outline, placement | | unchanged |
-| cells added, removed, resized, moved (goals 300, -, -, 0) | | 227, 0, 0, 0 |
-| nets rerouted (goal 700) | | 641 |
-| setup, slow / hold, fast (both modes) | +0.068 / +0.030 ns | +0.068 / +0.030 ns |
-| routing markers, DRC, LVS, antennas | none, pass, pass, pass | none, pass, pass, pass |
-| power, IR drop at peak | 111.2 mW, 5.69 mV | 111.4 mW, 5.71 mV |
-| placed cells, utilization | 105,102, 56.7% | 105,331, 56.8% |
+| figure (sign-off run) | release 1.1 (runs 020, 021) | first ECO (run 021) | third ECO (run 025) |
+|---|---|---|---|
+| verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: electrical (4 pins over the fanout limit), equivalence, RTL comparison and gate-level bench (idle tap) | `SIGNOFF PASS` (30 passed), own checks passed |
+| frozen: ports, pins, pin order, outline, placement | | unchanged | unchanged |
+| cells added, removed, resized, moved (goals 300, -, -, 0) | | 227, 0, 0, 0 | 248, 0, 0, 0 |
+| nets rerouted (goal 700) | | 641 | 669 |
+| setup, slow / hold, fast (both modes) | +0.068 / +0.030 ns | +0.068 / +0.030 ns | +0.068 / +0.030 ns |
+| routing markers, DRC, LVS, antennas | none, pass, pass, pass | none, pass, pass, pass | none, pass, pass, pass |
+| power, IR drop at peak | 111.2 mW, 5.69 mV | 111.4 mW, 5.71 mV | 111.5 mW, 5.71 mV |
+| placed cells, utilization | 105,102, 56.7% | 105,331, 56.8% | 105,354, 56.8% |
 
 The bench figures (stalls 0, record interval 8, latency 50 cycles) are those of release 1.1 on
-the patched RTL as well. runs/021_release12_eco.rst has the run and its two causes.
+the patched RTL as well. The second ECO (run 023) fixed run 021's two causes but failed
+equivalence on 132 registers and the router check; run 025 found the causes (the counters'
+names and engine values that never occur) and fixed both (runs/023_eco_second.rst,
+runs/025_eco_third.rst).
 
 ## Release 1.1
 
@@ -235,7 +240,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # 020; make release-signoff)
     make eco         # the ECO of release 1.2 alone, on an existing release build: the patched
                      # RTL synthesized, the start compared with runs/020_manifest.txt, the
+                     # changed netlist and sign-off's equivalence check on it, then the
                      # ECO, final database, GDS and views in build/mitosis_evp_gap/
+                     # (66 minutes in run 025)
     make eco-signoff # make eco, the sign-off run of signoff/mitosis_evp_gap.toml and the
                      # project's own checks on the ECO's layout
     make manifest manifest-compare
