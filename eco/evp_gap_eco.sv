@@ -56,7 +56,7 @@ module evp_gap_eco (
   // An ERR_GAP write goes to CORE_WAIT with command 14 in place of SLVERR. Each
   // next state is the one that synthesis gives the patched RTL for every value of
   // the engine, unused ones included, so that equivalence holds register by
-  // register: where another engine bit is set as well, its own branch decides
+  // register. Where another engine bit is set as well, that bit's branch decides
   // core_req, the read data and the read response.
   logic write_ready;
   logic write_gap;
