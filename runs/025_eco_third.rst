@@ -142,7 +142,9 @@ placed cells, utilization            105,102, 56.7%     105,354, 56.8%
 
 The worst paths are release 1.1's, and no ECO cell is on a worst path. The
 ECO's timing before it began, on the release's extraction, read setup
-+0.068 ns and hold +0.030 ns. Equivalence (6 of 6), the RTL comparison (6 of
++0.068 ns and hold +0.030 ns, and the final stage's own report, with
+``scan_en`` left free, reads +0.068 ns and +0.130 ns at the slow corner (run
+021's showed the new counter flops' scan-enable pins at -0.006 ns there). Equivalence (6 of 6), the RTL comparison (6 of
 6), the gate-level bench (24 of 24), LVS, DRC with the kit's main rules,
 antennas, electrical (worst fanout 8 of 8), clocks and mutants all passed. The
 new flops lengthen chain 1 to 2,100 and chain 2 to 2,083 flops, as in run 021,

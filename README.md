@@ -118,9 +118,6 @@ Each item names the run that gave its figure.
   back from the start database, and sign-off's router check of run 025's layout found no
   violation. Each routing iteration of that session walks the whole die (about 2 to 6
   minutes).
-- **Flow reports.** The ECO's own final timing report, in which `scan_en` is left free, shows the
-  scan-enable pins of the new counter flops at -0.006 ns in functional mode (run 021); sign-off
-  holds `scan_en` at 0 in that mode and times the shift mode at `scan_clk`.
 
 ## Release 1.2
 
