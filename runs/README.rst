@@ -30,7 +30,9 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 021   021_release12_eco      GDS, sign-off  +0.068   0        +0.030    0        0     56.7% (1.1), 56.8% (ECO)
 022   022_eco_trials         ECO trials     none     none     none      none     1,660 run 020's layout
 023   023_eco_second         ECO, sign-off  +0.046   0        +0.130    0        none  56.8% (ECO)
+024   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
 025   025_eco_third          GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
+026   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -71,6 +73,9 @@ not route the design (none of them on the ECO's nets). The rows of ``mitosis_evp
 signoff.csv are run 021's ECO layout, written by ``--record``.
 Run 023, the second ECO, stopped with its session during the sign-off run; its row gives the
 flow's own final report at the slow corner (hold there at the slow corner), and its DRC column
-is empty because the deck had not run. Run 025, the third ECO, is read by its sign-off run
+is empty because the deck had not run. Run 024 is ``make release-signoff`` at commit 6c05528 in
+a clean clone with an empty build folder, and run 026 the ECO half (``make eco-signoff``) at
+commit 44692b7 on a copy of run 024's release folder; both are read by their sign-off runs, with
+the deck's default DRC. Run 025, the third ECO, is read by its sign-off run
 (``SIGNOFF PASS``); its DRC column is the deck's default, and the rows of ``mitosis_evp_gap`` in
 signoff.csv are now its figures, written by ``--record``.

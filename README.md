@@ -106,12 +106,13 @@ Each item names the run that gave its figure.
 - **SRAM macros** are black boxes to DRC and LVS and were not checked inside.
 - The Metal4 routing blockages over the macros have no GDS layer (a warning of the GDS step);
   they steer the router only.
-- **One `make signoff` over both layouts.** Release 1.2's sign-off (run 025) ran `make eco` and
-  `make eco-signoff` in a build folder that began with a copy of run 021's release 1.1 rebuild,
-  whose final database and GDS match release 1.1's manifest. `make signoff` as one command from
-  a clean checkout, release 1.1 rebuilt and then the ECO, has not run: it takes about five
-  hours. Run 024 (`make release-signoff` at commit 6c05528 from a clean clone in an empty
-  folder) is its release half.
+- **One `make signoff` over both layouts.** Its two halves have run from clean clones: run 024,
+  `make release-signoff` at commit 6c05528 in an empty build folder (`SIGNOFF PASS`, own checks
+  passing, release 1.1's figures, 39 of 41 manifest entries matching with only the two
+  global-route databases differing), and run 026, `make eco-signoff` at commit 44692b7 on a copy
+  of that folder (`SIGNOFF PASS`, 31 checks including the record check, own checks passing, all
+  29 entries of release 1.2's manifest matching). `make signoff` as one command from one clean
+  checkout has not run; it takes about 5 h 20 min (runs/024_clean_halves.rst).
 - **ECO routing session.** A routing session that did not route the design reports about 1,660
   Metal1 and Metal2 spacing markers on release 1.1's clock wires, which it reads without their
   TAPER segments, and 3,318 after the antenna round (run 025). The ECO takes those 941 wires
