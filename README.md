@@ -166,6 +166,12 @@ mutants 27 of 30 with control logic 20 of 20, coverage passing).
 | power, IR drop at peak | 111.2 mW, 5.69 mV | 111.4 mW, 5.71 mV | 111.5 mW, 5.71 mV |
 | placed cells, utilization | 105,102, 56.7% | 105,331, 56.8% | 105,354, 56.8% |
 
+Release 1.2 is tagged `v1.2`. Its layout, views and figures are those of run 025, made by `make
+eco` and `make eco-signoff` at commit edb7540 on release 1.1's rebuild, and run 026 repeated them
+exactly at commit 44692b7 on a release 1.1 rebuilt from a clean clone (runs/024_clean_halves.rst).
+After edb7540 the tagged commit changes documents, run records, runs/signoff.csv, one comment in
+eco/evp_gap_eco.sv and the list of files in the manifest script.
+
 The bench figures (stalls 0, record interval 8, latency 50 cycles) are those of release 1.1 on
 the patched RTL as well. The second ECO (run 023) fixed run 021's two causes but failed
 equivalence on 132 registers and the router check; run 025 found the causes (the counters'
