@@ -1467,10 +1467,22 @@ module mitosis_evp_tb;
       end
     join
     wait_idle();
-    finish_records();
     if (stall_cycles != 0) fail($sformatf("pixel stream stalled %0d cycles with the pool empty", stall_cycles));
     if (flagged_records == 0) fail("no record carries the lost flag");
     check_counters(0, 0, 0, 1'b1);
+
+    // every label usable: 256 objects wait behind the stalled link and only
+    // the run after them is lost, which leaves no record. The records of both
+    // segments are counted at the end.
+    write_ok(ERR_LOST_ADDR, 32'h0);
+    lost_allowed = 1'b0;
+    restart_stream(1);
+    stall_cycles = 0;
+    drive_stalled(1, int'(param(2)), int'(param(3)));
+    wait_idle();
+    finish_records();
+    if (stall_cycles != 0) fail($sformatf("pixel stream stalled %0d cycles with every label held", stall_cycles));
+    read_expect(ERR_LOST_ADDR, 1, 32'hFFFF, "ERR_LOST with every label held");
   endtask
 
   task automatic test_stream_errors();

@@ -408,6 +408,32 @@ def hold_labels(canvas, line, count):
     return line - 2
 
 
+def threshold_pairs(rows, masks, line, columns, threshold):
+    """Two-pixel runs whose weaker pixel smooths to exactly the threshold.
+
+    Each pair is an odd and an even value on blank ground, so a correction
+    that is off by one in the low bit takes the weaker pixel below the
+    threshold. Every third pair has its left pixel one lower, which leaves
+    only the right pixel at the threshold, a run of one that is dropped.
+    The masks are updated, and check_design holds the rows to them.
+    """
+    low = threshold // 6 | 1
+    high = (threshold - 4 * low) // 2
+    if 4 * low + 2 * high != threshold or high % 2 or 2 * low + 4 * high < threshold or high > model.PIXEL_MAX:
+        raise RuntimeError("no threshold pair for threshold %d" % threshold)
+    values = [(low, high), (high, low), (low - 1, high)]
+    for index, x in enumerate(columns):
+        for y in range(line - 2, line + 3):
+            if any(rows[y][max(0, x - 2):x + 4]):
+                raise RuntimeError("threshold pair at line %d column %d is not on blank ground" % (line, x))
+        left, right = values[index % 3]
+        rows[line][x] = left
+        rows[line][x + 1] = right
+        masks[line][x] = int(index % 3 != 2)
+        masks[line][x + 1] = 1
+    check_design(rows, masks, threshold)
+
+
 def gap_burst(case, canvas, line, merge_end):
     """Two full-width segmented lines, cut into two-column pieces by input gaps.
 
@@ -508,10 +534,15 @@ def mbist():
     case.params[0] = 3          # input line of the refused start
     case.params[1] = 200        # line count after BIST
     case.model.set_line_count(200)
-    after = Canvas(10)
+    after = Canvas(14)
     random_objects(after, generator, 0, 7, 30)
+    rows = design(after.rows, case.threshold)
+    threshold_pairs(rows, after.rows, 10, range(4, 250, 14), case.threshold)
     case.segment()
-    case.burst(after.rows)
+    case.model.start_burst()
+    for index, row in enumerate(rows):
+        case.send_line(case.raw_line(row), idle=0 if index == 0 else model.LINE_BLANKING)
+    case.model.end_burst()
     case.write()
 
 
@@ -683,8 +714,22 @@ def pool_exhaustion():
     case.params[0] = low_line
     case.params[1] = high_line
     safe_line = 33
-    case.optional_rule = lambda r: not (r.closing_line + 3 < low_line
-                                         or (r.first_line >= safe_line))
+
+    # Every label is usable. Behind a record link stalled from the start,
+    # 256 one-line objects take all labels, and only the run after them
+    # finds the pool empty and is lost.
+    labels = 256
+    full = Canvas(1)
+    line = hold_labels(full, 1, labels)
+    lost_line = case.model.line_count + line + 1
+    full.grow(line + 8)
+    full.run(line + 1, 120, 121)
+    case.segment()
+    case.burst(full.rows)
+    case.params[2] = 0          # input line of the segment that stalls the record link
+    case.params[3] = line + 4   # input line that releases it
+    case.optional_rule = lambda r: (not (r.closing_line + 3 < low_line or r.first_line >= safe_line)
+                                    or r.first_line == lost_line)
     case.write()
 
 
@@ -809,7 +854,9 @@ def stream_errors():
 
 
 def shapes():
-    case = Case("shapes", seed=21, seg_channel=0, design_channels=(0,))
+    # Line numbers far from 0 and from the wrap give the record output's
+    # conversion first lines with every bit pattern.
+    case = Case("shapes", seed=21, seg_channel=0, design_channels=(0,), line_count=0x2345_6789)
     canvas = Canvas(1)
     line = 1
 
