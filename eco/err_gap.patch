@@ -601,16 +601,16 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
    endtask
  
    task automatic test_pool_exhaustion();
-@@ -1470,7 +1534,7 @@
-     finish_records();
+@@ -1469,7 +1533,7 @@
+     wait_idle();
      if (stall_cycles != 0) fail($sformatf("pixel stream stalled %0d cycles with the pool empty", stall_cycles));
      if (flagged_records == 0) fail("no record carries the lost flag");
 -    check_counters(0, 0, 0, 1'b1);
 +    check_counters(0, 0, 0, 0, 1'b1);
-   endtask
  
-   task automatic test_stream_errors();
-@@ -1502,11 +1566,11 @@
+     // every label usable: 256 objects wait behind the stalled link and only
+     // the run after them is lost, which leaves no record. The records of both
+@@ -1514,11 +1578,11 @@
      if (blank_acceptance != 17)
        fail($sformatf("line after short blanking taken %0d cycles after the last beat, expected 17", blank_acceptance));
      wait_idle();
@@ -624,7 +624,7 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
  
      // STREAM_EN cleared in the middle of a line: the line is taken to its end
      restart_stream(1);
-@@ -1523,7 +1587,7 @@
+@@ -1535,7 +1599,7 @@
      write_ok(CTRL_ADDR, ctrl_value(1'b1));
      drive_segment(2);
      wait_idle();
@@ -633,7 +633,7 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
  
      // Closings held back by a stalled record link are read while a zipper sends
      // an operation every column, the densest feature port load found. The
-@@ -1536,13 +1600,14 @@
+@@ -1548,13 +1612,14 @@
      drive_stalled(3, int'(param(6)), int'(param(7)));
      if (stall_cycles != 0) fail($sformatf("zipper under a record backlog stalled the stream %0d cycles", stall_cycles));
      wait_idle();
@@ -651,7 +651,7 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
      undefined_first[0] = param(8);
      undefined_last[0] = param(9);
      undefined_first[1] = param(16);
-@@ -1552,15 +1617,98 @@
+@@ -1564,15 +1629,98 @@
        restart_stream(segment);
        drive_stalled(segment, int'(param(2 * segment + 2)), int'(param(2 * segment + 3)));
        wait_idle();
@@ -751,7 +751,7 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
    endtask
  
    // Drive a segment with the record link stalled between two of its input lines.
-@@ -1658,7 +1806,7 @@
+@@ -1670,7 +1818,7 @@
      drive_segment(0);
      wait_idle();
      finish_records();
@@ -760,7 +760,7 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
  
      // scan_en keeps ctl_clk running with ctl_clk_en low. Once the chains are
      // stitched the AXI4-Lite flops shift instead, which scan_out shows, and the
-@@ -1699,7 +1847,7 @@
+@@ -1711,7 +1859,7 @@
      run_all_segments();
      wait_idle();
      finish_records();
@@ -769,7 +769,7 @@ diff -ru a/tb/mitosis_evp_tb.sv b/tb/mitosis_evp_tb.sv
    endtask
  
    // MAIN
-@@ -1722,6 +1870,8 @@
+@@ -1734,6 +1882,8 @@
        "test_mode":       test_test_mode();
        default:           fail({"unknown test ", test_name});
      endcase
