@@ -854,8 +854,8 @@ def stream_errors():
 
 
 def shapes():
-    # Line numbers far from 0 and from the wrap give the record output's
-    # conversion first lines with every bit pattern.
+    # Line numbers far from 0 and from the wrap, so that the record output's
+    # y-moment conversion multiplies by first lines with mixed high bits
     case = Case("shapes", seed=21, seg_channel=0, design_channels=(0,), line_count=0x2345_6789)
     canvas = Canvas(1)
     line = 1

@@ -87,10 +87,33 @@ Each item names the run that gave its figure.
   fails on both changes applied to a copy (`make unit-feature-bad`). The sign-off check does not
   run that test, so it still counts both as survivors. The third survivor, the labeler's
   forwarding compare (`evp_labeler.sv` line 86), decides nothing on a legal stream and has no
-  test. A second draw of the same check (`--seed 2`) catches 25 of 30 with the bench of either
-  release (survivors in the record output, flat field, run sums, label pool, the feature
-  store's drop path and four registers without reset), below the bar; no test was added for
-  them.
+  test. A second draw of the same check (`signoff run signoff/mitosis_evp.toml --only mutants
+  --seed 2`) caught 25 of 30 with the bench of either release, below the bar, and 16 of 20 in
+  control logic. The bench of commit 96c6d2e answers three of its survivors. With it that draw
+  catches 28 of 30 and 16 of 20 in control logic, the same draw on release 1.2's RTL
+  (`signoff run signoff/mitosis_evp_gap.toml --only mutants --seed 2`) 28 of 30 and
+  16 of 20, and the default draw still 27 of 30 and 20 of 20, with the three survivors
+  above.
+
+  | survivor of the second draw | change | check added |
+  |---|---|---|
+  | record output, `evp_record_out.sv` line 83 | `operand[27]` stuck at 0 in one Booth digit of the y-moment multiplier | the shapes run starts at line 0x23456789, so the conversion multiplies by first lines with mixed high bits (31 of its records need that digit) |
+  | flat field, `evp_flat_field.sv` line 259 | bit 0 of the channel 3 pixel inverted in `pixel - offset` | the mbist run's second segment adds two-pixel runs whose weaker pixel sums to exactly `THRESHOLD`, and pairs that leave only a run of one pixel at it |
+  | label pool, `evp_labeler.sv` line 864 | label 8 never free | the pool_exhaustion run holds all 256 labels behind a stalled record link, and only the run after them is lost (`ERR_LOST` reads 1) |
+
+  The six survivors left change nothing that the interface description defines at the ports,
+  so they have no test.
+
+  | survivor | change | reason |
+  |---|---|---|
+  | run sums, `evp_run_sums.sv` line 130 | `x_max_acc[2]` inverted at its output | The hold path takes the inverted bit back, so the bit flips in every cycle in which no kept column loads the register. The feature store takes the addend in the second cycle after the run's last column, after exactly one such cycle, when the bit reads right again. The column after the last one of a run is never kept, also across a gap. |
+  | flat field, `evp_flat_field.sv` line 183 | `coef_q` without reset | It differs only while the core is in reset, where only a coefficient read cut by the reset uses it. That read ends with SLVERR, whose data the interface does not define, and the RTL itself returns the word or 0 there, depending on the cycle of the reset. |
+  | feature store, `evp_feature_store.sv` lines 644 and 645 | the dropped flag of label 16, or of label 166, never written | Only lines with gaps inside them reach the drop path (Mitosis-EVP specification, Reach of the drop path), and the records of their objects are undefined (Mitosis-EVP interface, Pixel stream). |
+  | feature store, `evp_feature_store.sv` line 561 | `verdict_ops` without reset | It is read only while a verdict waits, and the push that starts the wait writes it. |
+  | record output, `evp_record_out.sv` line 130 | `step` without reset | No entry is taken while the reset request is pending, and the record reset lasts at least four cycles, so the conversion is back at its offer step when the reset ends. In test mode the record stage takes `core_rst_n` directly, and the feature store, reset with it, offers no entry before the table initialization has ended. |
+
+  These reasons are derived by hand from the RTL, not proved. The check's own proof left each
+  of the six undecided.
 - **Clock-tree skew.** The specification's target of 0.5 ns after the tree (placement
   estimate, slow corner) is missed at 0.726 ns rising and 0.792 ns falling (run 020), from
   ungated leaf clusters and gated branches with no tree net within reach. It stands in
