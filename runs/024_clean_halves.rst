@@ -56,3 +56,6 @@ the ECO half's folder was a copy of the release half's. The files that build
 release 1.1 are the same at both commits; the content hashes of its stages
 reran nothing in the ECO half. ``make signoff`` as one command from one clean
 checkout has not run. At these times it would take about 5 h 20 min.
+
+Run 027 later ran ``make signoff`` as one command from one clean checkout
+(runs/027_one_signoff.rst).

@@ -33,6 +33,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 024   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
 025   025_eco_third          GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
 026   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
+027   027_one_signoff        GDS, sign-off  +0.068   0        +0.030    0        0     56.7% (1.1), 56.8% (ECO)
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -79,3 +80,6 @@ commit 44692b7 on a copy of run 024's release folder; both are read by their sig
 the deck's default DRC. Run 025, the third ECO, is read by its sign-off run
 (``SIGNOFF PASS``); its DRC column is the deck's default, and the rows of ``mitosis_evp_gap`` in
 signoff.csv are now its figures, written by ``--record``.
+Run 027 is one ``make signoff`` at commit 204712e (tag v1.2) in a clean clone with an empty build
+folder, read by its sign-off runs of both layouts (``SIGNOFF PASS`` each), with the deck's
+default DRC; the extra rules' pass on release 1.2's GDS is in the same record.

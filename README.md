@@ -26,8 +26,11 @@ one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
 (doc/plan.rst, ECO of release 1.2). Its third ECO run, run 025 at commit edb7540, gave
 `SIGNOFF PASS` for `signoff/mitosis_evp_gap.toml` (30 checks passed) with every own check passing
 on the ECO's layout (runs/025_eco_third.rst); runs 021 and 023 failed and are recorded. Release
-1.2 is tagged `v1.2`. One `make signoff` over both layouts from a clean checkout has not yet run
-(Open items).
+1.2 is tagged `v1.2`. One `make signoff` at that tag, from a clean checkout in an empty build
+folder, then built and signed off both layouts in 5 h 02 min: `SIGNOFF PASS` for release 1.1
+(30 checks) and for release 1.2 (31 checks, the record check included), with every own check
+passing on both, the release 1.1 layout equal to run 020's past global route and the ECO's
+equal to run 025's in every manifest entry (run 027, runs/027_one_signoff.rst).
 
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
 not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
@@ -70,8 +73,8 @@ bench on the patched RTL (runs/025_eco_third.rst); its layout picture, with the 
 marked, is runs/025_eco_route.png.
 
 The kit's extra DRC rules passed on run 019's GDS, whose records equal run 020's apart from
-their dates (runs/020_clean_signoff.rst), and on run 017's GDS (14,033 s); Open items says what
-was not run.
+their dates (runs/020_clean_signoff.rst), on run 017's GDS (14,033 s), and on release 1.2's GDS
+of run 026 (12,450 s, runs/027_one_signoff.rst); Open items says what was not run.
 
 ## Open items
 
@@ -113,7 +116,14 @@ Each item names the run that gave its figure.
   | record output, `evp_record_out.sv` line 130 | `step` without reset | No entry is taken while the reset request is pending, and the record reset lasts at least four cycles, so the conversion is back at its offer step when the reset ends. In test mode the record stage takes `core_rst_n` directly, and the feature store, reset with it, offers no entry before the table initialization has ended. |
 
   These reasons are derived by hand from the RTL, not proved. The check's own proof left each
-  of the six undecided.
+  of the six undecided. With the new bench, sign-off's bench, coverage, power, gate-level and
+  default mutant checks passed again on run 026's layouts of both releases (run 027): the same
+  figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
+  above.
+- **An assertion before reset.** The line-buffer collision assertion in `evp_smooth.sv` is not
+  qualified by reset, so a simulation that starts from random register values can fire it
+  before reset acts. Sign-off's RTL runs start from zeros, and its netlist runs carry no
+  assertions. The RTL is frozen, so it was left as it is.
 - **Clock-tree skew.** The specification's target of 0.5 ns after the tree (placement
   estimate, slow corner) is missed at 0.726 ns rising and 0.792 ns falling (run 020), from
   ungated leaf clusters and gated branches with no tree net within reach. It stands in
@@ -124,18 +134,13 @@ Each item names the run that gave its figure.
 - **Extra DRC rules.** The kit's extra rules (`signoff/mitosis_evp_drc_extra.toml`), which the
   sign-off configuration leaves out at this size, passed on run 019's GDS with no marker in all
   nine parts, latch-up included (10,990 s). Run 020's GDS has the same records apart from their
-  dates, but the rules have not run on that file itself, nor on release 1.2's GDS.
+  dates, but the rules have not run on that file itself. On release 1.2's GDS (run 026, equal
+  to runs 025 and 027 apart from dates) they passed with no marker in all nine parts
+  (`signoff/mitosis_evp_gap_drc_extra.toml`, 12,450 s, runs/027_one_signoff.rst).
 - **Density rules** of the deck were not run.
 - **SRAM macros** are black boxes to DRC and LVS and were not checked inside.
 - The Metal4 routing blockages over the macros have no GDS layer (a warning of the GDS step);
   they steer the router only.
-- **One `make signoff` over both layouts.** Its two halves have run from clean clones: run 024,
-  `make release-signoff` at commit 6c05528 in an empty build folder (`SIGNOFF PASS`, own checks
-  passing, release 1.1's figures, 39 of 41 manifest entries matching with only the two
-  global-route databases differing), and run 026, `make eco-signoff` at commit 44692b7 on a copy
-  of that folder (`SIGNOFF PASS`, 31 checks including the record check, own checks passing, all
-  29 entries of release 1.2's manifest matching). `make signoff` as one command from one clean
-  checkout has not run; it takes about 5 h 20 min (runs/024_clean_halves.rst).
 - **ECO routing session.** A routing session that did not route the design reports about 1,660
   Metal1 and Metal2 spacing markers on release 1.1's clock wires, which it reads without their
   TAPER segments, and 3,318 after the antenna round (run 025). The ECO takes those 941 wires
@@ -263,8 +268,8 @@ scripts' platform files in `$FLOW_HOME`.
                      # with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks, for release 1.1 and then for
-                     # the ECO of release 1.2 on it (release 1.1 alone: 3 h 24 min in run
-                     # 020; make release-signoff)
+                     # the ECO of release 1.2 on it (5 h 02 min in run 027; release 1.1
+                     # alone: 3 h 24 min in run 020, make release-signoff)
     make eco         # the ECO of release 1.2 alone, on an existing release build: the patched
                      # RTL synthesized, the start compared with runs/020_manifest.txt, the
                      # changed netlist and sign-off's equivalence check on it, then the
