@@ -15,7 +15,7 @@ export BUILD RTL_FILES
 
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds views signoff release-signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route final gds views signoff four-state scan-shift scan-shift-bad current-density image early check-floorplan ci ci-flow clean FORCE
 all: place
 
 # INPUT HASHES
@@ -158,10 +158,9 @@ check-floorplan: $(BUILD)/3_place.odb
 # The SHA-256 of every stage's database and output in $(BUILD), GDS and SPEF with their dates
 # blanked (scripts/manifest.py). manifest writes one and fails on a missing stage, unless
 # MANIFEST_FLAGS=--partial for a folder not taken that far; manifest-compare prints match or differs
-# per entry against release 1.1's manifest (runs/020_manifest.txt) and exits 0 either way, 1 on a
-# difference with MANIFEST_FLAGS=--strict, 2 on a missing file or manifest. For the ECO:
-#   make manifest-compare BUILD=... MANIFEST_FLAGS="--only final.odb,final.gds --subject start"
-# manifest-bad runs each check on bad copies of a folder that matches the manifest (BUILD is only read).
+# per entry against a release's manifest (MANIFEST, by default release 1.1's, runs/020_manifest.txt)
+# and exits 0 either way, 1 on a difference with MANIFEST_FLAGS=--strict, 2 on a missing file or
+# manifest. manifest-bad runs each check on bad copies of a folder that matches the manifest (BUILD is only read).
 .PHONY: manifest manifest-compare manifest-bad
 RELEASE_MANIFEST := runs/020_manifest.txt
 MANIFEST_FLAGS ?=
@@ -192,21 +191,16 @@ ci-flow: $(BUILD)/3_gplace.odb
 # The test command of the README: the locked limits, the design and the bench with its mutants and coverage,
 # the flow through global placement, then stitching and detailed placement, the early sign-off of
 # the placed database and the floorplan check on it, which needs legal cells and stitched chains.
-# The bench and the flow run side by side, with the function checks of release 1.2 (the patched copy
-# of make eco-src) beside them. The unit tests follow.
+# The bench and the flow run side by side, and the unit tests follow.
 ci:
 	mkdir -p $(BUILD)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function \
 	  > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
-	$(MAKE) eco-src > $(BUILD)/ci_eco_src.log 2>&1; \
-	signoff run signoff/mitosis_evp_gap.toml --only design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff_function_gap \
-	  > $(BUILD)/ci_function_gap.log 2>&1 & gap_job=$$!; \
 	$(MAKE) ci-flow place > $(BUILD)/ci_flow.log 2>&1; flow_status=$$?; \
 	$(MAKE) unit-feature > $(BUILD)/ci_unit.log 2>&1; unit_status=$$?; \
 	wait $$function_job; function_status=$$?; \
-	wait $$gap_job; gap_status=$$?; \
-	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_function_gap.log; tail -n 20 $(BUILD)/ci_flow.log; \
+	tail -n 30 $(BUILD)/ci_function.log; tail -n 20 $(BUILD)/ci_flow.log; \
 	tail -n 12 $(BUILD)/ci_unit.log; \
 	early_status=1; floorplan_status=1; \
 	if [ $$flow_status -eq 0 ]; then \
@@ -218,11 +212,11 @@ ci:
 	$(MAKE) unit-regs > $(BUILD)/ci_unit_regs.log 2>&1; unit_regs_status=$$?; \
 	tail -n 8 $(BUILD)/ci_unit_regs.log; \
 	passed=0; failed=0; \
-	for result in $$function_status $$gap_status $$flow_status $$early_status $$floorplan_status $$unit_status \
+	for result in $$function_status $$flow_status $$early_status $$floorplan_status $$unit_status \
 	  $$unit_regs_status; do \
 	  if [ $$result -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: function $$function_status, function_gap $$gap_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status, unit_feature $$unit_status, unit_regs $$unit_regs_status"; \
+	echo "ci: function $$function_status, flow $$flow_status, early $$early_status, floorplan $$floorplan_status, unit_feature $$unit_status, unit_regs $$unit_regs_status"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -322,20 +316,12 @@ views-maps: current-density
 	test -s $(VIEWS)/current_density.png
 
 # SIGN-OFF
-# Release 1.1, then the ECO of release 1.2 on it (eco-signoff, below). Each layout gets the whole
-# sign-off run on 8 cores and the project's own checks: the floorplan check on the final database,
-# the scan shift through every chain of the final netlist, the four-state run, and the strap and via
-# current density from the sign-off run's IR files with the maps for the views. Every one runs, and
-# the target fails if any did.
-.PHONY: release-signoff
-signoff:
-	@$(MAKE) release-signoff; release_status=$$?; \
-	$(MAKE) eco-signoff; eco_status=$$?; \
-	echo "signoff: release 1.1 $$release_status, release 1.2 $$eco_status"; \
-	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
-
+# The whole sign-off run on 8 cores and the project's own checks: the floorplan check on the final
+# database, the scan shift through every chain of the final netlist, the four-state run, and the
+# strap and via current density from the sign-off run's IR files with the maps for the views. Every
+# one runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-release-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/final.gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 2>&1 | tee $(BUILD)/signoff_run.log; \
 	signoff_status=$${PIPESTATUS[0]}; \
@@ -410,52 +396,23 @@ clean:
 
 FORCE:
 
-# RELEASE 1.2 (ERR_GAP), AN ECO ON RELEASE 1.1
-# The patch of eco/ applies to a copy of the RTL, model, bench and case generator in the ECO's
-# build folder, never to the checkout, and the cases are written again from the patched model.
-ECO_BUILD := build/mitosis_evp_gap
-ECO_SRC   := $(ECO_BUILD)/src
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/.patched
-$(ECO_SRC)/.patched: eco/err_gap.patch $(RTL_FILES) tb/mitosis_evp_tb.sv model/evp_model.py tools/gen_cases.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model tools $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/err_gap.patch
-	cd $(ECO_SRC) && python3 tools/gen_cases.py > gen_cases.log
-	touch $@
-
-# The ECO's own stages are left out of the sub-make that writes the ECO's GDS and views with BUILD
-# set to the ECO's folder, where the release's stage rules would name the same files.
-ifneq ($(BUILD),$(ECO_BUILD))
-
-# The patched RTL synthesized by the release's own script, as sign-off's reference for equivalence
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_RTL): $(ECO_SRC)/.patched ;
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
-	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" $(YOSYS) -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
-	ln -sf 1_synth.v $@
-
-# UNIT TESTS
-# The unit bench of evp_regs runs on the ECO's patched copy of the RTL. unit-regs-bad breaks a
-# further copy with each patch of tests/cases/regs_bad and must see the bench fail with the line
-# that the case's .expect file holds.
+# UNIT TESTS OF EVP_REGS
+# unit-regs-bad breaks a copy of evp_regs with each patch of tests/cases/regs_bad and must see the
+# bench fail with the line that the case's .expect file holds.
 UNIT_BUILD     := build/unit
 REGS_BAD_CASES := count_wins wrap three_bit_command swapped_inputs
 
 .PHONY: unit-regs unit-regs-bad
-unit-regs: eco-src
+unit-regs:
 	mkdir -p $(UNIT_BUILD)
-	printf '%s\n' $(ECO_SRC)/rtl/evp_pkg.sv $(ECO_SRC)/rtl/evp_regs.sv tb/evp_regs_tb.sv > $(UNIT_BUILD)/regs.files
+	printf '%s\n' rtl/evp_pkg.sv rtl/evp_regs.sv tb/evp_regs_tb.sv > $(UNIT_BUILD)/regs.files
 	scripts/unit_test.sh evp_regs_tb $(UNIT_BUILD)/regs.files $(UNIT_BUILD)/regs
 
-unit-regs-bad: eco-src
+unit-regs-bad:
 	@for case in $(REGS_BAD_CASES); do \
 	  copy=$(UNIT_BUILD)/regs_bad/$$case; \
 	  rm -rf $$copy; mkdir -p $$copy/rtl; \
-	  cp $(ECO_SRC)/rtl/evp_pkg.sv $(ECO_SRC)/rtl/evp_regs.sv $$copy/rtl/; \
+	  cp rtl/evp_pkg.sv rtl/evp_regs.sv $$copy/rtl/; \
 	  patch -d $$copy -p1 --batch --forward --no-backup-if-mismatch < tests/cases/regs_bad/$$case.patch > $$copy/patch.log \
 	    || { echo "unit-regs-bad: $$case.patch does not apply"; exit 1; }; \
 	  printf '%s\n' $$copy/rtl/evp_pkg.sv $$copy/rtl/evp_regs.sv tb/evp_regs_tb.sv > $$copy/regs.files; \
@@ -466,90 +423,3 @@ unit-regs-bad: eco-src
 	    || { echo "unit-regs-bad: $$case failed without the expected line"; tail -n 5 $$copy/result.txt; exit 1; }; \
 	  echo "unit-regs-bad: $$case fails as expected"; \
 	done
-
-# THE ECO
-# make eco runs the ECO alone on an existing release build: the ECO's logic is mapped, the start
-# database and GDS are compared with release 1.1's manifest, and flow/eco_gap.tcl changes the routed
-# database. The final database, GDS and views of the ECO then come from the release's own scripts
-# and rules in the ECO's folder, with the ECO's database taken as given there.
-ECO_MANIFEST := runs/020_manifest.txt
-
-define eco_inputs
-$(ECO_BUILD)/$(1).inputs: $(2) FORCE
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
-endef
-
-$(eval $(call eco_inputs,synth,$(ECO_RTL) flow/synth.tcl))
-$(eval $(call eco_inputs,logic,eco/evp_gap_eco.sv flow/eco_gap_synth.tcl))
-$(eval $(call eco_inputs,eco,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/reports/scan_chains.txt \
-  $(ECO_BUILD)/eco_logic.json $(SETUP) flow/eco_gap.tcl))
-$(eval $(call eco_inputs,final,$(ECO_BUILD)/eco.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
-
-$(ECO_BUILD)/eco_logic.json: $(ECO_BUILD)/logic.inputs
-	ECO_BUILD=$(ECO_BUILD) $(YOSYS) -l $(ECO_BUILD)/logs/eco_logic.log -c flow/eco_gap_synth.tcl
-
-# The changed netlist comes first and must pass sign-off's equivalence check against the
-# resynthesized patched RTL before any placement or routing starts.
-ECO_NETLIST_OUT := build/signoff/mitosis_evp_gap_netlist
-
-$(ECO_BUILD)/eco_netlist.odb: $(ECO_BUILD)/eco.inputs | $(BUILD)/final.gds
-	$(PYTHON_EXE) scripts/manifest.py compare $(BUILD) $(ECO_MANIFEST) \
-	  --only final.odb,final.gds --subject start 2>&1 | tee $(ECO_BUILD)/reports/start_manifest.txt
-	grep -q '^start matches release 1.1 manifest: ' $(ECO_BUILD)/reports/start_manifest.txt
-	ECO_STOP=netlist ECO_BUILD=$(ECO_BUILD) INPUT=$(BUILD)/final.odb START_SPEF=$(BUILD)/final.spef \
-	  START_CHAINS=$(BUILD)/reports/scan_chains.txt SDC=constraints/func.sdc OUTPUT=$@ \
-	  $(OPENROAD) flow/eco_gap.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_netlist.log
-
-$(ECO_BUILD)/reports/netlist_equiv.txt: $(ECO_BUILD)/eco_netlist.odb $(ECO_BUILD)/synth.v
-	rm -f $@
-	signoff run signoff/mitosis_evp_gap.toml -j 8 --only equiv -D stage=eco_netlist --out $(ECO_NETLIST_OUT) \
-	  2>&1 | tee $(ECO_BUILD)/logs/netlist_equiv.log
-	$(PYTHON_EXE) -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["equiv"]; \
-	  print("netlist equiv", check["status"]); sys.exit(check["status"] != "pass")' \
-	  $(ECO_NETLIST_OUT)/report.json > $@.new
-	mv $@.new $@
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs $(ECO_BUILD)/reports/netlist_equiv.txt | $(BUILD)/final.gds
-	ECO_BUILD=$(ECO_BUILD) INPUT=$(BUILD)/final.odb START_SPEF=$(BUILD)/final.spef \
-	  START_CHAINS=$(BUILD)/reports/scan_chains.txt SDC=constraints/func.sdc OUTPUT=$@ \
-	  $(OPENROAD) flow/eco_gap.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
-	BUILD=$(ECO_BUILD) CORNERS=slow INPUT=$(ECO_BUILD)/eco.odb SDC=constraints/func.sdc \
-	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
-
-endif
-
-# The ECO keeps the landings, so the release's tap report serves the views and the IR run.
-$(ECO_BUILD)/reports/power_taps.txt: $(BUILD)/reports/power_taps.txt
-	cp $< $@
-
-ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb
-
-.PHONY: eco eco-views eco-signoff
-eco: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/power_taps.txt
-	$(ECO_MAKE) $(ECO_BUILD)/final.gds
-	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds views
-
-# Both layouts: the release is built and signed off first, then the ECO on it.
-# The first run of a configuration has no rows in runs/signoff.csv to compare with:
-# make eco-signoff ECO_SIGNOFF_FLAGS=--record writes them.
-ECO_SIGNOFF_OUT   := build/signoff/mitosis_evp_gap
-ECO_SIGNOFF_FLAGS ?=
-eco-signoff: eco
-	@signoff run signoff/mitosis_evp_gap.toml -j 8 $(ECO_SIGNOFF_FLAGS) 2>&1 | tee $(ECO_BUILD)/signoff_run.log; \
-	signoff_status=$${PIPESTATUS[0]}; \
-	INPUT=$(ECO_BUILD)/final.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(ECO_BUILD)/logs/check_floorplan_final.log; \
-	floorplan_status=$${PIPESTATUS[0]}; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt; \
-	scan_status=$$?; \
-	scripts/four_state.sh --design eco/design.json 2>&1 | tee $(ECO_BUILD)/logs/four_state.log; \
-	four_status=$${PIPESTATUS[0]}; \
-	$(ECO_MAKE) -o $(ECO_BUILD)/final.gds views-maps IR_DIR=$(ECO_SIGNOFF_OUT)/ir; density_status=$$?; \
-	echo "eco-signoff: command $$signoff_status, floorplan $$floorplan_status, scan_shift $$scan_status, four_state $$four_status, current_density $$density_status"; \
-	grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" $(ECO_BUILD)/signoff_run.log | tail -n 1; \
-	[ $$signoff_status -eq 0 ] && [ $$floorplan_status -eq 0 ] && [ $$scan_status -eq 0 ] && \
-	  [ $$four_status -eq 0 ] && [ $$density_status -eq 0 ]

@@ -19,6 +19,7 @@ OPERATION_COST = {"new": COST_RUN_NEW, "continue": COST_RUN_CONTINUE, "absorb": 
 QUEUE_CYCLES = 48
 LINE_CYCLES = 272
 LINE_BLANKING = 16
+COUNT_MAX = 0xFFFF
 
 FLAG_OVERFLOW = 2   # lost 1 and dropped 4 are never predicted
 
@@ -203,6 +204,39 @@ class PortDemand:
                 self.violations.append((line, cycle, self.excess))
 
 
+# EVENT COUNTERS
+
+class EventCounter:
+    """Read-clear counter on core_clk, saturating at 0xFFFF.
+
+    Counts and clears carry their core_clk edge and take effect in edge order,
+    so a clear can be placed before, at or after a count already made. At the
+    same edge the clear wins and the event is lost.
+    """
+
+    def __init__(self):
+        self.events = []
+
+    def count(self, edge):
+        self.events.append((edge, False))
+
+    def clear(self, edge):
+        self.events.append((edge, True))
+
+    def reset(self):
+        self.events = []
+
+    def value(self):
+        value = 0
+        for edge in sorted(set(edge for edge, _ in self.events)):
+            kinds = [clear for at, clear in self.events if at == edge]
+            if any(kinds):
+                value = 0
+            else:
+                value = min(COUNT_MAX, value + len(kinds))
+        return value
+
+
 # LABELING AND CLOSURE
 
 class LineStats:
@@ -297,6 +331,9 @@ class Model:
         self.cycle = 0
         self.session = 0
         self.order = 0
+        self.counters = {"ERR_GAP": EventCounter()}
+        self.line_gaps = []
+        self.gap_edge = None
         self.reset()
 
     def reset(self):
@@ -307,6 +344,18 @@ class Model:
         self.previous_corrected = None
         self.pending = None
         self.session += 1
+
+    def control_reset(self):
+        """Control reset: the counters clear, the core runs on."""
+        for counter in self.counters.values():
+            counter.reset()
+
+    def clear_counter(self, name, edge=None):
+        """Counter clear at a core_clk edge, by default after the last line sent."""
+        self.counters[name].clear(self.cycle + 1 if edge is None else edge)
+
+    def read_counter(self, name):
+        return self.counters[name].value()
 
     def set_line_count(self, value):
         self.line_count = value & MOMENT_MASK
@@ -322,12 +371,26 @@ class Model:
         self.previous_corrected = None
         self.pending = None
 
-    def input_line(self, raw_line, idle_before=LINE_BLANKING):
-        """One input line of 256 columns after short or long correction."""
+    def input_line(self, raw_line, idle_before=LINE_BLANKING, gaps=None, end_beat=COLUMNS - 1):
+        """One input line of 256 columns after short or long correction.
+
+        gaps maps a beat index to the idle cycles before that beat. The line is
+        taken from beat 0 to end_beat (column 255, or the beat with an early
+        pix_tlast), and a gap in that interval counts the line once in ERR_GAP.
+        """
         if not self.streaming:
             raise ValueError("input line while the stream is disabled")
         start_cycle = self.cycle + idle_before
-        self.cycle = start_cycle + COLUMNS
+        gaps = gaps or {}
+        inside = sorted(beat for beat in gaps if 0 < beat <= end_beat)
+        self.line_gaps.append(len(inside))
+        if inside:
+            # Beat k is taken at start_cycle + k up to the first gap. pix_tvalid
+            # is seen low one edge after the beat before the gap, and the
+            # counter moves one edge later still.
+            self.gap_edge = start_cycle + inside[0] + 1
+            self.counters["ERR_GAP"].count(self.gap_edge)
+        self.cycle = start_cycle + COLUMNS + sum(gaps[beat] for beat in gaps if beat < COLUMNS)
         corrected = correct_line(raw_line, self.coefficients)
         line = self.line_count
         self.line_count = (self.line_count + 1) & MOMENT_MASK

@@ -27,7 +27,8 @@ module evp_pixel_in
   output logic                      line_busy,
   output logic                      err_short,
   output logic                      err_long,
-  output logic                      err_blank
+  output logic                      err_blank,
+  output logic                      err_gap
 );
 
   localparam int BLANK_CYCLES = 16;
@@ -215,6 +216,24 @@ module evp_pixel_in
       err_long   <= column_out && !pix_tlast && last_column;
       err_blank  <= early_beat && !blank_seen;
       blank_seen <= in_blanking && (blank_seen || early_beat);
+    end
+  end
+
+  // GAP IN A LINE
+  // pix_tready is high throughout the line state, so a low pix_tvalid there
+  // is a missing beat. The flag keeps a line to one count.
+  logic gap;
+  logic gap_seen;
+
+  assign gap = (state == LINE) && !pix_tvalid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_gap  <= 1'b0;
+      gap_seen <= 1'b0;
+    end else begin
+      err_gap  <= gap && !gap_seen;
+      gap_seen <= (state == LINE) && (gap_seen || gap);
     end
   end
 

@@ -53,7 +53,8 @@ module evp_regs
   input  logic              err_blank,
   input  logic              err_lost,
   input  logic              err_drop,
-  input  logic              rec_sent
+  input  logic              rec_sent,
+  input  logic              err_gap
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4556_5031;
@@ -69,13 +70,21 @@ module evp_regs
   localparam logic [15:0] ADDR_THRESHOLD   = 16'h000C;
   localparam logic [15:0] ADDR_LINE_COUNT  = 16'h0010;
   localparam logic [15:0] ADDR_ERR_SHORT   = 16'h0014;
-  localparam logic [15:0] ADDR_REC_COUNT   = 16'h0028;
+  localparam logic [15:0] ADDR_ERR_GAP     = 16'h002C;
   localparam logic [15:0] ADDR_BIST_CTRL   = 16'h0030;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0034;
 
   // Core commands, after the counter clears 0 to 5
-  localparam logic [2:0] CMD_LINE_COUNT = 3'd6;
-  localparam logic [2:0] CMD_BIST_START = 3'd7;
+  localparam logic [3:0] CMD_LINE_COUNT = 4'd6;
+  localparam logic [3:0] CMD_BIST_START = 4'd7;
+
+  // Counter 6 (ERR_GAP) would decode as CMD_LINE_COUNT on three bits, so its
+  // clear also sets bit 3.
+  localparam int GAP_INDEX = 6;
+
+  function automatic logic [3:0] clear_command(input logic [2:0] index);
+    return {index == 3'(GAP_INDEX), index};
+  endfunction
 
   // ADDRESS SLOTS
   // One slot per channel. A write is executed once address and data are
@@ -151,8 +160,8 @@ module evp_regs
   assign read_aligned        = (read_addr[1:0] == 2'b00);
   assign write_coef          = write_aligned && (write_addr[15:12] == 4'h1);
   assign read_coef           = read_aligned && (read_addr[15:12] == 4'h1);
-  assign write_counter       = write_aligned && (write_addr >= ADDR_ERR_SHORT) && (write_addr <= ADDR_REC_COUNT);
-  assign read_counter        = read_aligned && (read_addr >= ADDR_ERR_SHORT) && (read_addr <= ADDR_REC_COUNT);
+  assign write_counter       = write_aligned && (write_addr >= ADDR_ERR_SHORT) && (write_addr <= ADDR_ERR_GAP);
+  assign read_counter        = read_aligned && (read_addr >= ADDR_ERR_SHORT) && (read_addr <= ADDR_ERR_GAP);
   assign write_counter_index = 3'((write_addr - ADDR_ERR_SHORT) >> 2);
   assign read_counter_index  = 3'((read_addr - ADDR_ERR_SHORT) >> 2);
 
@@ -173,7 +182,9 @@ module evp_regs
   logic                    core_req;
   logic                    core_ack;
   logic [2:0]              core_cmd;
+  logic                    core_cmd_gap;      // command bit 3
   logic [COUNT_W-1:0]      count [COUNTERS];
+  logic [COUNT_W-1:0]      gap_count;         // counter 6, ERR_GAP
   logic [31:0]             read_value;
   logic                    read_ok;
   logic                    write_ready;
@@ -187,7 +198,7 @@ module evp_regs
     read_value = '0;
     read_ok    = read_aligned;
     if (read_counter) begin
-      read_value = {16'h0, count[read_counter_index]};
+      read_value = {16'h0, (read_counter_index == 3'(GAP_INDEX)) ? gap_count : count[read_counter_index]};
     end else begin
       case (read_addr)
         ADDR_ID:          read_value = ID_VALUE;
@@ -377,6 +388,18 @@ module evp_regs
     end
   end
 
+  // COMMAND BIT 3
+  // Every write taken in IDLE loads it, which is harmless since the core reads
+  // the command only under a request. It stays outside the engine, so the
+  // engine's logic is that of release 1.1.
+  always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      core_cmd_gap <= 1'b0;
+    end else if (engine == IDLE && write_ready) begin
+      core_cmd_gap <= write_counter && (write_counter_index == 3'(GAP_INDEX));
+    end
+  end
+
   // CORE SIDE OF THE HANDSHAKE
   // ctl_clk is core_clk gated, so these flops take the request one core
   // cycle later over a fully timed path. They belong to the control domain
@@ -395,8 +418,8 @@ module evp_regs
     end else begin
       core_req_q <= core_req;
       core_ack   <= core_req_q;
-      lc_wr_en   <= core_pulse && (core_cmd == CMD_LINE_COUNT);
-      bist_start <= core_pulse && (core_cmd == CMD_BIST_START);
+      lc_wr_en   <= core_pulse && ({core_cmd_gap, core_cmd} == CMD_LINE_COUNT);
+      bist_start <= core_pulse && ({core_cmd_gap, core_cmd} == CMD_BIST_START);
     end
   end
 
@@ -411,11 +434,23 @@ module evp_regs
     always_ff @(posedge core_clk or negedge ctl_rst_n) begin
       if (!ctl_rst_n) begin
         count[i] <= '0;
-      end else if (core_pulse && core_cmd == 3'(i)) begin
+      end else if (core_pulse && {core_cmd_gap, core_cmd} == clear_command(3'(i))) begin
         count[i] <= '0;
       end else if (event_pulse[i] && count[i] != '1) begin
         count[i] <= count[i] + COUNT_W'(1);
       end
+    end
+  end
+
+  // ERR_GAP stands apart from the array, so that counters 0 to 5 keep their
+  // register names.
+  always_ff @(posedge core_clk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      gap_count <= '0;
+    end else if (core_pulse && {core_cmd_gap, core_cmd} == clear_command(3'(GAP_INDEX))) begin
+      gap_count <= '0;
+    end else if (err_gap && gap_count != '1) begin
+      gap_count <= gap_count + COUNT_W'(1);
     end
   end
 

@@ -306,7 +306,7 @@ module evp_smooth
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (ff_valid && line_write) begin
+    if (rst_n && ff_valid && line_write) begin
       assert (ff_col != line_write_addr);
     end
   end

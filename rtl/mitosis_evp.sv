@@ -166,6 +166,7 @@ module mitosis_evp
   logic                      err_short;
   logic                      err_long;
   logic                      err_blank;
+  logic                      err_gap;
   logic                      err_lost;
   logic                      err_drop;
   logic                      rec_sent;
@@ -282,7 +283,8 @@ module mitosis_evp
     .line_busy    (line_busy),
     .err_short    (err_short),
     .err_long     (err_long),
-    .err_blank    (err_blank)
+    .err_blank    (err_blank),
+    .err_gap      (err_gap)
   );
 
   // FLAT FIELD
@@ -569,7 +571,8 @@ module mitosis_evp
     .err_blank       (err_blank),
     .err_lost        (err_lost),
     .err_drop        (err_drop),
-    .rec_sent        (rec_sent)
+    .rec_sent        (rec_sent),
+    .err_gap         (err_gap)
   );
 
   // MEMORY BIST

@@ -67,29 +67,7 @@ EXPECTED = [
      + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
 ]
 
-# The ECO's folder (make eco): synthesis of the patched RTL, the ECO's logic and database, then the
-# release's final stage and views in that folder.
-VIEWS = [(24, "views/" + name) for name in
-         ["mitosis_evp.gds", "mitosis_evp.v", "mitosis_evp_pg.v", "mitosis_evp.lef"]
-         + [f"mitosis_evp_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("spef", "lib")]
-         + ["mitosis_evp_func.sdc", "mitosis_evp_shift.sdc"]
-         ] + [(25, "views/" + name) for name in
-              ["ir_drop.png", "current_density.png"]
-              + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]]
-EXPECTED_ECO = [
-    (1, "1_synth.v"),
-    (2, "eco_logic.json"),
-    (3, "eco_netlist.odb"),
-    (4, "eco.odb"),
-    (17, "final.odb"),
-    (18, "final.v"),
-    (19, "final_pg.v"),
-    (20, "final.def"),
-    (21, "final.sdc"),
-    (22, "final.spef"),
-    (23, "final.gds"),
-] + VIEWS
-FLOWS = {"release": EXPECTED, "eco": EXPECTED_ECO}
+FLOWS = {"release": EXPECTED}
 
 BLANKED_NOTE = "dates blanked"
 CHUNK = 8 << 20
@@ -365,7 +343,7 @@ def main():
     writer.add_argument("--label", help='name of the build in the header, e.g. "release 1.1 (run 020)"')
     writer.add_argument("--built-at", help="commit that built the folder, if known")
     writer.add_argument("--flow", choices=sorted(FLOWS), default="release",
-                        help="the release's folder or the ECO's (make eco)")
+                        help="the build folder")
     comparer = modes.add_parser("compare", help="compare a build folder against a manifest")
     comparer.add_argument("folder")
     comparer.add_argument("manifest")
@@ -375,7 +353,7 @@ def main():
     comparer.add_argument("--subject", help='name in the summary line, e.g. "start" (default: the folder)')
     comparer.add_argument("--label", help="manifest name in the summary line (default: its label)")
     comparer.add_argument("--flow", choices=sorted(FLOWS), default="release",
-                          help="the release's folder or the ECO's (make eco)")
+                          help="the build folder")
     args = parser.parse_args()
     try:
         return write(args) if args.mode == "write" else compare(args)

@@ -26,6 +26,9 @@ sdc = ["constraints/shift.sdc"]
 
 [power]
 workload = "test=peak_workload"
+# The stream alone: reset, table initialization and coefficient writes come before it
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 # The five TopMetal2 landings of each rail that flow/pdn.tcl draws (build/mitosis_evp/reports/power_taps.txt),
 # three north and two south, each at the die edge where the chip ring joins it; the floorplan check
 # holds them to the database

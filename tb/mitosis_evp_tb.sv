@@ -13,6 +13,7 @@ module mitosis_evp_tb;
   localparam logic [15:0] ERR_LOST_ADDR    = 16'h0020;
   localparam logic [15:0] ERR_DROP_ADDR    = 16'h0024;
   localparam logic [15:0] REC_COUNT_ADDR   = 16'h0028;
+  localparam logic [15:0] ERR_GAP_ADDR     = 16'h002C;
   localparam logic [15:0] BIST_CTRL_ADDR   = 16'h0030;
   localparam logic [15:0] BIST_STATUS_ADDR = 16'h0034;
   localparam logic [15:0] COEF_ADDR        = 16'h1000;
@@ -31,11 +32,16 @@ module mitosis_evp_tb;
   localparam int STREAM_WORDS = 131072;
   localparam int RECORD_WORDS = 16384;
   localparam int RECORDS      = 2048;
+  localparam int GAP_READS    = 64;
+  localparam int GAP_READS_WORD = 23;     // config word with the number of ERR_GAP reads
 
   logic [63:0] stream_words [0:STREAM_WORDS-1];
   logic [63:0] record_words [0:RECORD_WORDS-1];
   logic [31:0] config_words [0:55];
   logic [31:0] coefficients [0:1023];
+  logic [31:0] gap_reads [0:GAP_READS-1];
+  int          gap_read_count = 0;
+  int          gap_read_index = 0;
 
   // CLOCKS AND RESETS
   // core_clk is the bench's own clock. It drives the core_clk port, or the
@@ -183,6 +189,10 @@ module mitosis_evp_tb;
   longint last_tlast_cycle = 0;
   longint short_tlast_cycle = -1;
   longint blank_acceptance = -1;
+  int     launch_beat [int];      // beat of a stream line that fires clear_launch
+  event   clear_launch;
+  realtime gap_fall_time = 0.0;   // last fall of pix_tvalid inside a line
+  realtime write_accept_time = 0.0;
 
 
   // Core clock, with ctl_clk_en high in the core cycle before each ctl_clk edge.
@@ -295,6 +305,7 @@ module mitosis_evp_tb;
         if (axil_bvalid && !(address_done && data_done)) fail("write response before address and data");
         if (axil_awvalid && axil_awready) address_done = 1'b1;
         if (axil_wvalid && axil_wready) data_done = 1'b1;
+        if (address_done && data_done && (axil_awvalid || axil_wvalid)) write_accept_time = $realtime;
         if (axil_bvalid) begin
           response_done = 1'b1;
           response = axil_bresp;
@@ -619,8 +630,18 @@ module mitosis_evp_tb;
       idle = int'(stream_words[index][63:52]);
       @(negedge core_clk);
       if (idle > 0) begin
+        if (stream_column > 0) gap_fall_time = $realtime;
         pix_tvalid = 1'b0;
         repeat (idle) @(negedge core_clk);
+      end
+
+      // A line with a timed clear starts one cycle later when that puts the
+      // launch beat on a ctl_clk edge. The next edge takes beat 0, and it is a
+      // ctl_clk edge when the last one was not.
+      if (stream_column == 0 && launch_beat.exists(stream_line)
+          && enable_at_rise == (launch_beat[stream_line] % 2 == 0)) begin
+        pix_tvalid = 1'b0;
+        @(negedge core_clk);
       end
       if (stream_abort) break;
       pix_tvalid = 1'b1;
@@ -632,6 +653,7 @@ module mitosis_evp_tb;
         if (pix_tready && core_rst_n) taken = 1'b1;
       end
       if (!taken) break;
+      if (launch_beat.exists(stream_line) && stream_column == launch_beat[stream_line]) -> clear_launch;
       stream_started = 1'b1;
       if (stream_column == 0 && idle > 0 && idle < 16) blank_acceptance = cycle - last_tlast_cycle;
       stream_column = stream_column + 1;
@@ -679,6 +701,13 @@ module mitosis_evp_tb;
     $readmemh({folder, "stream.hex"}, stream_words);
     $readmemh({folder, "records.hex"}, record_words);
     segments = int'(config_words[3]);
+    gap_read_count = int'(config_words[GAP_READS_WORD]);
+    if (gap_read_count > GAP_READS) fail("err_gap.hex has more reads than the bench holds");
+    if (gap_read_count > 0) begin
+      for (int index = 0; index < GAP_READS; index++) gap_reads[index] = 32'hFFFF_FFFF;
+      $readmemh({folder, "err_gap.hex"}, gap_reads);
+      if (gap_reads[gap_read_count - 1] == 32'hFFFF_FFFF) fail("err_gap.hex shorter than its count");
+    end
     for (int index = 0; index <= segments; index++) segment_start[index] = int'(config_words[4 + index]);
     words = 0;
     expected_count = 0;
@@ -801,12 +830,26 @@ module mitosis_evp_tb;
     configure();
   endtask
 
+  // The model's ERR_GAP for the next read, in the order of the test's reads.
+  // A read past the end expects a value no 16-bit counter gives.
+  function automatic logic [31:0] next_gap_read();
+    logic [31:0] value;
+    value = gap_read_index < gap_read_count ? gap_reads[gap_read_index] : 32'hFFFF_FFFF;
+    gap_read_index = gap_read_index + 1;
+    return value;
+  endfunction
+
+  task automatic check_gap(input string what);
+    read_expect(ERR_GAP_ADDR, next_gap_read(), 32'hFFFF_FFFF, what);
+  endtask
+
   task automatic check_counters(input int short_lines, input int long_lines, input int blank_events,
-                                input logic lost_expected);
+                                input logic [31:0] gap_lines, input logic lost_expected);
     logic [31:0] value;
     read_expect(ERR_SHORT_ADDR, short_lines, 32'hFFFF, "ERR_SHORT");
     read_expect(ERR_LONG_ADDR, long_lines, 32'hFFFF, "ERR_LONG");
     read_expect(ERR_BLANK_ADDR, blank_events, 32'hFFFF, "ERR_BLANK");
+    read_expect(ERR_GAP_ADDR, gap_lines, 32'hFFFF_FFFF, "ERR_GAP");
     read_expect(ERR_DROP_ADDR, 0, 32'hFFFF, "ERR_DROP");
     read_value(ERR_LOST_ADDR, value);
     if (lost_expected && value[15:0] == 0) fail("ERR_LOST counted no lost run");
@@ -870,15 +913,19 @@ module mitosis_evp_tb;
   endtask
 
   // A transfer in the first ctl_clk cycle after a control reset is taken
-  // once the synchronized release lets the readies rise.
+  // once the synchronized release lets the readies rise. It reads ERR_GAP,
+  // which the reset has cleared.
   task automatic first_access_after_ctl_reset();
     logic [31:0] data;
+    logic [31:0] expected;
     logic [1:0]  response;
     logic        aborted;
     longint      start;
     start = cycle;
-    axil_read_at(ID_ADDR, 1'b1, data, response, aborted);
-    if (response != OKAY || data != ID_VALUE) fail("first read after the control reset");
+    expected = next_gap_read();
+    axil_read_at(ERR_GAP_ADDR, 1'b1, data, response, aborted);
+    if (response != OKAY || data != expected)
+      fail($sformatf("first read after the control reset: ERR_GAP %h, response %0d, expected %h", data, response, expected));
     if (cycle - start > 16) fail($sformatf("first read after the control reset took %0d cycles", cycle - start));
   endtask
 
@@ -897,7 +944,7 @@ module mitosis_evp_tb;
     wait_idle();
     finish_records();
     read_expect(REC_COUNT_ADDR, expected_count, 32'hFFFF, "REC_COUNT");
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, 0, 1'b0);
     interval = interval_count > 0 ? real'(interval_sum) / real'(interval_count) : 0.0;
     $display("FIGURE pixel_stall_cycles %0d", stall_cycles);
     $display("FIGURE record_interval_cycles %0.3f", interval);
@@ -911,7 +958,7 @@ module mitosis_evp_tb;
     drive_segment(0);
     wait_idle();
     finish_records();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, 0, 1'b0);
     if (latency_count == 0) fail("no lone closing measured");
     $display("FIGURE record_latency_cycles %0d", latency_worst);
     note($sformatf("%0d lone closings measured", latency_count));
@@ -994,7 +1041,7 @@ module mitosis_evp_tb;
     drive_segment(1);
     wait_idle();
     finish_records();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, 0, 1'b0);
   endtask
 
   task automatic test_reset_core();
@@ -1030,13 +1077,18 @@ module mitosis_evp_tb;
     next_line_number = 0;
     stream_column = 0;
 
-    // first pixel beat waits for pix_tready; first AXI access in the first ctl cycle
+    // first pixel beat waits for pix_tready; first AXI access in the first ctl
+    // cycle, where ERR_GAP still holds the gaps of the lines before the reset
     fork
       check_ready_low(core_release_cycle + INIT_CYCLES, "core reset and initialization");
       drive_segment(1);
       begin
-        axil_read_at(ID_ADDR, 1'b1, value, response, aborted);
-        if (response != OKAY || value != ID_VALUE) fail("first read after the core reset");
+        logic [31:0] expected;
+        expected = next_gap_read();
+        axil_read_at(ERR_GAP_ADDR, 1'b1, value, response, aborted);
+        if (response != OKAY || value != expected)
+          fail($sformatf("first read after the core reset: ERR_GAP %h, response %0d, expected %h", value, response, expected));
+        read_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after the core reset");
         axil_read(coef_address(9, 1), value, response, aborted);
         if (response == OKAY && value[27:0] != coefficients[9 * 4 + 1][27:0])
           fail("coefficient changed by a core reset");
@@ -1070,7 +1122,7 @@ module mitosis_evp_tb;
     repeat (8) @(posedge core_clk);
     read_expect(STATUS_ADDR, 32'h0, 32'h8, "STATUS.CORE_RESET after the reset");
     read_expect(coef_address(5, 0), coefficients[5 * 4], 32'h0FFF_FFFF, "coefficient after a refused write");
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
   endtask
 
   task automatic test_reset_ctl();
@@ -1090,6 +1142,8 @@ module mitosis_evp_tb;
     fork
       drive_segment(0);
       begin
+        wait_stream_position(reset_line, 0);
+        check_gap("ERR_GAP before the control reset");
         wait_stream_position(reset_line, int'(param(1)) - 20);
         fork
           axil_write(address, old_value ^ 32'h0000_5A5A, 4'hF, response, aborted);
@@ -1125,7 +1179,7 @@ module mitosis_evp_tb;
     drive_segment(1);
     wait_idle();
     finish_records();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
   endtask
 
   // One transfer between the clocks with a reset at a given core cycle of it.
@@ -1204,6 +1258,8 @@ module mitosis_evp_tb;
     fork
       drive_segment(0);
       begin
+        wait_stream_position(reset_line, 0);
+        check_gap("ERR_GAP before both resets");
         wait_stream_position(reset_line, int'(param(1)));
         wait_record_beat(2);
         @(negedge master_clk);
@@ -1247,7 +1303,7 @@ module mitosis_evp_tb;
     drive_segment(1);
     wait_idle();
     finish_records();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
   endtask
 
   task automatic test_axil();
@@ -1260,7 +1316,7 @@ module mitosis_evp_tb;
     longint      response_cycle;
     int          action_column;
     int unsigned first_number;
-    logic [15:0] unmapped [9] = '{16'h002C, 16'h0038, 16'h0040, 16'h0FFC, 16'h2000, 16'h8000,
+    logic [15:0] unmapped [8] = '{16'h0038, 16'h0040, 16'h0FFC, 16'h2000, 16'h8000,
                                   16'hFFFC, 16'h0006, 16'h1001};
     power_up();
     start_monitor();
@@ -1277,6 +1333,7 @@ module mitosis_evp_tb;
     read_expect(ERR_LOST_ADDR, 0, 32'hFFFF_FFFF, "ERR_LOST reset value");
     read_expect(ERR_DROP_ADDR, 0, 32'hFFFF_FFFF, "ERR_DROP reset value");
     read_expect(REC_COUNT_ADDR, 0, 32'hFFFF_FFFF, "REC_COUNT reset value");
+    read_expect(ERR_GAP_ADDR, 0, 32'hFFFF_FFFF, "ERR_GAP reset value");
     read_expect(BIST_CTRL_ADDR, 0, 32'hFFFF_FFFF, "BIST_CTRL reset value");
     read_expect(BIST_STATUS_ADDR, 0, 32'hFFFF_FFFF, "BIST_STATUS reset value");
     wait_init();
@@ -1316,6 +1373,10 @@ module mitosis_evp_tb;
       read_error(address, $sformatf("read of %h", address));
     end
     read_expect(THRESHOLD_ADDR, 32'h5555, 32'hFFFF_FFFF, "THRESHOLD after unmapped writes");
+
+    // ERR_GAP at 0x002C answers OKAY
+    write_expect(ERR_GAP_ADDR, 32'hFFFF_FFFF, OKAY, "write to ERR_GAP");
+    read_expect(ERR_GAP_ADDR, 0, 32'hFFFF_FFFF, "ERR_GAP after a clear");
 
     // coefficient window with strobes
     load_coefficients();
@@ -1371,6 +1432,7 @@ module mitosis_evp_tb;
         write_expect(LINE_COUNT_ADDR, 32'h200, SLVERR, "LINE_COUNT write during the stream");
         read_value(LINE_COUNT_ADDR, value);
         if (value[29:0] == 30'h200) fail("LINE_COUNT taken during the stream");
+        write_ok(ERR_GAP_ADDR, 32'h0);
 
         wait_stream_position(int'(param(3)), action_column);
         write_ok(THRESHOLD_ADDR, param(4));
@@ -1385,7 +1447,9 @@ module mitosis_evp_tb;
     read_expect(REC_COUNT_ADDR, expected_count, 32'hFFFF, "REC_COUNT");
     write_ok(REC_COUNT_ADDR, 32'h0);
     read_expect(REC_COUNT_ADDR, 0, 32'hFFFF, "REC_COUNT after clearing");
-    check_counters(0, 0, 0, 1'b0);
+    write_ok(ERR_GAP_ADDR, 32'h0);
+    read_expect(LINE_COUNT_ADDR, next_line_number, LINE_MASK, "LINE_COUNT after an ERR_GAP clear at the end");
+    check_counters(0, 0, 0, 0, 1'b0);
   endtask
 
   // Write and read presented in one ctl_clk cycle.
@@ -1447,7 +1511,7 @@ module mitosis_evp_tb;
     wait_idle();
     finish_records();
     read_expect(LINE_COUNT_ADDR, next_line_number, LINE_MASK, "LINE_COUNT after the wrap");
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, 0, 1'b0);
   endtask
 
   task automatic test_pool_exhaustion();
@@ -1469,7 +1533,7 @@ module mitosis_evp_tb;
     wait_idle();
     if (stall_cycles != 0) fail($sformatf("pixel stream stalled %0d cycles with the pool empty", stall_cycles));
     if (flagged_records == 0) fail("no record carries the lost flag");
-    check_counters(0, 0, 0, 1'b1);
+    check_counters(0, 0, 0, 0, 1'b1);
 
     // every label usable: 256 objects wait behind the stalled link and only
     // the run after them is lost, which leaves no record. The records of both
@@ -1514,11 +1578,11 @@ module mitosis_evp_tb;
     if (blank_acceptance != 17)
       fail($sformatf("line after short blanking taken %0d cycles after the last beat, expected 17", blank_acceptance));
     wait_idle();
-    check_counters(2, 1, 1, 1'b0);
+    check_counters(2, 1, 1, next_gap_read(), 1'b0);
     write_ok(ERR_SHORT_ADDR, 32'h0);
     write_ok(ERR_LONG_ADDR, 32'h0);
     write_ok(ERR_BLANK_ADDR, 32'h0);
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
 
     // STREAM_EN cleared in the middle of a line: the line is taken to its end
     restart_stream(1);
@@ -1535,7 +1599,7 @@ module mitosis_evp_tb;
     write_ok(CTRL_ADDR, ctrl_value(1'b1));
     drive_segment(2);
     wait_idle();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
 
     // Closings held back by a stalled record link are read while a zipper sends
     // an operation every column, the densest feature port load found. The
@@ -1548,13 +1612,14 @@ module mitosis_evp_tb;
     drive_stalled(3, int'(param(6)), int'(param(7)));
     if (stall_cycles != 0) fail($sformatf("zipper under a record backlog stalled the stream %0d cycles", stall_cycles));
     wait_idle();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
 
     // Two lines with gaps inside them, outside the protocol, are merged into
     // one object while the closings of a stalled link are read, twice. The
     // content of such lines is undefined, so the records of their objects are
-    // not compared and ERR_DROP is only reported. The last segment is legal
-    // and gives the second merged object's label to a new object.
+    // not compared and ERR_DROP is only reported. ERR_GAP counts both lines of
+    // each. The last segment is legal and gives the second merged object's
+    // label to a new object.
     undefined_first[0] = param(8);
     undefined_last[0] = param(9);
     undefined_first[1] = param(16);
@@ -1564,15 +1629,98 @@ module mitosis_evp_tb;
       restart_stream(segment);
       drive_stalled(segment, int'(param(2 * segment + 2)), int'(param(2 * segment + 3)));
       wait_idle();
+      check_gap($sformatf("ERR_GAP after segment %0d", segment));
       if (segment < 6) begin
         read_value(ERR_DROP_ADDR, value);
         note($sformatf("segment %0d with gaps: ERR_DROP %0d", segment, value[15:0]));
         write_ok(ERR_DROP_ADDR, 32'h0);
       end
     end
+    write_ok(ERR_GAP_ADDR, 32'h0);
+
+    // Blank lines with gaps, one long and one short, and clears timed against
+    // the count of a gap. ERR_GAP is read after every line.
+    restart_stream(7);
+    drive_gap_lines(7);
+    wait_idle();
+    check_counters(1, 1, 0, next_gap_read(), 1'b0);
+    write_ok(ERR_SHORT_ADDR, 32'h0);
+    write_ok(ERR_LONG_ADDR, 32'h0);
+
+    // ERR_GAP cleared in the middle of a line while objects are open. Their
+    // records carry the line numbers, and LINE_COUNT must follow the stream.
+    // A LINE_COUNT write after the segment leaves a later count alone.
+    restart_stream(8);
+    fork
+      drive_segment(8);
+      begin
+        wait_stream_position(stream_line_of_segment_end(7) + int'(param(26)), int'(param(27)));
+        write_ok(ERR_GAP_ADDR, 32'h0);
+        check_gap("ERR_GAP after a clear in mid-line");
+      end
+    join
+    write_ok(CTRL_ADDR, ctrl_value(1'b0));
+    wait_idle();
+    read_expect(LINE_COUNT_ADDR, next_line_number, LINE_MASK, "LINE_COUNT after an ERR_GAP clear in mid-line");
+    check_gap("ERR_GAP before a LINE_COUNT write");
+    write_ok(LINE_COUNT_ADDR, param(28));
+    next_line_number = int'(param(28));
+    check_gap("ERR_GAP after a LINE_COUNT write");
+    read_expect(LINE_COUNT_ADDR, param(28), LINE_MASK, "LINE_COUNT written after the stream");
+
     finish_records();
     note($sformatf("%0d records of objects on lines with gaps not compared", undefined_records));
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
+  endtask
+
+  // Drive a segment of blank lines and read ERR_GAP after each of them. On
+  // the lines named in the case, an ERR_GAP clear is timed to act a given
+  // number of core_clk edges before the count of the line's gap (negative:
+  // after it). The clear acts four core cycles after the AW and W handshake
+  // and the count one edge after pix_tvalid is seen low, so the write starts
+  // from the ctl_clk edge 5 + offset cycles before that low sample. Both times
+  // are measured, because a miss by one cycle would still pass the reads.
+  task automatic drive_gap_lines(input int segment);
+    int base;
+    int lines;
+    int gap_beat;
+    int offsets [int];
+    base = stream_line_of_segment_end(segment - 1);
+    lines = stream_line_of_segment_end(segment) - base;
+    gap_beat = int'(param(18));
+    for (int k = 0; k < int'(param(19)); k++) begin
+      int line;
+      line = base + int'(param(20 + 2 * k));
+      offsets[line] = int'(param(21 + 2 * k));
+      launch_beat[line] = gap_beat - 5 - offsets[line];
+    end
+    fork
+      drive_segment(segment);
+      for (int line = base; line < base + lines; line++) begin
+        if (offsets.exists(line)) timed_gap_clear(line, offsets[line]);
+        wait_stream_position(line + 1, 0);
+        check_gap($sformatf("ERR_GAP after line %0d of segment %0d", line - base, segment));
+      end
+    join
+    launch_beat.delete();
+  endtask
+
+  task automatic timed_gap_clear(input int line, input int offset);
+    logic [1:0] response;
+    logic       aborted;
+    int         cycles;
+    @(clear_launch);
+    axil_write(ERR_GAP_ADDR, 32'h0, 4'hF, response, aborted);
+    if (response != OKAY) fail($sformatf("ERR_GAP clear in line %0d: response %0d", line, response));
+    wait_stream_position(line + 1, 0);
+    // pix_tvalid is sampled low half a cycle after it falls
+    cycles = $rtoi((gap_fall_time - write_accept_time) / period_ns + 1.0);
+    if (cycles != 3 + offset)
+      fail($sformatf("ERR_GAP clear in line %0d: handshake %0d cycles before the gap, planned %0d",
+                     line, cycles, 3 + offset));
+    else
+      note($sformatf("ERR_GAP clear in line %0d: handshake %0d cycles before the gap, %0d edges before the count",
+                     line, cycles, offset));
   endtask
 
   // Drive a segment with the record link stalled between two of its input lines.
@@ -1670,7 +1818,7 @@ module mitosis_evp_tb;
     drive_segment(0);
     wait_idle();
     finish_records();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, 0, 1'b0);
 
     // scan_en keeps ctl_clk running with ctl_clk_en low. Once the chains are
     // stitched the AXI4-Lite flops shift instead, which scan_out shows, and the
@@ -1711,7 +1859,7 @@ module mitosis_evp_tb;
     run_all_segments();
     wait_idle();
     finish_records();
-    check_counters(0, 0, 0, 1'b0);
+    check_counters(0, 0, 0, 0, 1'b0);
   endtask
 
   // MAIN
@@ -1734,6 +1882,8 @@ module mitosis_evp_tb;
       "test_mode":       test_test_mode();
       default:           fail({"unknown test ", test_name});
     endcase
+    if (gap_read_index != gap_read_count)
+      fail($sformatf("%0d ERR_GAP reads, the case has %0d", gap_read_index, gap_read_count));
     note($sformatf("%0d core cycles, %0d stall cycles", cycle, stall_cycles));
     report();
   end

@@ -25,6 +25,8 @@ RECORD_MARK = 0x5A << 56
 END_MARK = (1 << 64) - 1
 
 PARAMS = 32
+HEADER_WORDS = 24
+GAP_READS_WORD = HEADER_WORDS - 1    # number of expected ERR_GAP reads in err_gap.hex
 
 
 # MASK DESIGN
@@ -144,6 +146,7 @@ class Case:
         self.params = [0] * PARAMS
         self.line_ends = []
         self.optional_rule = None
+        self.gap_reads = []
 
     def make_coefficients(self):
         coefficients = []
@@ -178,23 +181,37 @@ class Case:
             raw.append(tuple(pixels))
         return raw
 
-    def send_line(self, raw, idle=model.LINE_BLANKING, beats=None, model_idle=None):
-        """Beats of one line; beats overrides the 256 legal beats (short or long lines)."""
+    def send_line(self, raw, idle=model.LINE_BLANKING, beats=None, model_idle=None, gaps=None):
+        """Beats of one line; beats overrides the 256 legal beats (short or long lines).
+
+        gaps maps a beat index after the first to the idle cycles before it.
+        """
         if beats is None:
             beats = [(model.pack_pixels(raw[x]), x == COLUMNS - 1) for x in range(COLUMNS)]
+        gaps = gaps or {}
         for index, (data, last) in enumerate(beats):
             word = data | (int(last) << TLAST_BIT)
             if index == 0:
                 word |= min(idle, 4095) << IDLE_SHIFT
+            elif index in gaps:
+                word |= gaps[index] << IDLE_SHIFT
             self.beats.append(word)
-        self.model.input_line(raw, model.LINE_BLANKING if model_idle is None else model_idle)
+        last_beats = [index for index, (_, last) in enumerate(beats) if last]
+        end_beat = min(last_beats[0] if last_beats else COLUMNS - 1, COLUMNS - 1)
+        self.model.input_line(raw, model.LINE_BLANKING if model_idle is None else model_idle,
+                              gaps=gaps, end_beat=end_beat)
         self.line_ends.append(self.model.cycle)
 
-    def burst(self, masks, start=True, end=True, first_idle=0, count=None, other_lines=None):
+    def expect_gap(self):
+        """The model's ERR_GAP for the bench's next read of it."""
+        self.gap_reads.append(self.model.read_counter("ERR_GAP"))
+
+    def burst(self, masks, start=True, end=True, first_idle=0, count=None, other_lines=None, gaps=None):
         """Design and send one burst; masks end with a blank line to flush.
 
         count cuts the burst after that many input lines, as a reset does.
-        other_lines maps an input line to raw values of other channels.
+        other_lines maps an input line to raw values of other channels, and
+        gaps an input line to its gaps (see send_line).
         """
         rows = design(masks, self.threshold)
         if start:
@@ -202,7 +219,8 @@ class Case:
         for index, row in enumerate(rows[:count]):
             idle = first_idle if (start and index == 0) else model.LINE_BLANKING
             other = other_lines.get(index) if other_lines else None
-            self.send_line(self.raw_line(row, other), idle=idle)
+            line_gaps = gaps.get(index) if gaps else None
+            self.send_line(self.raw_line(row, other), idle=idle, gaps=line_gaps)
         if end:
             self.model.end_burst()
         return rows
@@ -224,9 +242,10 @@ class Case:
         starts = self.segment_starts + [len(self.beats)]
         config = [self.threshold, self.seg_channel, self.line_count, len(self.segment_starts)]
         config += starts
-        config += [0] * (24 - len(config))
-        if len(config) > 24:
+        if len(config) > GAP_READS_WORD:
             raise RuntimeError("too many segments")
+        config += [0] * (HEADER_WORDS - len(config))
+        config[GAP_READS_WORD] = len(self.gap_reads)
         config += self.params
         write_hex(folder / "config.hex", config, 8)
         coefficient_words = []
@@ -246,6 +265,8 @@ class Case:
             words.extend(record.beats)
         words.append(END_MARK)
         write_hex(folder / "records.hex", words, 16)
+        if self.gap_reads:
+            write_hex(folder / "err_gap.hex", self.gap_reads, 8)
         optional = sum(1 for record in self.model.records if self.optional(record))
         stats = self.model.stats
         print("%-16s lines %4d  beats %6d  records %5d (optional %d)  alone %d  worst backlog %d"
@@ -260,6 +281,19 @@ def write_hex(path, words, digits):
         file.write(HEADER + "\n")
         for word in words:
             file.write("%0*x\n" % (digits, word))
+
+
+# GAPS ON BLANK LINES
+# A gap in input line y splits the runs of segmented lines y - 1 and y. The
+# reset cases start with three blank segmented lines and put a gap after the
+# first beat of input line 1 and before column 255 of input line 2, so that
+# ERR_GAP holds 2 when the reset comes and no run is split.
+LEAD_LINES = 3
+LEAD_GAPS = {1: {1: 1}, 2: {COLUMNS - 1: 1}}
+
+
+def blank_lead(canvas):
+    canvas.rows[:0] = [[0] * COLUMNS for _ in range(LEAD_LINES)]
 
 
 # PATTERNS
@@ -449,10 +483,8 @@ def gap_burst(case, canvas, line, merge_end):
     case.segment()
     case.model.start_burst()
     for index, row in enumerate(rows):
-        start = len(case.beats)
-        case.send_line(case.raw_line(row), idle=0 if index == 0 else model.LINE_BLANKING)
-        for x in gaps.get(index, []):
-            case.beats[start + x] |= 1 << IDLE_SHIFT
+        line_gaps = {x: 1 for x in gaps.get(index, [])}
+        case.send_line(case.raw_line(row), idle=0 if index == 0 else model.LINE_BLANKING, gaps=line_gaps)
     case.model.end_burst()
     return first, first + 3
 
@@ -548,18 +580,21 @@ def mbist():
 
 def reset_core():
     case = Case("reset_core", seed=14)
-    reset_line = 9
+    reset_line = 9 + LEAD_LINES
     canvas = peak_canvas(14)
+    blank_lead(canvas)
     case.segment()
-    case.burst(canvas.rows, end=False, count=reset_line + 1)
+    case.burst(canvas.rows, end=False, count=reset_line + 1, gaps=LEAD_GAPS)
     case.params[0] = reset_line
     case.params[1] = 100        # column after which the reset waits for a record beat 3
     generator = random.Random(141)
     after = Canvas(16)
     random_objects(after, generator, 0, 13, 40)
     case.model.reset()
+    case.expect_gap()           # first read after the core reset
     case.segment()
     case.burst(after.rows)
+    case.expect_gap()
     first_session = case.model.records[0].session
     case.optional_rule = lambda r: r.session == first_session and r.closing_line + 3 >= reset_line
     case.write()
@@ -574,8 +609,13 @@ def reset_ctl():
     # objects open across the stop, continued on the next segmented line
     for x in (30, 90, 150, 210):
         before.bar(x, x + 3, reset_line - 3, reset_line - 1)
+    blank_lead(before)
+    reset_line += LEAD_LINES
     case.segment()
-    case.burst(before.rows, end=True)
+    case.burst(before.rows, end=True, gaps=LEAD_GAPS)
+    case.expect_gap()           # before the reset
+    case.model.control_reset()
+    case.expect_gap()           # first read after it
     case.params[0] = reset_line
     case.params[1] = 120        # column of the control reset
     case.params[2] = 0x1000 + 16 * 200 + 4 * 1   # coefficient written across the reset
@@ -585,15 +625,18 @@ def reset_ctl():
     random_objects(after, generator, 4, 9, 20)
     case.segment()
     case.burst(after.rows)
+    case.expect_gap()
     case.write()
 
 
 def reset_both():
     case = Case("reset_both", seed=16)
-    reset_line = 7
+    reset_line = 7 + LEAD_LINES
     canvas = peak_canvas(12)
+    blank_lead(canvas)
     case.segment()
-    case.burst(canvas.rows, end=False, count=reset_line + 1)
+    case.burst(canvas.rows, end=False, count=reset_line + 1, gaps=LEAD_GAPS)
+    case.expect_gap()           # before the resets
     case.params[0] = reset_line
     case.params[1] = 60
     case.params[2] = 0x1000 + 16 * 7 + 4 * 1    # coefficient of the crossing sweep
@@ -601,8 +644,11 @@ def reset_both():
     after = Canvas(14)
     random_objects(after, generator, 0, 11, 35)
     case.model.reset()
+    case.model.control_reset()
+    case.expect_gap()           # first read after them
     case.segment()
     case.burst(after.rows)
+    case.expect_gap()
     first_session = case.model.records[0].session
     case.optional_rule = lambda r: r.session == first_session and r.closing_line + 3 >= reset_line
     case.write()
@@ -767,6 +813,8 @@ def stream_errors():
             idle = short_idle
         case.send_line(raw, idle=idle, beats=beats, model_idle=model_idle)
     case.model.end_burst()
+    case.expect_gap()           # the short and long lines have no gap
+    case.expect_gap()           # after the clears of the other counters
 
     # STREAM_EN cleared in the middle of the last line of a segment, then set
     # again; open objects continue on the next segmented line
@@ -782,6 +830,7 @@ def stream_errors():
     random_objects(after, generator, 3, 5, 10)
     case.segment()
     case.burst(after.rows)
+    case.expect_gap()
 
     # The densest feature port load found. The closings of dense lines wait
     # behind a stalled record link, which is released before a zipper joins 85
@@ -794,6 +843,7 @@ def stream_errors():
         stress.run(15, 3 * i + 1, 3 * i + 2)
     case.segment()
     case.burst(stress.rows)
+    case.expect_gap()
 
     # GAPS INSIDE LINES
     # The pieces take labels behind closings that a stalled record link holds,
@@ -807,6 +857,7 @@ def stream_errors():
         # labels 10 to 40 close last, so they still wait after the gaps
         gaps.bar(3 * i, 3 * i + 1, 1, 4 if 10 <= i <= 40 else 2 + i % 2)
     undefined = [gap_burst(case, gaps, 7, merge_end)]
+    case.expect_gap()
     gap_release = 9
 
     # Again with the merged object on label 222. The one-line objects hold 222
@@ -817,6 +868,7 @@ def stream_errors():
     hit.grow(line + 10)
     hit.bar(0, 1, line + 2, line + 4)
     undefined.append(gap_burst(case, hit, line + 5, merge_end))
+    case.expect_gap()
     hit_release = line + 4
 
     # Held again, the labels leave 222 to a new one-line object, whose one run
@@ -829,8 +881,74 @@ def stream_errors():
     reuse_release = line + 4
     case.segment()
     case.burst(reuse.rows)
+    case.expect_gap()
+    case.model.clear_counter("ERR_GAP")
     case.optional_rule = lambda r: any(r.first_line <= last and r.closing_line - 1 >= first
                                        for first, last in undefined)
+
+    # BLANK LINES WITH GAPS
+    # One gap after the first beat, one before column 255, several in a line,
+    # gaps only in the discard of a long line and one before the last beat of
+    # a short line. On the last four lines the gap is at gap_beat, and three of
+    # them have an ERR_GAP clear timed to act that many core_clk edges before
+    # the count (negative: after it). The bench reads ERR_GAP after each line.
+    gap_beat = 128
+    timed_clears = [(8, 0), (10, 1), (11, -1)]
+    gap_long, gap_short, gap_short_columns = 4, 6, 120
+    line_gaps = {1: {1: 1},
+                 2: {COLUMNS - 1: 1},
+                 3: {2: 1, 4: 1, 90: 3, 200: 1, COLUMNS - 2: 2},
+                 gap_long: {COLUMNS: 1, 280: 2},
+                 gap_short: {gap_short_columns - 1: 1}}
+    for line in range(8, 12):
+        line_gaps[line] = {gap_beat: 1}
+    case.segment()
+    case.model.start_burst()
+    for index in range(14):
+        raw = case.raw_line([0] * COLUMNS)
+        idle = 0 if index == 0 else 16
+        model_idle = model.LINE_BLANKING
+        beats = None
+        if index == gap_long:
+            extra = [(model.pack_pixels(case.random_pixels()), False) for _ in range(long_beats - COLUMNS)]
+            beats = [(model.pack_pixels(raw[x]), False) for x in range(COLUMNS)] + extra
+            beats[-1] = (beats[-1][0], True)
+        if index == gap_long + 1:
+            model_idle = long_beats - COLUMNS + 16 + sum(line_gaps[gap_long].values())
+        if index == gap_short:
+            beats = [(model.pack_pixels(raw[x]), x == gap_short_columns - 1) for x in range(gap_short_columns)]
+            raw = raw[:gap_short_columns] + [(0, 0, 0, 0)] * (COLUMNS - gap_short_columns)
+        if index == gap_short + 1:
+            idle = COLUMNS - gap_short_columns + 16 + 8
+        case.send_line(raw, idle=idle, beats=beats, model_idle=model_idle, gaps=line_gaps.get(index))
+        for line, offset in timed_clears:
+            if line == index:
+                case.model.clear_counter("ERR_GAP", case.model.gap_edge - offset)
+        case.expect_gap()
+    case.model.end_burst()
+    case.expect_gap()           # with ERR_SHORT and ERR_LONG
+
+    # CLEAR IN MID-LINE
+    # A gap on blank line 1 counts, the clear in line 7 meets open objects, and
+    # a gap on blank line 13 counts again before the LINE_COUNT write.
+    clear_line, clear_column = 7, 100
+    counted = Canvas(16)
+    random_objects(counted, generator, 4, 9, 12)
+    rows = design(counted.rows, case.threshold)
+    case.segment()
+    case.model.start_burst()
+    for index, row in enumerate(rows):
+        gaps = {60: 1} if index in (1, 13) else None
+        case.send_line(case.raw_line(row), idle=0 if index == 0 else 16, gaps=gaps)
+        if index == clear_line:
+            case.model.clear_counter("ERR_GAP")
+            case.expect_gap()
+    case.model.end_burst()
+    new_line_count = 0x0ABC_0123
+    case.expect_gap()           # before the LINE_COUNT write
+    case.model.set_line_count(new_line_count)
+    case.expect_gap()           # after it
+    case.expect_gap()           # end of the test
 
     case.params[0] = short_line
     case.params[1] = short_columns
@@ -850,6 +968,14 @@ def stream_errors():
     case.params[15] = reuse_release
     case.params[16] = undefined[1][0]
     case.params[17] = undefined[1][1]
+    case.params[18] = gap_beat
+    case.params[19] = len(timed_clears)
+    for k, (line, offset) in enumerate(timed_clears):
+        case.params[20 + 2 * k] = line
+        case.params[21 + 2 * k] = offset & 0xFFFF_FFFF
+    case.params[26] = clear_line
+    case.params[27] = clear_column
+    case.params[28] = new_line_count
     case.write()
 
 

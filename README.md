@@ -32,6 +32,15 @@ folder, then built and signed off both layouts in 5 h 02 min: `SIGNOFF PASS` for
 passing on both, the release 1.1 layout equal to run 020's past global route and the ECO's
 equal to run 025's in every manifest entry (run 027, runs/027_one_signoff.rst).
 
+Release 1.3, under way on main, recovers peak power (doc/plan.rst, Power). Its first step
+folds `ERR_GAP` into the RTL, model, bench and case generator, so that `make signoff` on main
+builds one layout from the folded RTL. The ECO's files and make rules have left main: releases
+1.1 and 1.2 are rebuilt by `make signoff` from a checkout of commit 740dd00, the last one that
+carries the ECO. From release 1.3 on, sign-off's power figure is taken over the stream of the
+peak workload (`from_ns` and `to_ns` in `[power]`). The power, IR-drop and current-density
+figures of releases 1.0, 1.1 and 1.2 below average the whole peak_workload run, of which about
+59% is reset, table initialization and coefficient writes.
+
 Release 1.0 is the earlier layout of run 017, on the same outline, pins and landings. It is
 not signed off, with setup -0.658 ns (2 endpoints), hold -0.032 ns (1 endpoint), 3 slew misses
 at SRAM data inputs and 194 ps of clock slew at typical.
@@ -120,10 +129,6 @@ Each item names the run that gave its figure.
   default mutant checks passed again on run 026's layouts of both releases (run 027): the same
   figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
   above.
-- **An assertion before reset.** The line-buffer collision assertion in `evp_smooth.sv` is not
-  qualified by reset, so a simulation that starts from random register values can fire it
-  before reset acts. Sign-off's RTL runs start from zeros, and its netlist runs carry no
-  assertions. The RTL is frozen, so it was left as it is.
 - **Clock-tree skew.** The specification's target of 0.5 ns after the tree (placement
   estimate, slow corner) is missed at 0.726 ns rising and 0.792 ns falling (run 020), from
   ungated leaf clusters and gated branches with no tree net within reach. It stands in
@@ -267,28 +272,17 @@ scripts' platform files in `$FLOW_HOME`.
                      # SDC and SPEF, GDS, and the hand-off views in build/mitosis_evp/views/
                      # with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
-                     # 8 cores and the project's own checks, for release 1.1 and then for
-                     # the ECO of release 1.2 on it (5 h 02 min in run 027; release 1.1
-                     # alone: 3 h 24 min in run 020, make release-signoff)
-    make eco         # the ECO of release 1.2 alone, on an existing release build: the patched
-                     # RTL synthesized, the start compared with runs/020_manifest.txt, the
-                     # changed netlist and sign-off's equivalence check on it, then the
-                     # ECO, final database, GDS and views in build/mitosis_evp_gap/
-                     # (66 minutes in run 025)
-    make eco-signoff # make eco, the sign-off run of signoff/mitosis_evp_gap.toml and the
-                     # project's own checks on the ECO's layout
+                     # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020)
     make manifest manifest-compare
                      # SHA-256 of every stage's database, and of the GDS and SPEF with their
-                     # dates blanked, to compare a rebuild stage by stage (MANIFEST_FLAGS=
-                     # "--flow eco" for the ECO's folder)
+                     # dates blanked, to compare a rebuild stage by stage
     make views-bad   # the view read-back checks on broken copies, which must fail
     signoff run signoff/mitosis_evp_drc_extra.toml --only drc
                      # the kit's extra DRC rules on the final GDS (three to four hours
                      # with its latch-up part, up to 15 GB; beside a flow run, start it
                      # at the lowest priority and with a high OOM score)
     make check-floorplan four-state scan-shift scan-shift-bad current-density
-    make unit-regs   # the unit bench of evp_regs on the release 1.2 RTL (the patched copy
-                     # of make eco-src), also part of make ci
+    make unit-regs   # the unit bench of evp_regs, also part of make ci
     make unit-regs-bad
                      # the same bench on broken copies of that evp_regs, which must fail
     make unit-feature unit-feature-bad
