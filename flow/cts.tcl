@@ -195,6 +195,79 @@ if {$::env(CTS_STEP) eq "tree"} {
     if {!$split} break
   }
 
+  # CLOCK BUFFER SIZES
+  # The tree builder makes every buffer an sg13g2_buf_16, and such a leaf draws four times the
+  # internal power of an sg13g2_buf_4 at the same 40 fF. Each clock buffer is made the smallest size
+  # whose loads see at most 0.18 ns of slew at the slow corner, deepest first so that a buffer is
+  # sized to the inputs below it. The 0.18 ns is the sign-off limit of 150 ps at typical divided by
+  # the slow corner's ratio of about 1.55 for these buffers, with 0.05 ns kept for the routed wire.
+  proc clock_buffer_depths {block} {
+    set depths {}
+    set root [[[$block findInst u_clock_mux.u_cell] findITerm X] getNet]
+    set pending [list $root 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net depth]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          dict set depths [$inst getName] [expr {$depth + 1}]
+          lappend pending [[$inst findITerm X] getNet] [expr {$depth + 1}]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+          lappend pending [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]
+        }
+      }
+    }
+    return $depths
+  }
+  proc load_slew {inst} {
+    set worst 0.0
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      return $worst
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+  }
+  proc size_clock_buffers {block sizes limit} {
+    set depths [clock_buffer_depths $block]
+    set order [lsort -integer -decreasing -stride 2 -index 1 $depths]
+    set counts {}
+    foreach {name depth} $order {
+      set inst [$block findInst $name]
+      foreach size $sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[load_slew $inst] <= $limit} break
+      }
+      dict incr counts $size
+    }
+    puts "CTS clock buffers sized: $counts"
+
+    # A parent made smaller slows the input of the buffers below it, so those over the limit
+    # move up one size.
+    for {set round 0} {$round < 4} {incr round} {
+      set raised 0
+      foreach {name depth} $order {
+        set inst [$block findInst $name]
+        if {[load_slew $inst] <= $limit} continue
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr raised
+      }
+      puts "CTS clock buffer sizes, round $round: $raised raised"
+      if {!$raised} break
+    }
+  }
+
+  size_clock_buffers $block {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.18
+
   # CLOCK GATES AT THEIR BRANCHES
   # The placer puts a gate by its enable logic, and the tree builder puts the branch root behind it
   # at the gate's registers. The slice-3 entry gate (sg13g2_slgcp_1) was left 318 um from its only
