@@ -28,7 +28,7 @@ if {$::env(CTS_STEP) eq "tree"} {
   clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-    -distance_between_buffers 200 -repair_clock_nets
+    -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
   set_propagated_clock [all_clocks]
 
   # CONTROL CLOCK BRANCH
@@ -198,9 +198,15 @@ if {$::env(CTS_STEP) eq "tree"} {
   # CLOCK BUFFER SIZES
   # The tree builder makes every buffer an sg13g2_buf_16, and such a leaf draws four times the
   # internal power of an sg13g2_buf_4 at the same 40 fF. Each clock buffer is made the smallest size
-  # whose loads see at most 0.18 ns of slew at the slow corner, deepest first so that a buffer is
+  # whose load gives at most 0.18 ns of slew at the slow corner, deepest first so that a buffer is
   # sized to the inputs below it. The 0.18 ns is the sign-off limit of 150 ps at typical divided by
   # the slow corner's ratio of about 1.55 for these buffers, with 0.05 ns kept for the routed wire.
+  # A buffer that drives buffers or gates is held to 0.10 ns: sized like a leaf, the 15 levels above
+  # a slice register took 4.3 ns at the slow corner, against 2.7 ns with sg13g2_buf_16 (run 029).
+  # The loads in fF at which each size reaches 0.18 and 0.10 ns are read off the slow Liberty's
+  # transition tables at an input slew of 0.097 ns.
+  # A swapped master drops the estimate of the wires on both of its nets, so the wire capacitance
+  # is read once before any swap, and the slews are checked after a fresh estimate.
   proc clock_buffer_depths {block} {
     set depths {}
     set root [[[$block findInst u_clock_mux.u_cell] findITerm X] getNet]
@@ -222,6 +228,31 @@ if {$::env(CTS_STEP) eq "tree"} {
     }
     return $depths
   }
+  proc drives_branches {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc net_capacitance {inst kind} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      return 0.0
+    }
+    tee -quiet -variable text "report_net -digits 5 {[$net getName]}"
+    if {![regexp "$kind capacitance: (?:\\S+-)?(\\S+)" $text found capacitance]} {
+      error "no $kind capacitance for [$net getName]"
+    }
+    return [expr {$capacitance * 1000.0}]
+  }
   proc load_slew {inst} {
     set worst 0.0
     set net [[$inst findITerm X] getNet]
@@ -235,38 +266,51 @@ if {$::env(CTS_STEP) eq "tree"} {
     }
     return $worst
   }
-  proc size_clock_buffers {block sizes limit} {
+  proc size_clock_buffers {block} {
+    set leaf_loads {sg13g2_buf_2 53 sg13g2_buf_4 103 sg13g2_buf_8 211 sg13g2_buf_16 419}
+    set branch_loads {sg13g2_buf_2 26 sg13g2_buf_4 48 sg13g2_buf_8 103 sg13g2_buf_16 204}
+    estimate_parasitics -placement
     set depths [clock_buffer_depths $block]
     set order [lsort -integer -decreasing -stride 2 -index 1 $depths]
+    set wires {}
+    foreach {name depth} $order {
+      dict set wires $name [net_capacitance [$block findInst $name] Wire]
+    }
     set counts {}
     foreach {name depth} $order {
       set inst [$block findInst $name]
-      foreach size $sizes {
-        $inst swapMaster [[ord::get_db] findMaster $size]
-        if {[load_slew $inst] <= $limit} break
+      set load [expr {[dict get $wires $name] + [net_capacitance $inst Pin]}]
+      set bounds [expr {[drives_branches $inst] ? $branch_loads : $leaf_loads}]
+      foreach {size bound} $bounds {
+        if {$load <= $bound} break
       }
+      $inst swapMaster [[ord::get_db] findMaster $size]
       dict incr counts $size
     }
     puts "CTS clock buffers sized: $counts"
 
-    # A parent made smaller slows the input of the buffers below it, so those over the limit
-    # move up one size.
+    # Buffers whose loads still see more than the slew limit move up one size.
     for {set round 0} {$round < 4} {incr round} {
-      set raised 0
+      estimate_parasitics -placement
+      set raised {}
       foreach {name depth} $order {
         set inst [$block findInst $name]
-        if {[load_slew $inst] <= $limit} continue
+        set limit [expr {[drives_branches $inst] ? 0.10 : 0.18}]
+        if {[load_slew $inst] <= $limit + 0.01} continue
+        set sizes [dict keys $leaf_loads]
         set index [lsearch -exact $sizes [[$inst getMaster] getName]]
         if {$index < 0 || $index == [llength $sizes] - 1} continue
-        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr raised
+        lappend raised $inst [lindex $sizes [expr {$index + 1}]]
       }
-      puts "CTS clock buffer sizes, round $round: $raised raised"
-      if {!$raised} break
+      foreach {inst size} $raised {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+      }
+      puts "CTS clock buffer sizes, round $round: [expr {[llength $raised] / 2}] raised"
+      if {![llength $raised]} break
     }
+    estimate_parasitics -placement
   }
-
-  size_clock_buffers $block {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.18
+  size_clock_buffers $block
 
   # CLOCK GATES AT THEIR BRANCHES
   # The placer puts a gate by its enable logic, and the tree builder puts the branch root behind it
@@ -414,6 +458,12 @@ if {$::env(CTS_STEP) eq "tree"} {
     puts "CTS [$gate getName] registers [format %+.3f $late] ns from the mean, moved to [$net getName]"
   }
   puts "CTS $moved_gates clock gates moved"
+
+  # A moved gate is one more load, with its wire, on a net that was sized without it, so every
+  # buffer is sized again.
+  estimate_parasitics -placement
+  size_clock_buffers $block
+  detailed_placement
   estimate_parasitics -placement
 
   # TREE REPORT
