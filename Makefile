@@ -391,6 +391,27 @@ unit-feature-bad:
 	done; \
 	[ $$status -eq 0 ]
 
+# POWER BREAKDOWN
+# Sign-off's power run in SIGNOFF_OUT by group, unit, clock tree level, clock-net capacitance, clock
+# gate and register group. scripts/power_breakdown.tcl walks the final database that the run read and
+# writes its tables to $(BREAKDOWN_WORK), and scripts/power_breakdown.py joins them with the run's own
+# files. power-breakdown-bad must see the script stop on the short instances.tsv line of
+# tests/cases/power_breakdown_bad.
+.PHONY: power-breakdown power-breakdown-bad
+BREAKDOWN_WORK ?= $(BUILD)/power_breakdown
+BREAKDOWN_REPORT ?= $(BUILD)/reports/power_breakdown.txt
+BREAKDOWN_BAD := tests/cases/power_breakdown_bad
+power-breakdown: | $(LOGS)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) BREAKDOWN_WORK=$(BREAKDOWN_WORK) \
+	  $(OPENROAD) -threads 4 scripts/power_breakdown.tcl 2>&1 | tee $(LOGS)/power_breakdown.log
+	$(PYTHON_EXE) scripts/power_breakdown.py $(SIGNOFF_OUT) $(BREAKDOWN_WORK) --output $(BREAKDOWN_REPORT)
+
+power-breakdown-bad: | $(LOGS)
+	! $(PYTHON_EXE) scripts/power_breakdown.py $(BREAKDOWN_BAD)/out $(BREAKDOWN_BAD)/work \
+	  --output $(BUILD)/power_breakdown_bad.txt 2> $(LOGS)/power_breakdown_bad.log
+	cat $(LOGS)/power_breakdown_bad.log
+	grep -q -F 'instances.tsv line 8: 4 fields where the header has 6' $(LOGS)/power_breakdown_bad.log
+
 clean:
 	rm -rf $(BUILD)
 

@@ -32,21 +32,4 @@ if {![file readable $::env(ACTIVITY)]} {
 namespace eval ::so {}
 source $::env(ACTIVITY)
 
-# GROUPS AND CLOCK CELLS
 report_power -digits 3
-set sizes {}
-set power {}
-foreach inst [get_cells *] {
-  set master [get_property $inst ref_name]
-  if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1" && ![string match sg13g2_inv_* $master]} continue
-  set pin [get_pins -quiet [get_full_name $inst]/X]
-  if {![llength $pin]} { set pin [get_pins -quiet [get_full_name $inst]/GCLK] }
-  if {![llength $pin]} { set pin [get_pins -quiet [get_full_name $inst]/Y] }
-  if {![llength $pin] || ![get_property $pin is_clock]} continue
-  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
-  dict incr sizes $master
-  dict set power $master [expr {[dict exists $power $master] ? [dict get $power $master] + $total : $total}]
-}
-foreach master [lsort [dict keys $sizes]] {
-  puts [format "CLOCK CELLS %-16s %6d %8.3f mW" $master [dict get $sizes $master] [expr {[dict get $power $master] * 1e3}]]
-}
