@@ -201,8 +201,10 @@ if {$::env(CTS_STEP) eq "tree"} {
   # whose load gives at most 0.18 ns of slew at the slow corner, deepest first so that a buffer is
   # sized to the inputs below it. The 0.18 ns is the sign-off limit of 150 ps at typical divided by
   # the slow corner's ratio of about 1.55 for these buffers, with 0.05 ns kept for the routed wire.
-  # A buffer that drives buffers or gates is held to 0.10 ns: sized like a leaf, the 15 levels above
-  # a slice register took 4.3 ns at the slow corner, against 2.7 ns with sg13g2_buf_16 (run 029).
+  # A buffer that drives buffers or gates is held to 0.10 ns and is at least an sg13g2_buf_8. Sized
+  # like a leaf, the 15 levels above a slice register took 4.3 ns at the slow corner, against 2.7 ns
+  # with sg13g2_buf_16, and with sg13g2_buf_2 and buf_4 allowed at 0.10 ns the tree still spread
+  # 0.86 ns and global routing ended 0.91 ns short (run 029).
   # The loads in fF at which each size reaches 0.18 and 0.10 ns are read off the slow Liberty's
   # transition tables at an input slew of 0.097 ns.
   # A swapped master drops the estimate of the wires on both of its nets, so the wire capacitance
@@ -268,7 +270,7 @@ if {$::env(CTS_STEP) eq "tree"} {
   }
   proc size_clock_buffers {block} {
     set leaf_loads {sg13g2_buf_2 53 sg13g2_buf_4 103 sg13g2_buf_8 211 sg13g2_buf_16 419}
-    set branch_loads {sg13g2_buf_2 26 sg13g2_buf_4 48 sg13g2_buf_8 103 sg13g2_buf_16 204}
+    set branch_loads {sg13g2_buf_8 103 sg13g2_buf_16 204}
     estimate_parasitics -placement
     set depths [clock_buffer_depths $block]
     set order [lsort -integer -decreasing -stride 2 -index 1 $depths]
