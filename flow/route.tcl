@@ -44,6 +44,9 @@ if {$::env(ROUTE_STEP) in {slow fast}} {
   # GLOBAL ROUTE
   # Each corner is repaired in a session of its own, as after the tree, so each routes afresh. A
   # route that keeps overflow is written for the congestion map and stopped at the check below.
+  # The incremental routes after each repair allow overflow too: without it the hold repair of run
+  # 030 stopped the slow session with GRT-0116 on two edges of the slice channels, before the fast
+  # session's fresh route and before any map of the repair's route was written.
   pin_access
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_$::env(ROUTE_STEP).rpt -verbose
   estimate_parasitics -global_routing
@@ -60,7 +63,7 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   global_route -start_incremental
   repair_design
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
 
@@ -81,7 +84,7 @@ if {$::env(ROUTE_STEP) eq "slow"} {
   unset_clock_uncertainty -hold $macro_clock_pins
   place_at_macro_inputs $block
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_slow.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_repair_slow.rpt
 }
 
 if {$::env(ROUTE_STEP) eq "fast"} {
@@ -92,7 +95,7 @@ if {$::env(ROUTE_STEP) eq "fast"} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
   place_at_macro_inputs $block
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_fast.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_repair_fast.rpt
 
   # LOADS ON THE LAST ROUTE
   # The incremental routes after each repair detour some nets around crowded channels, and nothing
@@ -102,7 +105,7 @@ if {$::env(ROUTE_STEP) eq "fast"} {
   global_route -start_incremental
   repair_design
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_loads.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_repair_loads.rpt
 
   # ANTENNAS
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
