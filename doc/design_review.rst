@@ -238,3 +238,106 @@ locked limits passes ``signoff lock``; the read and SLVERR decodes extend to
 control reset, so a core reset alone keeps ``ERR_GAP``; the scan hold of the
 sign-off configuration covers new scan flops; the counter-to-read-data path is
 timed from core_clk to ctl_clk.
+
+Review of the power recovery
+----------------------------
+
+Release 1.3 recovers peak power on the same outline, pins, landings, macro
+placement and grid, with release 1.2's function built from the RTL
+(Mitosis-EVP specification, Power). The plan was reviewed against the
+requirements, the specification, the RTL, the tree script, the sign-off
+configuration and the run records of releases 1.1 and 1.2, with the buffer
+figures recomputed from the Liberty. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The power figure averages the whole peak_workload run, and the stream
+       only runs from 122,944 to 206,846 ns. About 59% of the window is
+       reset, table initialization and coefficient writes, so a gate on a
+       register loaded in 256 of 272 stream cycles looks ten times as
+       useful as it is, and IR drop and current density are judged at 1.25
+       times a figure below the true peak. Releases 1.1 and 1.2 carry the
+       same window.
+     - serious
+     - The sign-off power window is the stream (``from_ns`` and ``to_ns``
+       from the run's ``stream_start_ns`` and ``stream_end_ns`` figures).
+       The baseline, the breakdown and the target are taken on it, and the
+       README says that the figures of releases 1.0 to 1.2 average the
+       whole run.
+     - runs/028_baseline.rst (release 1.2's layout on the stream window:
+       159.6 mW against 111.5 mW over the whole run; the baseline)
+   * - P2
+     - The levers were not weighed against a target. Combinational power is
+       about 6 mW and the pixel input already zeroes invalid columns, so
+       isolation in idle cycles saves almost nothing, and the flops' own
+       clock energy is out of reach of the tree. The first bound of 85 mW
+       had no derivation.
+     - serious
+     - The target is at most 85% of the baseline's streaming power. The
+       breakdown of the baseline comes first, and the split of the saving
+       between the tree, gating and isolation is derived from it in the
+       specification before any change.
+     - runs/028_breakdown.rst; the ``power_mw`` goal of the sign-off
+       configuration
+   * - P3
+     - sg13g2_slgcp_1 reaches 150 ps at typical only up to about 35 fF, so a
+       new gate either drives a buffer or is slow, and its branch lands
+       about 0.2 ns (slow) after its ungated neighbours against +0.068 ns of
+       setup and +0.030 ns of hold. A tree packed to the fanout limit leaves
+       few nets for the gate moves.
+     - serious
+     - A new gate drives a buffer level, and its insertion, skew and hold
+       effect is derived before layout. SRAM clocks never hang on a gated
+       leaf.
+     - no new gate so far: gating waits for a bench that can take its
+       mutants (Mitosis-EVP specification, Power); the tree report and the
+       clocks check of each decisive run cover the sized tree
+   * - P4
+     - Folding ERR_GAP into the RTL means a new synthesis, placement, tree
+       and closure, and release 1.1 met timing only after its ECO. With the
+       fold and the levers in one rebuild, a miss cannot be put down to
+       either, and release 1.2's figure belongs to an ECO netlist that no
+       build of the folded RTL gives.
+     - serious
+     - The folded RTL is rebuilt and signed off alone as the baseline, and
+       the levers follow one decisive run at a time.
+     - runs/028_baseline.rst
+   * - P5
+     - The plan quoted the buffer counts of run 006, and the scan chains are
+       stitched again after every global placement, so they cannot be kept.
+     - minor
+     - Counts are taken again on the baseline. The chain targets are eight
+       chains within 10% with no chain ending on a synchronizer's first
+       stage.
+     - floorplan check and scan shift of each run
+   * - P6
+     - The default mutant draw has one mutant of margin, a stuck gate enable
+       changes only power, and the bench is locked.
+     - minor
+     - A power-only enable is replaced by the mutants check's own proof
+       where it finishes. A survivor that needs a bench change is listed as
+       pending with its case.
+     - mutants check of each release run
+   * - P7
+     - The tree feeds each SRAM from the nearest ungated leaf, and gating the
+       west pipeline removes the leaves near the coefficient macros and the
+       line buffer.
+     - minor
+     - SRAM clock buffers are fed only from nets with no gate above them
+       (``flow/cts.tcl``, macros on the register tree).
+     - tree report
+
+Found sound: the buffer figures against the Liberty (an sg13g2_buf_8 draws
+about 0.08 pJ a cycle and an sg13g2_buf_4 half of it, with inputs of 8.57 and
+3.70 fF); utilization moves by about 0.3 points for 2,000 smaller buffers;
+IR drop and current density have room at 1.25 times a higher streaming power;
+fanout 8 holds on clock nets; the test enable on ``scan_en`` in
+``evp_clock_gate``.

@@ -1045,6 +1045,95 @@ its TopVia2 cuts in the gap; it stays joined to the grid through its other
 cuts. The floorplan check holds every landing to the die edge with no shape of
 the other rail across it, and the sign-off IR run is fed at the landings.
 
+Power
+-----
+
+Sign-off measures power on the final netlist at the typical corner, with
+extracted parasitics and the gate-level activity of the peak workload
+(``+test=peak_workload``). Up to release 1.2 the figure averaged the whole
+run, but the stream only runs from 122,944 to 206,846 ns of it. The rest is
+reset, table initialization and coefficient writes, with every pipeline
+register clocked and idle. From release 1.3 the window is the stream
+(``from_ns`` and ``to_ns`` of ``[power]``, from the run's ``stream_start_ns``
+and ``stream_end_ns``), so that the figure is the peak, and IR drop and
+current density are judged at 1.25 times it.
+
+Streaming power
+~~~~~~~~~~~~~~~
+
+Release 1.2's layout (run 027) on both windows, as sign-off measures it
+(runs/028_baseline.rst):
+
+============== ============ ============
+group (mW)     whole run    stream
+============== ============ ============
+clock          54.8         56.0
+sequential     43.6         53.2
+combinational  6.1          14.8
+macro          6.7          35.6
+total          111.5        159.6
+============== ============ ============
+
+The tree runs in every cycle of both windows, so the clock group hardly
+changes, while the macros are read or written in 256 of 272 stream cycles and
+draw five times more there. At 1.25 times 159.6 mW the static drop is
+9.8 mV (0.82%) against 24 mV, and strap and via current density at most 46.8%
+of the LEF limit against 70%, so the grid of release 1.1 holds the streaming
+power as it is.
+
+The baseline of release 1.3 is the folded RTL built by the release 1.2 flow.
+Its own streaming power is not measured yet (run 028 stopped in the router
+before sign-off). Until it is, release 1.2's 159.6 mW stands for it: the
+function, bench, workload and scripts are the same, and only synthesis and
+placement of the fold differ.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits sign-off's power run by group, unit, clock
+cell and tree level, and reads each clock gate's and register group's share
+of stream cycles from the run's own activity (runs/028_breakdown.rst,
+release 1.2 on the stream):
+
+- The clock group is 4,603 sg13g2_buf_16, 688 dummy loads and 448 gates. The
+  buffers' internal power is 34.7 mW, and 19.6 mW switches the 262 pF of the
+  clock nets: 83 pF of buffer inputs, 127 pF of wire and 50 pF of register
+  clock pins.
+- The registers' own clock pins are most of the sequential group. The 6,624
+  ungated registers take 36.7 mW there, of which a gate on every group could
+  save at most 33.6 mW, 11.4 mW of it in the labeler's per-label state.
+- The run-sum accumulators could save about 1.5 mW and the BIST controller
+  and collar registers about 1.6 mW.
+- Combinational power is 14.8 mW, of which the run-sum unit's is 2.3 mW.
+
+Levers and the target
+~~~~~~~~~~~~~~~~~~~~~
+
+The target is at most 85% of the baseline's streaming power. With release
+1.2's figure standing for the baseline that is 135.7 mW, a saving of at least
+23.9 mW, and the sign-off configuration holds ``power_mw`` to it as a goal.
+The bound is written again once the baseline's own figure is measured.
+
+- **Tree.** Each clock buffer is sized to its load (Clock tree, Buffer
+  sizes), and the tree builder adds no dummy loads. An sg13g2_buf_16 draws
+  about four times the internal energy of an sg13g2_buf_4 in a cycle and has
+  4.6 times its input capacitance. On the baseline's placement the stage
+  estimate of the sized tree is 127.6 mW against 159.3 mW for the baseline's
+  tree, a saving of about 32 mW or 20% (runs/029_tree_trials.rst). This lever
+  alone covers the target with about 8 mW to spare.
+- **Gating.** The run-sum accumulators and the BIST registers together could
+  save about 3 mW, 2% of the baseline. A gated version of both was written
+  and simulated. The bench passes, but the default mutant draw then lands on
+  the changed BIST collar lines and catches 24 of 30 against a bar of 26, and
+  its three new survivors need bench runs that the locked bench does not
+  have (an injected failure in ``u_label_mem`` and a check of the port-B BIST
+  pass). The same three survive on the present RTL too. Gating therefore
+  waits for a bench that can take those runs, and the tree carries the target
+  alone. The labeler's per-label state is the larger prize, but it is written
+  one label at a time from many places, and no change there was written.
+- **Isolation.** Only the run-sum adders toggle without use, and the whole
+  run-sum unit's combinational power is 2.3 mW, so isolation is not pursued.
+
 Clock tree
 ----------
 
@@ -1084,6 +1173,45 @@ trees come from placement repair, built of sg13g2_buf_1, and after routing
 single stages drove up to 285 fF with 1.8 ns of slew (run 010, a 1.67 ns
 recovery miss). The tree step makes every buffer on the three reset trees at
 least sg13g2_buf_4 (2,711 buffers in run 011).
+
+Buffer sizes
+~~~~~~~~~~~~
+
+The tree builder makes every clock buffer an sg13g2_buf_16, whatever it
+drives. From release 1.3 each buffer is sized to its load after the tree is
+built, deepest first, so that a buffer sees the inputs of the sizes below it.
+A leaf, which drives only registers and SRAMs, takes the smallest of
+sg13g2_buf_2, buf_4, buf_8 and buf_16 whose load gives at most 0.18 ns of slew
+at the slow corner. The sign-off limit is 150 ps at typical, and these
+buffers' transitions at the slow corner are about 1.55 times those at typical,
+so 0.18 ns leaves about 0.05 ns for the routed wire. A buffer that drives
+buffers or gates is held to 0.10 ns and is at least an sg13g2_buf_8, so the 15
+levels of the trunk keep about the delay of the original tree. The bounds are
+read off the slow Liberty's transition tables at an input slew of 0.097 ns:
+
+================ ================ ===================
+size             leaf, 0.18 ns    branch, 0.10 ns
+================ ================ ===================
+sg13g2_buf_2     53 fF            not used
+sg13g2_buf_4     103 fF           not used
+sg13g2_buf_8     211 fF           103 fF
+sg13g2_buf_16    419 fF           204 fF
+================ ================ ===================
+
+The load is the pin capacitance of the sizes already chosen below plus the
+wire capacitance of the placement estimate, which is read for every net before
+the first swap, since a swapped master drops the estimate of its nets. After
+the sizing the slews are checked on a fresh estimate and a buffer still over
+its limit moves up one size. The gate moves below add loads to nets that were
+sized without them, so the sizing runs again after them. The tree builder's
+dummy loads are left out, since the sized leaves no longer match the loads
+they were to balance.
+
+Smaller branch buffers were tried and rejected (runs/029_tree_trials.rst).
+With sg13g2_buf_2 and buf_4 allowed in the branches, each level took 0.21 to
+0.25 ns at the slow corner against about 0.16 ns for an sg13g2_buf_8, the
+insertion grew by 0.6 ns, and global routing ended 0.91 ns short, mostly on
+paths that hold repair had filled with delay cells.
 
 Skew and insertion targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1162,6 +1290,16 @@ run 020 are registers of the ungated tree, which the gate moves do not touch
 the slice-6 accumulator branch (2.694 ns). The gate step moved 59 gates and
 found no tree net within reach for 19 labeler entry gates (+0.108 to +0.236 ns
 from the mean), where the trial tree had one slice branch.
+
+The derivation above does not depend on the buffer sizes, so the targets
+stand for the sized tree of release 1.3. On run 028's placement the baseline's
+own tree gives 2.66 to 3.26 ns (skew 0.60 ns) and the sized tree of run 030
+2.73 to 3.50 ns (skew 0.77 ns at the slow corner and 0.33 ns at the fast one),
+both after the gate moves, with the placement estimate. The sized tree meets
+the insertion target and misses the skew target by more than the baseline's,
+since a small leaf's delay follows its load more closely (an sg13g2_buf_2
+from 10 to 53 fF spans about 0.12 ns at the slow corner). The pending row
+stays until a routed run of release 1.3 gives its figures.
 
 Repair with two corners
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1267,6 +1405,12 @@ row or a failing test, written in its commit and in runs/.
 
 ECO of release 1.2
 ------------------
+
+Release 1.3 folds this change into the RTL, model, bench and case generator,
+and the ECO's files and make rules left main with the fold. Commit 740dd00 is
+the last that carries them, and ``make signoff`` from its checkout rebuilds
+releases 1.1 and 1.2. The rest of this section describes the ECO as it was
+built.
 
 Release 1.2 adds ``ERR_GAP`` (Registers and counters) as an ECO on the routed
 database of release 1.1, which stays as it was built: its RTL, constraints and

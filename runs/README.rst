@@ -34,6 +34,9 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 025   025_eco_third          GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
 026   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
 027   027_one_signoff        GDS, sign-off  +0.068   0        +0.030    0        0     56.7% (1.1), 56.8% (ECO)
+028   028_baseline           routed, ECO    -0.924   -17.77   -0.168    0        0     51.9% placed
+029   029_tree_trials        global route   -0.911   -0.9     +0.050    0        none  run 028's placement
+030   029_tree_trials        global route   none     none     none      stopped  none  run 028's placement
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -83,3 +86,8 @@ signoff.csv are now its figures, written by ``--record``.
 Run 027 is one ``make signoff`` at commit 204712e (tag v1.2) in a clean clone with an empty build
 folder, read by its sign-off runs of both layouts (``SIGNOFF PASS`` each), with the deck's
 default DRC; the extra rules' pass on release 1.2's GDS is in the same record.
+Run 028 is the release 1.3 baseline, ``make signoff`` at commit e63f614 in a clean clone with an
+empty build folder; its row is the extraction before the detailed-route ECO, where the first start
+stopped with signal 11 in the router (runs/028_baseline.rst). Runs 029 and 030 start from run 028's
+placement with the sized tree; 029's row is the slow global-route session's own repair line, and
+030 stopped in that session with GRT-0116 (runs/029_tree_trials.rst).

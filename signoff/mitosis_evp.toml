@@ -36,6 +36,13 @@ sources.VDD = [["TopMetal2", 471.290, 2129.380], ["TopMetal2", 1393.440, 2129.38
 sources.VSS = [["TopMetal2", 496.490, 2141.980], ["TopMetal2", 1418.640, 2141.980], ["TopMetal2", 2340.790, 2141.980], ["TopMetal2", 726.960, 13.170], ["TopMetal2", 2110.320, 13.170]]
 
 
+# POWER TARGET
+# At most 85% of the baseline's streaming power (doc/plan.rst, Power); release 1.2's 159.6 mW on
+# the stream stands for the baseline until the baseline's own figure is measured
+[[goal]]
+figure = "power_mw"
+max = 135.7
+
 # DECKS
 # The extra IHP rules take over an hour on a 5.7 mm2 die; a release of over 10,000 cells leaves
 # them out too.
