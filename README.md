@@ -9,21 +9,23 @@ block on IHP SG13G2 at 136 MHz with 13 SRAM macros.
 
 ![routed layout, run 020](runs/020_final_route.png)
 
-The block is **signed off**. `make signoff` at commit 5b01ba4, from a clean checkout in an
-empty build folder at 8 threads and with no input hash renewed by hand, gave `SIGNOFF PASS`
-(30 checks passed, the record check 20 of 20), and the project's floorplan check (56.7%), scan
-shift through all eight chains, four-state run and current density passed. That is run 020
-(runs/020_clean_signoff.rst). It repeated the layout of run 019 (runs/019_delay_trim.rst)
-exactly, so the two runs share every figure below. Release 1.1 is this layout.
-[signoff/pending](signoff/pending) holds one row of the project's own, the clock-tree skew
-target of the specification, which the sign-off command does not check (Open items below). The RTL is frozen at commit 4d524d1 (doc/plan.rst, RTL
-freeze).
+Release 1.2 (tag `v1.2`, commit 204712e) is the signed-off release. One `make signoff` at
+that commit, from a clean checkout in an empty build folder, gave `SIGNOFF PASS` for release 1.1
+(30 checks) and for release 1.2 (31 checks), with every own check passing (run 027,
+runs/027_one_signoff.rst). Release 1.3, a recovery of peak power, is under way on main and is
+**not signed off** (Release 1.3 below). [signoff/pending](signoff/pending) holds one row of the
+project's own, the clock-tree skew target of the specification, which the sign-off command does
+not check (Open items below).
+
+Release 1.1 is the layout of run 020 (runs/020_clean_signoff.rst), made by `make signoff` at
+commit 5b01ba4 from a clean checkout in an empty build folder, which repeated run 019 exactly.
+Its RTL was frozen at commit 4d524d1 (doc/plan.rst, RTL freeze).
 
 Release 1.2 adds one register, `ERR_GAP` at 0x002C, which counts input lines with a gap in
 them (doc/interface.rst, Registers). It is made as an ECO on release 1.1's routed database: the
 RTL, constraints and flow of release 1.1 stay as they are, the RTL, model and bench change is
-one patch (eco/err_gap.patch), and `flow/eco_gap.tcl` changes the routed layout
-(doc/plan.rst, ECO of release 1.2). Its third ECO run, run 025 at commit edb7540, gave
+one patch (eco/err_gap.patch at commit 740dd00), and `flow/eco_gap.tcl` changes the routed
+layout (doc/plan.rst, ECO of release 1.2). Its third ECO run, run 025 at commit edb7540, gave
 `SIGNOFF PASS` for `signoff/mitosis_evp_gap.toml` (30 checks passed) with every own check passing
 on the ECO's layout (runs/025_eco_third.rst); runs 021 and 023 failed and are recorded. Release
 1.2 is tagged `v1.2`. One `make signoff` at that tag, from a clean checkout in an empty build
@@ -58,6 +60,7 @@ at SRAM data inputs and 194 ps of clock slew at typical.
 | slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none | none |
 | static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.12 mV (0.59%); 111.2 mW | VDD 4.61 mV (0.38%) at peak, 5.76 mV (0.48%) at 1.25 x; VSS 5.71 mV (0.48%), 7.14 mV (0.59%); 111.5 mW |
 | strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 |
+| peak-workload power on the stream window (typical) | at most 85% of release 1.3's baseline (goal) | not measured | 159.3 mW (run 028's measurement of run 027's layout) | 159.6 mW (the same); VSS drop 7.83 mV (0.65%), current density 46.8% at 1.25 x |
 | memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) | pass (24 of 24) |
 | placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros | 105,354 cells and 13 macros (248 added by the ECO) |
 | utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | 56.7%, 5.994 mm2 | 56.8%, 5.994 mm2 |
@@ -129,6 +132,25 @@ Each item names the run that gave its figure.
   default mutant checks passed again on run 026's layouts of both releases (run 027): the same
   figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
   above.
+- **Release 1.3 baseline.** Run 028's first start stopped in the detailed-route ECO with
+  signal 11 in the router's pin access (`drt::FlexPA::genInstRowPattern`), after the ECO placed
+  241 cells; the route stage was started again. Before the ECO the extracted design missed
+  setup by 0.924 ns and hold by 0.168 ns, and after the ECO's setup rounds one endpoint was left
+  at -0.356 ns (the coefficient macro's BIST fail flag). The baseline is not closed, and its
+  streaming power, breakdown, IR drop and current density are not measured on its own layout.
+- **Sized tree.** The tree of release 1.3 spreads 0.77 ns at the slow corner after the tree on
+  the baseline's placement, against 0.60 ns for the baseline's own tree and the specification's
+  0.5 ns. Runs 029 and 030 of the lever stopped at global route (a 0.91 ns setup miss with more
+  branch buffers downsized, then GRT-0116 in the slow session's hold repair); run 031 has the
+  flow's fix and was in detailed routing when these notes were written.
+- **Mutants that the bench does not catch.** Written against the gated RTL, the default draw
+  picked three mutants that survived. Built by hand on copies of the present RTL and run through
+  the bench in Verilator (not through sign-off's mutants check), all three pass every run there
+  too: the port-B BIST pass of the two-port macros never run (`evp_mbist.sv`, `bist_port` stuck
+  at 0), the fail bit of `u_label_mem` never set, and `A_BIST_REN` of `u_line_buf` held high.
+  The bench injects BIST failures into four macros only and cannot tell a port-B pass from a
+  port-A pass, so the first two need bench runs; the third only adds reads that are not
+  compared. The bench is locked for this release, so gating waits for those runs.
 - **Clock-tree skew.** The specification's target of 0.5 ns after the tree (placement
   estimate, slow corner) is missed at 0.726 ns rising and 0.792 ns falling (run 020), from
   ungated leaf clusters and gated branches with no tree net within reach. It stands in
@@ -153,6 +175,28 @@ Each item names the run that gave its figure.
   violation. Each routing iteration of that session walks the whole die (about 2 to 6
   minutes).
 
+## Release 1.3
+
+Release 1.3 recovers peak power on the same outline, pins, landings, macro placement and grid,
+with release 1.2's function built from the RTL (doc/plan.rst, Power; doc/design_review.rst,
+review of the power recovery). It is **not signed off**, and no layout of it has reached the
+sign-off command yet. Where it stands:
+
+| step | commit | state | record |
+|---|---|---|---|
+| `ERR_GAP` folded into the RTL, model, bench and case generator; cases equal the locked ones | e63f614 | bench 16 of 16, mutants 27 of 30 (20 of 20), coverage passes | runs/028_baseline.rst |
+| power window set to the stream of the peak workload | e63f614 | releases 1.1 and 1.2 read 159.3 and 159.6 mW there | runs/028_baseline.rst |
+| baseline: the folded RTL with the release 1.2 flow (run 028) | e63f614 | routed with no marker; the detailed-route ECO stopped with signal 11 in the router; started again | runs/028_baseline.rst |
+| breakdown (`make power-breakdown`), on release 1.2's stream until the baseline is signed off | b078e7a | clock 56.0 mW, 54.3 of it in 4,603 sg13g2_buf_16 | runs/028_breakdown.rst |
+| lever 1: clock buffers sized to their load, no dummy loads | c1dfd61 | stage estimate 127.6 mW against 159.3 mW for the baseline's tree | runs/029_tree_trials.rst |
+| lever 1, full run from the baseline's placement (run 031) | ba2c191 | in detailed routing | runs/029_tree_trials.rst |
+| gating of the run-sum accumulators and the BIST registers | none | written and simulated, not applied: the default mutant draw falls to 24 of 30 | doc/plan.rst, Power |
+
+The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
+stream, which stands for the baseline until the baseline's own sign-off run measures it. The
+power, IR-drop and current-density figures of releases 1.0, 1.1 and 1.2 in the table above,
+except the stream row, average the whole peak_workload run.
+
 ## Release 1.2
 
 Release 1.2 adds `ERR_GAP` (0x002C, read-clear): the number of input lines in which `pix_tvalid`
@@ -163,7 +207,8 @@ as a 4-bit command, in which the `ERR_GAP` clear is 14, so that it no longer dec
 `LINE_COUNT` load (doc/plan.rst, Registers and counters; doc/design_review.rst, E1 to E4).
 
 It is an ECO on release 1.1's routed database, and release 1.1's RTL, constraints and flow are
-not edited, so `make` still rebuilds release 1.1 (run 021 rebuilt it at commit 4afed07 with
+not edited (the files below are those of commit 740dd00; release 1.3 folded the change into the
+RTL), so `make` still rebuilds release 1.1 (run 021 rebuilt it at commit 4afed07 with
 `SIGNOFF PASS` and the same figures, and matched its manifest, runs/020_manifest.txt, in 40 of
 41 entries and in the ECO's start, the database and the date-blanked GDS). The pieces:
 
@@ -273,6 +318,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020)
+    make power-breakdown SIGNOFF_OUT=build/signoff/mitosis_evp
+                     # sign-off's power run by group, unit, clock cell and tree level,
+                     # with gate and register load shares (make power-breakdown-bad must fail)
     make manifest manifest-compare
                      # SHA-256 of every stage's database, and of the GDS and SPEF with their
                      # dates blanked, to compare a rebuild stage by stage
