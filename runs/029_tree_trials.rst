@@ -100,3 +100,54 @@ repair and the detailed-route ECO are judged again in run 030.
 
 Not run: a global route of trials va to ve; the trials' figures are the
 tree step's and the estimate's only.
+
+Runs 030 and 031: the decisive run of the sized tree
+----------------------------------------------------
+
+Run 030 is ``make signoff`` at commit c1dfd61 from run 028's placement. Its
+tree repeated trial ve, and the first repair session after it took 1,254 hold
+buffers (baseline 975) and left setup at -0.759 ns on 15 endpoints, most of
+them ``u_record_out.rec_tdata`` (baseline -0.051 ns). It stopped in the slow
+global-route session, after the hold repair::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 8%
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first route of that session had ended with no overflow after its extra
+iterations; the gate branches of slices 1, 2 and 6 had crowded a few edges
+of the slice channels (capacity 6 to 10, usage up to 12). The incremental
+route after the repair has no ``-allow_congestion``, so the session stopped
+before any map of that route was written. The incremental routes now allow
+overflow, as the first route does, and the flow's overflow check ahead of
+detailed routing decides (commit ba2c191).
+
+Run 031 is run 030 again from its tree database at that commit. The slow
+session's repair ended at -0.085 ns on 4 endpoints with 600 hold buffers
+(baseline -0.209 ns and 363), global routing ended with no overflow, and
+detailed routing reached no marker in 7 iterations. Before the ECO the
+extracted design missed setup by 1.586 ns (TNS -74.25 ns) and hold by 0.216 ns
+(TNS -5.12 ns), against -0.924 and -0.168 ns for the baseline. The ECO
+trimmed 45 delay cells and its setup rounds reached -0.496 ns, and then it
+stopped exactly where run 028's first start did::
+
+    ECO pass 0: 218 new cells, 28 resized or moved cells
+    Signal 11 received
+     3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool) in /usr/local/bin/openroad.bin
+     8# drt::FlexPA::genInstRowPattern(...) in /usr/local/bin/openroad.bin
+    11# drt::FlexPA::updateDirtyInsts() in /usr/local/bin/openroad.bin
+    14# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+
+The crash is in the pin access that the ECO's incremental global route runs
+for its new cells, in a parallel section. The same script passed in run 027 on
+release 1.1's netlist, so the cause lies in what the ECO places on the folded
+design; it was not found in this session.
+
+The stage estimate on the two detailed-routed databases before their ECOs
+(placement estimate, release 1.2's stream activity)::
+
+    run 028, baseline tree   clock 56.39 mW   total 160.3 mW
+    run 031, sized tree      clock 25.62 mW   total 128.7 mW   (80.3%)
+
+So the routed design, with its hold buffers, keeps the saving of the tree
+stage. The placement of run 031's routed database is runs/031_detailed_route.png. Not run for either: the ECO to its end, the final stage, sign-off and
+the own checks.

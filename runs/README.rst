@@ -37,6 +37,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 028   028_baseline           routed, ECO    -0.924   -17.77   -0.168    0        0     51.9% placed
 029   029_tree_trials        global route   -0.911   -0.9     +0.050    0        none  run 028's placement
 030   029_tree_trials        global route   none     none     none      stopped  none  run 028's placement
+031   029_tree_trials        routed, ECO    -1.586   -74.25   -0.216    0        0     run 028's placement
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -90,4 +91,6 @@ Run 028 is the release 1.3 baseline, ``make signoff`` at commit e63f614 in a cle
 empty build folder; its row is the extraction before the detailed-route ECO, where the first start
 stopped with signal 11 in the router (runs/028_baseline.rst). Runs 029 and 030 start from run 028's
 placement with the sized tree; 029's row is the slow global-route session's own repair line, and
-030 stopped in that session with GRT-0116 (runs/029_tree_trials.rst).
+030 stopped in that session with GRT-0116; run 031 is run 030 from its tree with overflow allowed at
+the incremental routes, and its row is the extraction before the ECO, where it stopped with signal 11
+as run 028 did (runs/029_tree_trials.rst).

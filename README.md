@@ -141,8 +141,13 @@ Each item names the run that gave its figure.
 - **Sized tree.** The tree of release 1.3 spreads 0.77 ns at the slow corner after the tree on
   the baseline's placement, against 0.60 ns for the baseline's own tree and the specification's
   0.5 ns. Runs 029 and 030 of the lever stopped at global route (a 0.91 ns setup miss with more
-  branch buffers downsized, then GRT-0116 in the slow session's hold repair); run 031 has the
-  flow's fix and was in detailed routing when these notes were written.
+  branch buffers downsized, then GRT-0116 in the slow session's hold repair). Run 031 has the
+  flow's fix, routed with no marker, and stopped in the detailed-route ECO with the same signal 11
+  as run 028, with setup at -0.496 ns after the ECO's setup rounds.
+- **Router crash in the ECO.** Both runs of the folded design (028 and 031) stop with signal 11
+  in `drt::FlexPA::updateDirtyInsts`, called by the ECO's `global_route -end_incremental` for
+  its new cells in flow/detailed.tcl. Release 1.1 passed the same script (run 027). Until it is
+  found, no layout of release 1.3 reaches sign-off, and this is the first item of the next run.
 - **Mutants that the bench does not catch.** Written against the gated RTL, the default draw
   picked three mutants that survived. Built by hand on copies of the present RTL and run through
   the bench in Verilator (not through sign-off's mutants check), all three pass every run there
@@ -189,7 +194,7 @@ sign-off command yet. Where it stands:
 | baseline: the folded RTL with the release 1.2 flow (run 028) | e63f614 | routed with no marker; the detailed-route ECO stopped with signal 11 in the router; started again | runs/028_baseline.rst |
 | breakdown (`make power-breakdown`), on release 1.2's stream until the baseline is signed off | b078e7a | clock 56.0 mW, 54.3 of it in 4,603 sg13g2_buf_16 | runs/028_breakdown.rst |
 | lever 1: clock buffers sized to their load, no dummy loads | c1dfd61 | stage estimate 127.6 mW against 159.3 mW for the baseline's tree | runs/029_tree_trials.rst |
-| lever 1, full run from the baseline's placement (run 031) | ba2c191 | in detailed routing | runs/029_tree_trials.rst |
+| lever 1, full run from the baseline's placement (runs 030, 031) | ba2c191 | routed with no marker; 128.7 mW estimated before the ECO against 160.3 mW for the baseline; the ECO stopped with signal 11 in the router as in run 028 | runs/029_tree_trials.rst |
 | gating of the run-sum accumulators and the BIST registers | none | written and simulated, not applied: the default mutant draw falls to 24 of 30 | doc/plan.rst, Power |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
