@@ -99,8 +99,16 @@ after placing the first pass's cells::
 
 The crash is in the router's pin access for instance rows, which the
 incremental global route calls for the ECO's new cells. The route stage was
-started again from the same ``5_1_grt.odb`` at 02:56 to see whether it
-repeats. Detailed routing of the baseline took 13 optimization iterations in
+started again from the same ``5_1_grt.odb``, and it repeated the first start
+line for line: no marker after detailed routing, the same setup rounds
+(-0.356, -0.367 and -0.356 ns), the same 241 new cells and the same signal 11.
+The crash is therefore not a race of one run.
+
+A probe on run 031's detailed-routed database (runs/029_tree_trials.rst) in a
+session of its own, with pin access and a global route from scratch, 300
+buffers resized and 200 new ones placed, ended its incremental route without
+a crash. The fault needs the state of the session that routed the design, or
+the ECO's own cells, and was not found. Detailed routing of the baseline took 13 optimization iterations in
 its three passes before the ECO (the first route and two antenna rounds)
 against 28 in run 027's release 1.1, whose extra iterations were over
 ``u_pix_delay``.

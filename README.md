@@ -134,7 +134,7 @@ Each item names the run that gave its figure.
   above.
 - **Release 1.3 baseline.** Run 028's first start stopped in the detailed-route ECO with
   signal 11 in the router's pin access (`drt::FlexPA::genInstRowPattern`), after the ECO placed
-  241 cells; the route stage was started again. Before the ECO the extracted design missed
+  241 cells, and a second start repeated it exactly. Before the ECO the extracted design missed
   setup by 0.924 ns and hold by 0.168 ns, and after the ECO's setup rounds one endpoint was left
   at -0.356 ns (the coefficient macro's BIST fail flag). The baseline is not closed, and its
   streaming power, breakdown, IR drop and current density are not measured on its own layout.
@@ -191,7 +191,7 @@ sign-off command yet. Where it stands:
 |---|---|---|---|
 | `ERR_GAP` folded into the RTL, model, bench and case generator; cases equal the locked ones | e63f614 | bench 16 of 16, mutants 27 of 30 (20 of 20), coverage passes | runs/028_baseline.rst |
 | power window set to the stream of the peak workload | e63f614 | releases 1.1 and 1.2 read 159.3 and 159.6 mW there | runs/028_baseline.rst |
-| baseline: the folded RTL with the release 1.2 flow (run 028) | e63f614 | routed with no marker; the detailed-route ECO stopped with signal 11 in the router; started again | runs/028_baseline.rst |
+| baseline: the folded RTL with the release 1.2 flow (run 028) | e63f614 | routed with no marker; the detailed-route ECO stopped with signal 11 in the router, twice at the same point | runs/028_baseline.rst |
 | breakdown (`make power-breakdown`), on release 1.2's stream until the baseline is signed off | b078e7a | clock 56.0 mW, 54.3 of it in 4,603 sg13g2_buf_16 | runs/028_breakdown.rst |
 | lever 1: clock buffers sized to their load, no dummy loads | c1dfd61 | stage estimate 127.6 mW against 159.3 mW for the baseline's tree | runs/029_tree_trials.rst |
 | lever 1, full run from the baseline's placement (runs 030, 031) | ba2c191 | routed with no marker; 128.7 mW estimated before the ECO against 160.3 mW for the baseline; the ECO stopped with signal 11 in the router as in run 028 | runs/029_tree_trials.rst |
