@@ -74,7 +74,7 @@ module evp_labeler
     STATE_ABSORBED = 3'b011,   // absorbed in the current or the previous line
     STATE_REWRITE  = 3'b010,   // waiting for its equivalence word to be set back to itself
     STATE_PENDING  = 3'b100,   // closed, in the batch being handed out
-    STATE_WAITING  = 3'b101,   // closed behind the pending batch
+    STATE_WAITING  = 3'b101,   // closed in an earlier line, behind the pending batch
     STATE_CLOSING  = 3'b111    // handed out, record not yet sent
   } label_state_t;
 
@@ -828,7 +828,7 @@ module evp_labeler
   logic                waiting_seen;      // a label was waiting in the previous cycle
   logic                promote;
   logic                promoted;
-  logic                close_direct;
+  logic                line_end_seen;     // line_end in the previous cycle
   logic                close_taken;
   logic                rewrite_valid;
   logic [LABEL_W-1:0]  rewrite_label;
@@ -877,29 +877,33 @@ module evp_labeler
 
   assign any_pending = |pending_groups;
 
-  // Closings wait until the pending batch is handed out, so that records leave in line order.
-  // The flags are a cycle old, so no promotion follows one in the next cycle.
-  assign promote      = ~pending_seen & ~promoted;
-  assign close_direct = ~pending_seen & ~waiting_seen & ~promoted;
+  // The closings of a line go ahead of every closing still pending from earlier lines, which
+  // waits behind them, so a lone closing meets its latency however far the record link is behind.
+  // Waiting labels are promoted once nothing is pending. The flags are a cycle old, so no promotion
+  // follows one or a line end in the next cycle.
+  assign promote = ~pending_seen & ~promoted & ~line_end & ~line_end_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_seen <= 1'b0;
-      waiting_seen <= 1'b0;
-      promoted     <= 1'b0;
+      pending_seen  <= 1'b0;
+      waiting_seen  <= 1'b0;
+      promoted      <= 1'b0;
+      line_end_seen <= 1'b0;
     end else begin
-      pending_seen <= any_pending;
-      waiting_seen <= |is_waiting;
-      promoted     <= promote & (|is_waiting);
+      pending_seen  <= any_pending;
+      waiting_seen  <= |is_waiting;
+      promoted      <= promote & (|is_waiting);
+      line_end_seen <= line_end;
     end
   end
 
   // The next state is formed bit by bit from the state codes. Each hit reaches only the states
-  // that take it (seen: free and live, absorb: live, close: pending, release: rewrite and
-  // closing), as the checks below hold, so the hits need no state terms.
+  // that take it (seen: free and live, absorb: live, close: pending and waiting, release: rewrite
+  // and closing), as the checks below hold, so the hits need no state terms. At a line end a
+  // pending label moves to waiting, and a live label that was not seen to pending.
   always_comb begin
     for (int l = 0; l < LABELS; l++) begin
-      state_exit[l] = (~label_state[l][2] & line_end & ~label_line[l] & (label_state[l][1] | close_direct))
+      state_exit[l] = (~label_state[l][2] & line_end & ~label_line[l])
                     | (label_state[l][2] & ~label_state[l][1] & promote);
     end
   end
@@ -918,7 +922,8 @@ module evp_labeler
         label_state[l][2] <= ~release_hit[l]
                            & (label_state[l][2] | (line_end & ~label_line[l] & label_state[l][0] & ~label_state[l][1]));
         label_state[l][1] <= ~release_hit[l] & (label_state[l][1] | absorb_hit[l] | close_hit[l]);
-        label_state[l][0] <= ~release_hit[l] & (seen_hit[l] | close_hit[l] | (label_state[l][0] & ~state_exit[l]));
+        label_state[l][0] <= ~release_hit[l] & (seen_hit[l] | close_hit[l] | (label_state[l][0] & ~state_exit[l])
+                                                | (line_end & label_state[l][2] & ~label_state[l][1]));
       end
     end
   end
@@ -1244,7 +1249,8 @@ module evp_labeler
       assert (!(merge_valid && label_state[merge_absorbed] != STATE_LIVE));
       assert (!(merge_valid && label_state[merge_survivor] != STATE_LIVE));
       assert (!(free_valid && label_state[free_label] != STATE_CLOSING));
-      assert (!(close_taken && label_state[close_label] != STATE_PENDING));
+      // an offer made before a line end can be taken after it moved to waiting
+      assert (!(close_taken && label_state[close_label] != STATE_PENDING && label_state[close_label] != STATE_WAITING));
       assert (!(rewrite_take && label_state[rewrite_label] != STATE_REWRITE));
       assert (!(seen_valid && label_state[seen_label] != STATE_FREE && label_state[seen_label] != STATE_LIVE));
       assert (!(line_end && (merge_valid || alloc_valid || seen_valid)));

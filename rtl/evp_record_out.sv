@@ -373,6 +373,7 @@ module evp_record_out
   logic [LABEL_W-1:0]    out_label;
   logic                  record_end;
   logic                  record_started;     // beat 0 left, beat 7 not yet taken
+  logic                  filler_sent;        // a filler beat was loaded into the open record
 
   assign record_end = out_accept & rec_tlast;
 
@@ -388,6 +389,7 @@ module evp_record_out
       record_started <= 1'b0;
       out_label <= '0;
       aborting <= 1'b0;
+      filler_sent <= 1'b0;
       free_valid <= 1'b0;
       free_label <= '0;
       rec_sent <= 1'b0;
@@ -419,9 +421,13 @@ module evp_record_out
         aborting <= 1'b1;
       end
 
+      // A record whose beats were all loaded before the stage stopped leaves whole and counts,
+      // even when the reset request came before its last beat was taken.
+      filler_sent <= (filler_sent & ~record_end) | (out_load & stopping);
+
       free_valid <= record_end & ~aborting & ~core_reset_req;
       free_label <= out_label;
-      rec_sent <= record_end & ~aborting & ~core_reset_req;
+      rec_sent <= record_end & ~filler_sent;
     end
   end
 
