@@ -49,20 +49,21 @@ EXPECTED = [
     (12, "5_1_slow.odb"),
     (13, "route.guide"),  # written by the fast global-route session before its database
     (14, "5_1_grt.odb"),
-    (15, "5_2_detailed.odb"),  # the detailed route before the ECO, same session
-    (16, "5_2_route.odb"),
-    (17, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
-    (18, "final.v"),
-    (19, "final_pg.v"),
-    (20, "final.def"),
-    (21, "final.sdc"),
-    (22, "final.spef"),
-    (23, "final.gds"),
-] + [(24, "views/" + name) for name in
+    (15, "5_2_detailed.odb"),
+    (16, "5_3_eco0.odb"),
+    (17, "5_4_eco.odb"),
+    (18, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
+    (19, "final.v"),
+    (20, "final_pg.v"),
+    (21, "final.def"),
+    (22, "final.sdc"),
+    (23, "final.spef"),
+    (24, "final.gds"),
+] + [(25, "views/" + name) for name in
      ["mitosis_evp.gds", "mitosis_evp.v", "mitosis_evp_pg.v", "mitosis_evp.lef"]
      + [f"mitosis_evp_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("spef", "lib")]
      + ["mitosis_evp_func.sdc", "mitosis_evp_shift.sdc"]
-] + [(25, "views/" + name) for name in
+] + [(26, "views/" + name) for name in
      ["ir_drop.png", "current_density.png"]
      + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
 ]

@@ -1,16 +1,6 @@
-# DETAILED ROUTE AND ECO, IN ONE SESSION
-# The detailed step of flow/route.tcl (detailed route, antenna rounds), written as its own
-# database, then an ECO on the routed layout against its own extraction, routed incrementally in
-# the same session.
-# The router routes incrementally only within the session that routed the design. A new session on
-# a routed database stops on wires that it cannot read back (DRT-1010, 81 nets at SRAM pins and
-# ports on run 012), and with those nets unrouted it routes every net afresh over the wires already
-# there (694,743 violations at 60% of the first pass on run 012, 1,257,151 on run 006); runs/009
-# and runs/013 record both trials.
-set eco_output $::env(OUTPUT)
-set ::env(OUTPUT) $::env(DETAILED_OUTPUT)
-source flow/route.tcl
-set ::env(OUTPUT) $eco_output
+set ::clock_tree_built 1
+source flow/setup.tcl
+set block [ord::get_db_block]
 
 proc eco_report {name} {
   set report $::env(BUILD)/reports/route_eco_$name.txt
