@@ -101,16 +101,19 @@ address  name          access fields
 0x0000   ID            RO     0x4556_5031
 0x0004   CTRL          RW     [0] STREAM_EN, [2:1] SEG_CHANNEL
 0x0008   STATUS        RO     [0] INIT_DONE, [1] IDLE (no line in the pipeline, queues and
-                              pending closings empty, no record open), [2] BIST_BUSY,
-                              [3] CORE_RESET (core in reset)
+                              pending closings empty, no record open, no table
+                              initialization running), [2] BIST_BUSY, [3] CORE_RESET
+                              (core in reset)
 0x000C   THRESHOLD     RW     [15:0] threshold of the 3x3 sum
-0x0010   LINE_COUNT    RW     [29:0] number of the next input line
+0x0010   LINE_COUNT    RW     [29:0] the core's line counter, cleared by a core reset and
+                              kept by a control reset. It counts up after column 255, so
+                              during line n it reads n
 0x0014   ERR_SHORT     RC     [15:0] short lines
 0x0018   ERR_LONG      RC     [15:0] long lines
 0x001C   ERR_BLANK     RC     [15:0] short blanking events
 0x0020   ERR_LOST      RC     [15:0] lost runs
 0x0024   ERR_DROP      RC     [15:0] dropped feature operations
-0x0028   REC_COUNT     RC     [15:0] records sent
+0x0028   REC_COUNT     RC     [15:0] records sent without a filler beat
 0x002C   ERR_GAP       RC     [15:0] input lines with a gap (release 1.2 on)
 0x0030   BIST_CTRL     RW     [0] START (write 1), [1] INJECT, [7:4] INJECT_SEL (0 to 12)
 0x0034   BIST_STATUS   RO     [0] DONE, [1] BUSY, [28:16] FAIL (bit per macro, index below)
@@ -119,9 +122,11 @@ address  name          access fields
 ======== ============= ====== ===============================================================
 
 RC: read as the count, cleared by a write of any value. Counters saturate at
-0xFFFF. Reset values are 0 apart from ID. The counters belong to the control
-reset, so a core reset alone keeps them. In release 1.1, 0x002C names no
-register and answers SLVERR.
+0xFFFF. A control reset returns every register to 0 apart from ID, LINE_COUNT
+and the status registers. The counters belong to the control reset, so a core
+reset alone keeps them. In release 1.1, 0x002C names no register and answers
+SLVERR. Bits that name no field read 0 and ignore writes, START reads 0, and
+bits 31:28 of a coefficient word are not stored.
 
 ``ERR_GAP`` counts a line once if ``pix_tvalid`` is low in any cycle while the
 line is being taken: from its first accepted beat until column 255 is taken or
@@ -151,7 +156,12 @@ Requests that meet
    * - Coefficient access that starts during a core reset
      - SLVERR, nothing written.
    * - Core reset during a coefficient read
-     - SLVERR.
+     - SLVERR when the reset comes before the core has acknowledged the read,
+       OKAY with the right word when the acknowledge came first. This holds
+       while ``ctl_clk_en`` keeps pulsing, which it must while either reset is
+       held (specification, Resets).
+   * - Control reset during a coefficient access
+     - The access is abandoned: nothing is written and no response is given.
    * - Core reset during a coefficient write
      - The write is done and answered OKAY, because the coefficient handshake
        runs on the control reset.
@@ -159,7 +169,13 @@ Requests that meet
        the core is in reset
      - SLVERR, nothing written.
    * - ``THRESHOLD`` or ``SEG_CHANNEL`` write mid-line
-     - Taken by the core at the next line start.
+     - Taken by the core at the next line start. A value taken at the start of
+       input line y sets the compare of segmented line y-1 and the channel of
+       line y's pixels. A write whose address and data are taken up to 2
+       core_clk cycles after the first beat of line y still applies to line y,
+       and one taken 4 or more cycles after it applies from line y+1. Between
+       the two it can apply to either line, so software that needs a known line
+       writes between lines.
    * - BIST start while ``STREAM_EN`` is 1, ``STATUS.IDLE`` is 0 or the core
        is in reset
      - SLVERR, BIST does not start.
@@ -188,4 +204,6 @@ Requests that meet
        ``ERR_DROP`` counts it. Only lines with gaps inside them, which are
        outside the protocol, fill the queue.
    * - No free label at a new run
-     - The run is lost and ``ERR_LOST`` counts it.
+     - The run is lost and ``ERR_LOST`` counts it. When a later column of the
+       run touches an object of the line above, the run's pixels join that
+       object, whose record then carries the lost flag.

@@ -67,7 +67,7 @@ The smoothed value of line y-1 is formed while line y arrives::
 
 Columns -1 and 256 read as zero. The mask is ``S >= THRESHOLD`` (16 bits, S is
 at most 65,520). The first input line after the stream is enabled (after reset,
-after BIST, or after ``STREAM_EN`` was 0 at a line start) produces no segmented
+after BIST, or after ``STREAM_EN`` was 0 in any cycle between lines) produces no segmented
 line, and the line before it reads as zero, so the first segmented line is that
 first input line. Segmented line y-1 carries the line number of input line
 y-1. A core reset clears the line counter, the pipeline and every open object,
@@ -143,7 +143,7 @@ beat fields (bit ranges)
 Unused bits are 0. Flags:
 
 * lost: a run of the object had no label (label pool empty), or touched such a
-  run. The record holds only part of the object.
+  run. The record may lack part of the object.
 * overflow: the object had more than 16,383 pixels or more than 256 lines.
 * dropped: a feature operation of the object was dropped because the stream
   broke the legal-stream bound (`Feature port`_).
@@ -306,9 +306,12 @@ are at least three cycles apart.
 
 If none of Q(s-1), Q(s), Q(s+1) is valid, RL takes a new label from the pool at
 column s; a later touching label is then absorbed into the new label. If the
-pool is empty, the run is lost: RL is invalid, its words get the lost bit, and
-any run that touches a lost word carries the lost flag into its own entry (or
-is lost itself).
+pool is empty, the run is lost: ``ERR_LOST`` counts it and its words get the
+lost bit. If a later column x of the run finds a valid Q(x+1), RL takes that
+label, the run's sums join that entry, and the entry carries the lost flag,
+because the next line cannot connect through the lost words. Any run that
+touches a lost word carries the lost flag into its own entry (or is lost
+itself).
 
 Each column of the run writes {lost, valid, RL} to ``u_label_mem``; columns
 outside runs write 0.
@@ -637,10 +640,15 @@ The rules at the ports:
 
 * No port accepts a transfer while the logic behind it is in reset. During a
   core reset ``pix_tready`` is low, and a coefficient access that starts then
-  ends with SLVERR. A coefficient read that a core reset overlaps also ends
-  with SLVERR. A coefficient write already under way is completed and answered
-  OKAY, because the coefficient handshake runs on the control reset. During a
-  control reset every AXI4-Lite ready is low.
+  ends with SLVERR. A coefficient read ends with SLVERR when a core reset comes
+  before the core has acknowledged it, and OKAY with the right word when the
+  acknowledge came first. A coefficient write already under way is completed
+  and answered OKAY, because the coefficient handshake runs on the control
+  reset. During a control reset every AXI4-Lite ready is low.
+* ``ctl_clk_en`` must keep pulsing while either reset is held. The control
+  reset reaches its logic only on ctl_clk edges, and a coefficient read that
+  waits through a core reset inside a pause of ``ctl_clk_en`` ends OKAY with 0
+  in place of SLVERR.
 * A core reset during a record does not leave a short packet. The record
   output stage finishes the open record with filler beats, each all ones,
   ``rec_tlast`` on the eighth beat, and is reset only after that.
@@ -651,14 +659,16 @@ The rules at the ports:
   and the record synchronizer, so ``rec_tvalid`` and ``rec_tlast`` are known
   and low from the seventh core_clk edge. At power-up ``core_rst_n`` must
   therefore last 8 core_clk cycles, as long as the shortest ``ctl_rst_n``.
-* A control reset alone stops the stream at the next line boundary (the
-  enable is sampled at line starts) and leaves the core running to that
-  point. Core shadow copies of the threshold and channel select change only at
-  line starts.
+* A control reset alone stops the stream at the next line boundary and leaves
+  the core running to that point. The enable is sampled in every cycle between
+  lines, so a 0 there, however short, ends the burst, and the next line starts
+  a new one. Core shadow copies of the threshold and channel select change
+  only at line starts.
 * The first transfer after a reset ends is accepted in the first cycle in which
   the ready is high. ``pix_tready`` rises after initialization and
-  ``CTRL.STREAM_EN``, the AXI4-Lite readies in the first ctl_clk cycle after
-  the synchronized release.
+  ``CTRL.STREAM_EN``. With ``ctl_rst_n`` first high at ctl_clk edge R+1, the
+  AXI4-Lite readies are high from edge R+3, and a request that waited through
+  the reset is taken at edge R+4.
 
 Memory BIST
 -----------
@@ -675,7 +685,9 @@ drained (``STATUS.IDLE``), else the write ends with SLVERR. The collars hold
 MEN and BIST_MEN low for one cycle around every change of BIST_EN, as the macro
 datasheet requires. After BIST the labeler tables are initialized again before
 ``pix_tready`` can rise. BIST overwrites the coefficients, so software loads
-them again afterwards.
+them again afterwards. Objects still open at a BIST start are discarded and
+never reported. A core reset stops BIST, and ``BIST_STATUS`` then reads 0. A
+control reset alone does not stop it.
 
 Registers and counters
 ----------------------

@@ -204,7 +204,7 @@ except the stream row, average the whole peak_workload run.
 
 ## Release 1.2
 
-Release 1.2 adds `ERR_GAP` (0x002C, read-clear): the number of input lines in which `pix_tvalid`
+Release 1.2 adds `ERR_GAP` (0x002C, cleared by a write): the number of input lines in which `pix_tvalid`
 was low in a cycle while the line was being taken, from its first beat until column 255 or an
 early `pix_tlast`, counted once a line and saturating at 0xFFFF (doc/interface.rst, Registers). A
 clear and a count in the same cycle leave 0, as for every counter. The clears now reach the core
