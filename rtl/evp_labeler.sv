@@ -74,7 +74,8 @@ module evp_labeler
     STATE_ABSORBED = 3'b011,   // absorbed in the current or the previous line
     STATE_REWRITE  = 3'b010,   // waiting for its equivalence word to be set back to itself
     STATE_PENDING  = 3'b100,   // closed, in the batch being handed out
-    STATE_WAITING  = 3'b101,   // closed in an earlier line, behind the pending batch
+    STATE_WAITING  = 3'b101,   // closed behind the pending batch
+    STATE_SET_ASIDE = 3'b110,  // pending batch set aside for a lone closing, resumes first
     STATE_CLOSING  = 3'b111    // handed out, record not yet sent
   } label_state_t;
 
@@ -108,6 +109,22 @@ module evp_labeler
     end
     quarter    = lowest_of_four(quarter_any);
     lowest_bit = {quarter, lowest_of_four(bits[4*quarter +: 4])};
+  endfunction
+
+  // Exactly one bit set, from a tree of (any, several) pairs
+  function automatic logic exactly_one(input logic [LABELS-1:0] bits);
+    logic [LABELS-1:0] any;
+    logic [LABELS-1:0] several;
+    int width;
+    any = bits;
+    several = '0;
+    for (width = LABELS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        several[i] = several[2*i] | several[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    exactly_one = any[0] & ~several[0];
   endfunction
 
   // one-hot of a label, built from two decoded halves
@@ -817,17 +834,22 @@ module evp_labeler
   // absorbs it, so it goes to rewrite at the end of the following line.
   logic [2:0]          label_state [LABELS];
   logic [LABELS-1:0]   label_line;
-  logic [LABELS-1:0]   state_exit;       // live, absorbed or waiting label leaves its state
+  logic [2:0]          state_next [LABELS];
+  logic [LABELS-1:0]   is_live_closing;  // live and not seen in the current line
   logic [LABELS-1:0]   is_free;
   logic [LABELS-1:0]   is_pending;
   logic [LABELS-1:0]   is_rewrite;
   logic [LABELS-1:0]   is_waiting;
+  logic [LABELS-1:0]   is_set_aside;
   logic [GROUPS-1:0]   pending_groups;
   logic                any_pending;
   logic                pending_seen;      // a label was pending in the previous cycle
   logic                waiting_seen;      // a label was waiting in the previous cycle
+  logic                set_aside_seen;    // a label was set aside in the previous cycle
   logic                promote;
   logic                promoted;
+  logic                close_direct;
+  logic                close_lone;        // exactly one label closes at this line end
   logic                line_end_seen;     // line_end in the previous cycle
   logic                close_taken;
   logic                rewrite_valid;
@@ -865,6 +887,8 @@ module evp_labeler
       is_pending[l] = label_state[l] == STATE_PENDING;
       is_rewrite[l] = label_state[l] == STATE_REWRITE;
       is_waiting[l] = label_state[l] == STATE_WAITING;
+      is_set_aside[l] = label_state[l] == STATE_SET_ASIDE;
+      is_live_closing[l] = (label_state[l] == STATE_LIVE) & ~label_line[l];
     end
   end
 
@@ -877,34 +901,64 @@ module evp_labeler
 
   assign any_pending = |pending_groups;
 
-  // The closings of a line go ahead of every closing still pending from earlier lines, which
-  // waits behind them, so a lone closing meets its latency however far the record link is behind.
-  // Waiting labels are promoted once nothing is pending. The flags are a cycle old, so no promotion
-  // follows one or a line end in the next cycle.
-  assign promote = ~pending_seen & ~promoted & ~line_end & ~line_end_seen;
+  // Closings leave in line order: those of a line wait while an earlier batch is pending. A lone
+  // closing goes first, so that its record meets the latency target behind any backlog, and the
+  // pending batch is set aside and resumes right after it, ahead of the waiting closings, so no
+  // closing waits for more than one lone closing per line. The flags are a cycle old, so no
+  // promotion follows one or a line end in the next cycle.
+  assign close_lone   = line_end & exactly_one(is_live_closing);
+  assign promote      = ~pending_seen & ~promoted & ~line_end & ~line_end_seen;
+  assign close_direct = ~pending_seen & ~waiting_seen & ~set_aside_seen & ~promoted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_seen  <= 1'b0;
-      waiting_seen  <= 1'b0;
-      promoted      <= 1'b0;
-      line_end_seen <= 1'b0;
+      pending_seen   <= 1'b0;
+      waiting_seen   <= 1'b0;
+      set_aside_seen <= 1'b0;
+      promoted       <= 1'b0;
+      line_end_seen  <= 1'b0;
     end else begin
-      pending_seen  <= any_pending;
-      waiting_seen  <= |is_waiting;
-      promoted      <= promote & (|is_waiting);
-      line_end_seen <= line_end;
+      pending_seen   <= any_pending;
+      waiting_seen   <= |is_waiting;
+      set_aside_seen <= |is_set_aside;
+      promoted       <= promote & ((|is_waiting) | (|is_set_aside));
+      line_end_seen  <= line_end;
     end
   end
 
-  // The next state is formed bit by bit from the state codes. Each hit reaches only the states
-  // that take it (seen: free and live, absorb: live, close: pending and waiting, release: rewrite
-  // and closing), as the checks below hold, so the hits need no state terms. At a line end a
-  // pending label moves to waiting, and a live label that was not seen to pending.
+  // Each hit reaches only the states that take it (seen: free and live, absorb: live, close:
+  // pending and set aside, release: rewrite and closing), as the checks below hold. A live label
+  // that was not seen in the line closes at its end, and an absorbed one goes to rewrite.
   always_comb begin
     for (int l = 0; l < LABELS; l++) begin
-      state_exit[l] = (~label_state[l][2] & line_end & ~label_line[l])
-                    | (label_state[l][2] & ~label_state[l][1] & promote);
+      state_next[l] = label_state[l];
+      case (label_state[l])
+        STATE_FREE: begin
+          if (seen_hit[l]) state_next[l] = STATE_LIVE;
+        end
+        STATE_LIVE: begin
+          if (absorb_hit[l]) state_next[l] = STATE_ABSORBED;
+          else if (line_end && !label_line[l] && (close_lone || close_direct)) state_next[l] = STATE_PENDING;
+          else if (line_end && !label_line[l]) state_next[l] = STATE_WAITING;
+        end
+        STATE_ABSORBED: begin
+          if (line_end && !label_line[l]) state_next[l] = STATE_REWRITE;
+        end
+        STATE_PENDING: begin
+          if (close_hit[l]) state_next[l] = STATE_CLOSING;
+          else if (close_lone) state_next[l] = STATE_SET_ASIDE;
+        end
+        STATE_WAITING: begin
+          if (promote && !set_aside_seen) state_next[l] = STATE_PENDING;
+        end
+        STATE_SET_ASIDE: begin
+          if (close_hit[l]) state_next[l] = STATE_CLOSING;
+          else if (promote) state_next[l] = STATE_PENDING;
+        end
+        default: begin
+          if (release_hit[l]) state_next[l] = STATE_FREE;
+        end
+      endcase
     end
   end
 
@@ -919,11 +973,7 @@ module evp_labeler
       end
     end else begin
       for (int l = 0; l < LABELS; l++) begin
-        label_state[l][2] <= ~release_hit[l]
-                           & (label_state[l][2] | (line_end & ~label_line[l] & label_state[l][0] & ~label_state[l][1]));
-        label_state[l][1] <= ~release_hit[l] & (label_state[l][1] | absorb_hit[l] | close_hit[l]);
-        label_state[l][0] <= ~release_hit[l] & (seen_hit[l] | close_hit[l] | (label_state[l][0] & ~state_exit[l])
-                                                | (line_end & label_state[l][2] & ~label_state[l][1]));
+        label_state[l] <= state_next[l];
       end
     end
   end
@@ -1214,7 +1264,7 @@ module evp_labeler
       end else if (line_end) begin
         line_active <= 1'b0;
       end
-      busy <= line_active | any_pending | waiting_seen | table_used | init_active;
+      busy <= line_active | any_pending | waiting_seen | set_aside_seen | table_used | init_active;
     end
   end
 
@@ -1249,8 +1299,8 @@ module evp_labeler
       assert (!(merge_valid && label_state[merge_absorbed] != STATE_LIVE));
       assert (!(merge_valid && label_state[merge_survivor] != STATE_LIVE));
       assert (!(free_valid && label_state[free_label] != STATE_CLOSING));
-      // an offer made before a line end can be taken after it moved to waiting
-      assert (!(close_taken && label_state[close_label] != STATE_PENDING && label_state[close_label] != STATE_WAITING));
+      // an offer made before a lone closing's line end can be taken after it was set aside
+      assert (!(close_taken && label_state[close_label] != STATE_PENDING && label_state[close_label] != STATE_SET_ASIDE));
       assert (!(rewrite_take && label_state[rewrite_label] != STATE_REWRITE));
       assert (!(seen_valid && label_state[seen_label] != STATE_FREE && label_state[seen_label] != STATE_LIVE));
       assert (!(line_end && (merge_valid || alloc_valid || seen_valid)));
