@@ -341,3 +341,59 @@ about 0.08 pJ a cycle and an sg13g2_buf_4 half of it, with inputs of 8.57 and
 IR drop and current density have room at 1.25 times a higher streaming power;
 fanout 8 holds on clock nets; the test enable on ``scan_en`` in
 ``evp_clock_gate``.
+
+Review of the closing order
+---------------------------
+
+A lone closing used to wait in the waiting state until every earlier batch had
+been handed over, so behind 85 closings of one line it left after 177 cycles.
+The first mend let every line's closings go ahead of all earlier ones. That
+change was reviewed against the requirements, the specification and the RTL of
+the labeler, feature store and record stage, with Verilator runs of the bench
+and of streams built by the case generator. The rule of the table's fix is the
+one in the RTL now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Waiting closings starve while the link stays saturated. With 34
+       closings a line (``peak_canvas(45)`` of the case generator) and one
+       40-cycle stall of ``rec_tready``, each line end put 34 new closings
+       ahead, and three records of line 10 left 9,322 cycles late, after the
+       stream ended. The old rule gave at most 346 cycles.
+     - serious
+     - Only a lone closing goes ahead. The batch it interrupts is set aside
+       and resumes right after it, ahead of the waiting closings, so a
+       closing is overtaken by at most one lone closing per line.
+     - record-age check of the bench on that stream
+   * - C2
+     - The order paragraph said that only a closing offered at the line end
+       can leave before the new one. The close picker reads state a cycle
+       old, so a label can also be offered in the cycle after the line end.
+     - minor
+     - The paragraph and the labeler's assertion allow a label taken after
+       it was set aside.
+     - labeler assertion in every bench run
+   * - C3
+     - The latency budget kept a 48-cycle wait at the feature port that a
+       closing read never has, and no term for records already past the
+       hand-over (42 cycles with no backlog, up to 62 behind one).
+     - minor
+     - Budget redrawn: three records ahead at 8 cycles, 2 cycles at the
+       port, 70 in all.
+     - latency run
+
+Found sound: every transition of the label state, also when a label is taken
+in the line-end cycle; a promotion next to a line end; the label pool, whose
+held labels equal the link backlog under both rules; ``REC_COUNT``, which
+counts a record whose beats were all loaded before the reset request and none
+with a filler beat, and is sampled before the record stage is reset. Not
+checked in the review: a backlog together with a feature-port burst at the
+legal bound in the lone closing's own line, and the gate-level netlist.

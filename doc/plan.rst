@@ -149,10 +149,12 @@ Unused bits are 0. Flags:
   broke the legal-stream bound (`Feature port`_).
 
 The order of records that close in the same segmented line is free. Records of
-objects that close in different lines leave in line order while the record link
-keeps up, that is while the closings of each line have left the pending-close
-vector before the next line's closings join it. When the link stalls longer,
-the closings of the lines that wait together leave in label order. Each record
+objects that close in different lines leave in line order, with one exception.
+A closing that is alone in its line goes ahead of the closings of earlier lines
+that have not been handed to the feature store, so that it meets the latency
+target behind any backlog (`Records and latency`_). When the link falls
+behind, the closings of a line wait while an earlier batch is pending, and the
+closings of the lines that wait together leave in label order. Each record
 carries its first line and height, so the classifier can still place it.
 
 Labeling
@@ -357,11 +359,20 @@ label::
 and seen_cur clears. seen_cur[L] is set when L is the survivor of a run, which
 includes every label allocated in line k. A live label that is not seen in
 line k was therefore seen in line k-1, so no seen-in-previous-line bit is
-needed. The closing labels become closing, and a priority
+needed. The closing labels become pending, or waiting while an earlier batch
+is pending, and a priority
 encoder hands them one per cycle to the feature store as closing reads. A
 closing label has no operation of its own in the feature queue: its last run
 operation was sent during line k-1, at least 272 cycles before, and the queue
 holds at most 48 cycles of work (`Feature port`_).
+
+Pending labels are handed over in label order. When a batch is pending at a
+line end, the line's closings wait, and they become pending once nothing is
+pending. A line end with exactly one closing is the exception: the lone label
+becomes pending at once and the pending batch is set aside (state code 110).
+The set-aside batch becomes pending again before the waiting labels, so a
+closing is overtaken by at most one lone closing per line. A label that was
+offered to the feature store before it was set aside can still be taken.
 
 Label pool
 ~~~~~~~~~~
@@ -584,15 +595,22 @@ step                                 cycles
 ==================================== ======
 flat field, smoothing, run detection 12
 labeler to the closing hand-over     12
-wait at the feature port (bound)     48
+records handed over before it        24
+wait at the feature port             2
 entry read, conversion, first beat   12
 eight beats                          8
-total                                92
+total                                70
 ==================================== ======
 
-The budget of 96 leaves 4 cycles at the bound of the legal stream. The latency
-run measures the figure with a merge burst beside the closing object: 50 cycles
-in the sign-off run of run 013, on the RTL of commit 4d524d1.
+A lone closing goes ahead of every closing of an earlier line that is still
+pending, so only records already past the hand-over leave before it: at most
+three (the record being sent, the entry waiting for the beat buffer and the
+label already offered to the feature store), 8 cycles each. A closing read goes
+ahead of queued operations and waits only for a write that the port has
+already reserved. The budget of 96 leaves 26 cycles. The latency run measures
+the figure with a merge burst beside the closing object and with 85 closings
+still waiting from two lines earlier: 58 cycles, against 42 for the same object
+with no backlog (bench of commit 719cccd).
 
 Records leave at most one every 8 cycles. With ``rec_tready`` low the closing
 labels wait in the pending-close vector, and when the pool runs out new runs
