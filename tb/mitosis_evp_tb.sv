@@ -25,6 +25,10 @@ module mitosis_evp_tb;
   localparam logic [63:0] END_MARK   = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam int          LINE_MASK  = 32'h3FFF_FFFF;
   localparam int          INIT_CYCLES = 256;
+  localparam int          LATENCY_LIMIT = 96;
+  localparam int          HANDOVER_CYCLES = 24;   // last beat of an input line to the labeler's line end, 12 + 12
+  localparam int          IN_FLIGHT = 4;          // record buffer, entry register, closing read, labeler offer
+  localparam int          LINE_RECORDS = 34;      // records the link carries in a line, 272 / 8
   localparam real         SCAN_PERIOD_NS = 40.0;
   localparam int          SCAN_PULSE_CYCLES = 4000;   // longer than the longest scan chain
 
@@ -163,7 +167,17 @@ module mitosis_evp_tb;
   int          filler_records = 0;
   int          flagged_records = 0;
   logic        lost_allowed = 1'b0;
-  logic        order_free = 1'b0;
+  longint      group_closed [0:RECORDS-1];   // input line end that closed the record's group
+  longint      record_start [0:RECORDS-1];   // first beat of a matched record
+  int          closure_group = 0;            // first group whose line has not ended
+  int          lone_watched = -1;            // newest lone closing not yet sent
+  int          lone_overtaken = 0;           // older records started behind its line end
+  longint      unmatched_start = -1;         // last flagged or undefined record
+  int          stream_session = 1;
+  longint      age_limit = -1;               // record age bound behind a backlog, off below 0
+  longint      age_worst = -1;
+  longint      ready_low_cycle = -1;
+  int          records_whole = 0;             // records without a filler beat
   int          undefined_ranges = 0;    // segmented lines around gaps inside lines
   int unsigned undefined_first [0:1];
   int unsigned undefined_last [0:1];
@@ -179,6 +193,7 @@ module mitosis_evp_tb;
 
   // Pixel driver
   int     segments = 0;
+  int     segments_sent = 0;
   int     segment_start [0:20];
   int     stream_line = 0;        // lines sent since the start of the test
   int     stream_column = 0;      // beats of the current line
@@ -468,11 +483,13 @@ module mitosis_evp_tb;
         fail("filler beats without a core reset");
       return;
     end
+    records_whole = records_whole + 1;
 
     // objects on the lines around a gap inside a line have undefined records
     for (int k = 0; k < undefined_ranges; k++) begin
       if (beats[1][29:0] <= undefined_last[k] && beats[1][29:0] + beats[0][37:30] >= undefined_first[k]) begin
         undefined_records = undefined_records + 1;
+        unmatched_start = first_cycle;
         return;
       end
     end
@@ -485,6 +502,7 @@ module mitosis_evp_tb;
     end
     if (beats[0][38]) begin
       flagged_records = flagged_records + 1;
+      unmatched_start = first_cycle;
       if (!lost_allowed) begin
         fail("record with the lost flag while labels were free");
         show_record("record", beats);
@@ -492,8 +510,6 @@ module mitosis_evp_tb;
       return;
     end
 
-    // the record belongs to the current closing line, or to a later one when
-    // everything between may be missing
     found = -1;
     for (int index = group_start; index < expected_count && found < 0; index++) begin
       if (!consumed[index] && record_equal(index, beats)) found = index;
@@ -510,48 +526,135 @@ module mitosis_evp_tb;
       end
       return;
     end
-    // a stalled link lets the closings of several lines wait together, and their order is free
-    if (order_free) begin
-    end else if (found < group_start) begin
-      fail($sformatf("record of closing line %0d after records of line %0d", expected_line[found],
-                     expected_line[group_start]));
-    end else if (found >= group_end[group_start]) begin
-      for (int index = group_start; index < group_start_of(found); index++) begin
-        if (!consumed[index] && !expected_optional[index]) begin
-          fail($sformatf("record of closing line %0d before the record of line %0d", expected_line[found],
-                         expected_line[index]));
-          show_expected(index);
-          break;
-        end
-      end
-      for (int index = group_start; index < group_start_of(found); index++) begin
-        if (!consumed[index]) records_skipped = records_skipped + 1;
-      end
-      group_start = group_start_of(found);
-    end
+    check_order(found, first_cycle);
     consumed[found] = 1'b1;
+    record_start[found] = first_cycle;
     records_matched = records_matched + 1;
+    if (found == lone_watched) lone_watched = -1;
+    while (group_start < expected_count && !group_open(group_start)) group_start = group_end[group_start];
 
-    // latency of a lone closing, from the end of input line L+2
-    if (expected_alone[found] && rec_tready) begin
+    // latency of a lone closing, from the end of input line L+2 with rec_tready high since
+    if (expected_alone[found]) begin
       int unsigned reference;
       reference = (expected_line[found] + 1) & LINE_MASK;
-      if (line_end.exists(reference)) begin
+      if (line_end.exists(reference) && ready_low_cycle < line_end[reference]) begin
         longint latency;
         latency = cycle - line_end[reference];
         latency_count = latency_count + 1;
         if (latency > latency_worst) latency_worst = latency;
+        note($sformatf("lone closing of line %0d: %0d cycles", expected_line[found], latency));
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("lone closing of line %0d leaves %0d cycles after the end of input line %0d, limit %0d",
+                         expected_line[found], latency, reference, LATENCY_LIMIT));
       end
     end
 
-    // spacing of records that wait together
-    if (last_group == group_start) begin
+    // age behind a backlog
+    if (age_limit >= 0 && group_closed[found] >= 0) begin
+      longint age;
+      age = cycle - group_closed[found];
+      if (age > age_worst) age_worst = age;
+      if (age > age_limit)
+        fail($sformatf("record of closing line %0d leaves %0d cycles after its line ended, bound %0d",
+                       expected_line[found], age, age_limit));
+    end
+
+    // spacing of records of one line
+    if (last_group == group_end[found]) begin
       interval_sum = interval_sum + (first_cycle - last_first_cycle);
       interval_count = interval_count + 1;
     end
-    last_group = group_start;
+    last_group = group_end[found];
     last_first_cycle = first_cycle;
     records_seen_cycle = cycle;
+  endtask
+
+  // RECORD ORDER
+  // Records leave in the order of their closing lines, with two exceptions.
+  // A closing that is alone in its line goes ahead of every closing not yet
+  // handed over, and the closings of lines that wait together behind a
+  // pending batch leave in label order. The ports show neither labels,
+  // hand-overs nor batches, so the checks accept what could have happened:
+  // * A record of a later line may pass an older one if, when its own line
+  //   ended, a record of a line before the older one or a lone closing
+  //   between them was still to come, since the two lines may then have
+  //   waited together. A flagged or undefined record after that line end
+  //   cannot be placed and excuses it.
+  // * After a lone closing's line end, at most IN_FLIGHT records of earlier
+  //   lines may start ahead of it. A later lone closing may set it aside, so
+  //   it is then no longer watched.
+  // Label order inside a line or a batch is not checked.
+  function automatic logic group_open(input int first);
+    for (int index = first; index < group_end[first]; index++) begin
+      if (!consumed[index] && !expected_optional[index]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic line_closed(input int unsigned number, input longint at);
+    while (closure_group < expected_count) begin
+      int unsigned closing;
+      int unsigned behind;
+      closing = (expected_line[closure_group] + 1) & LINE_MASK;
+      behind = (number - closing) & LINE_MASK;
+      if (expected_session[closure_group] < stream_session || (behind != 0 && behind < (LINE_MASK + 1) / 2)) begin
+        closure_group = group_end[closure_group];
+      end else begin
+        if (behind == 0 && expected_session[closure_group] == stream_session) begin
+          for (int index = closure_group; index < group_end[closure_group]; index++) group_closed[index] = at;
+          if (expected_alone[closure_group] && !expected_optional[closure_group]) begin
+            lone_watched = closure_group;
+            lone_overtaken = 0;
+          end
+          closure_group = group_end[closure_group];
+        end
+        break;
+      end
+    end
+  endtask
+
+  function automatic logic still_to_come(input int index, input longint at);
+    return !consumed[index] || record_start[index] > at;
+  endfunction
+
+  task automatic check_order(input int found, input longint first_cycle);
+    int     first;
+    int     oldest;
+    longint closed;
+    first = group_start_of(found);
+    closed = group_closed[found];
+
+    // a lone closing goes first; the records already handed over are at most IN_FLIGHT
+    if (lone_watched >= 0 && found < lone_watched && expected_session[found] == expected_session[lone_watched]
+        && group_closed[lone_watched] + HANDOVER_CYCLES <= first_cycle) begin
+      lone_overtaken = lone_overtaken + 1;
+      if (lone_overtaken == IN_FLIGHT + 1) begin
+        fail($sformatf("record of closing line %0d starts %0d cycles after lone line %0d closed, ahead of it",
+                       expected_line[found], first_cycle - group_closed[lone_watched], expected_line[lone_watched]));
+        show_expected(lone_watched);
+      end
+    end
+    if (expected_alone[found] || closed < 0 || unmatched_start > closed) return;
+
+    // the oldest record still to come when the line of this one ended
+    oldest = -1;
+    for (int index = first - 1; index >= 0 && expected_session[index] == expected_session[found]; index--) begin
+      if (!expected_optional[index] && still_to_come(index, closed)) oldest = index;
+    end
+    if (oldest < 0) return;
+
+    // an older record still missing in that group, with no lone closing to come behind it
+    for (int index = group_start_of(oldest); index < group_end[oldest]; index++) begin
+      if (!consumed[index] && !expected_optional[index]) begin
+        for (int other = group_end[oldest]; other < first; other++) begin
+          if (expected_alone[other] && still_to_come(other, closed)) return;
+        end
+        fail($sformatf("record of closing line %0d starts ahead of a record of line %0d, which had nothing ahead of it when line %0d closed",
+                       expected_line[found], expected_line[index], expected_line[found]));
+        show_expected(index);
+        return;
+      end
+    end
   endtask
 
   always @(posedge core_clk) begin
@@ -578,6 +681,7 @@ module mitosis_evp_tb;
         end
       end
     end
+    if (!rec_tready) ready_low_cycle = cycle;
     previous_valid = rec_tvalid;
     previous_ready = rec_tready;
     previous_data  = rec_tdata;
@@ -586,21 +690,23 @@ module mitosis_evp_tb;
 
   // Records of earlier sessions that a reset cut off may be missing, others not.
   task automatic expect_session(input int session);
+    stream_session = session;
+    while (closure_group < expected_count && expected_session[closure_group] < session)
+      closure_group = group_end[closure_group];
     while (group_start < expected_count && expected_session[group_start] < session) begin
       for (int index = group_start; index < group_end[group_start]; index++) begin
-        if (!consumed[index]) begin
-          if (expected_optional[index]) records_skipped = records_skipped + 1;
-          else fail($sformatf("record of closing line %0d missing before the reset", expected_line[index]));
-        end
+        if (!consumed[index] && !expected_optional[index])
+          fail($sformatf("record of closing line %0d missing before the reset", expected_line[index]));
       end
       group_start = group_end[group_start];
     end
   endtask
 
+  // Records of the sessions up to the current one
   task automatic finish_records();
     int missing;
     missing = 0;
-    for (int index = group_start; index < expected_count; index++) begin
+    for (int index = group_start; index < expected_count && expected_session[index] <= stream_session; index++) begin
       if (!consumed[index] && !expected_optional[index]) begin
         if (missing < 4) begin
           note($sformatf("missing record of closing line %0d", expected_line[index]));
@@ -610,6 +716,10 @@ module mitosis_evp_tb;
       end
     end
     if (missing > 0) fail($sformatf("%0d records of the model never came", missing));
+    records_skipped = 0;
+    for (int index = 0; index < expected_count; index++) begin
+      if (!consumed[index] && expected_optional[index]) records_skipped = records_skipped + 1;
+    end
     if (beat_index != 0) fail("a record is left open");
   endtask
 
@@ -626,6 +736,7 @@ module mitosis_evp_tb;
     logic taken;
     first = segment_start[segment];
     last  = segment_start[segment + 1];
+    segments_sent = segments_sent + 1;
     for (int index = first; index < last && !stream_abort; index++) begin
       idle = int'(stream_words[index][63:52]);
       @(negedge core_clk);
@@ -659,6 +770,7 @@ module mitosis_evp_tb;
       stream_column = stream_column + 1;
       if (pix_tlast) begin
         line_end[next_line_number] = cycle;
+        line_closed(next_line_number, cycle);
         if (stream_column < 256) short_tlast_cycle = cycle;
         last_tlast_cycle = cycle;
         next_line_number = (next_line_number + 1) & LINE_MASK;
@@ -724,6 +836,8 @@ module mitosis_evp_tb;
       expected_optional[expected_count] = header[41];
       expected_overflow[expected_count] = header[42];
       consumed[expected_count]          = 1'b0;
+      group_closed[expected_count]      = -1;
+      record_start[expected_count]      = -1;
       for (int k = 0; k < 8; k++) expected_beats[expected_count][k] = record_words[words + 1 + k];
       expected_count = expected_count + 1;
       words = words + 9;
@@ -953,15 +1067,44 @@ module mitosis_evp_tb;
   endtask
 
   task automatic test_latency();
+    int backlog;
     bring_up();
     stream_on();
     drive_segment(0);
     wait_idle();
-    finish_records();
-    check_counters(0, 0, 0, 0, 1'b0);
     if (latency_count == 0) fail("no lone closing measured");
     $display("FIGURE record_latency_cycles %0d", latency_worst);
     note($sformatf("%0d lone closings measured", latency_count));
+
+    // A short stall of the link under 34 closings a line leaves a backlog
+    // that the link cannot drain while the stream runs. In line order a
+    // record waits only for the records queued when its line ends and for
+    // those of one later line that waits together with it. Each line adds
+    // what the link sends in a line, so the queue at a line end stays within
+    // the backlog at the end of the stall plus one line. Every record takes 8
+    // cycles, and the lone-closing latency covers the hand-over, the entry
+    // read and the record's own beats.
+    restart_stream(1);
+    backlog = 0;
+    fork
+      drive_segment(1);
+      begin
+        wait_stream_position(stream_line_of_segment_end(0) + int'(param(0)), int'(param(1)));
+        @(negedge core_clk);
+        rec_tready = 1'b0;
+        repeat (int'(param(2))) @(negedge core_clk);
+        rec_tready = 1'b1;
+        for (int index = 0; index < expected_count; index++) begin
+          if (group_closed[index] >= 0 && !consumed[index] && !expected_optional[index]) backlog = backlog + 1;
+        end
+        age_limit = 8 * (backlog + 2 * LINE_RECORDS) + LATENCY_LIMIT;
+        note($sformatf("%0d records queued at the end of the stall, age bound %0d cycles", backlog, age_limit));
+      end
+    join
+    wait_idle();
+    finish_records();
+    check_counters(0, 0, 0, 0, 1'b0);
+    note($sformatf("largest record age behind the backlog %0d cycles", age_worst));
   endtask
 
   // One BIST run; pix_tready stays low while it runs.
@@ -1099,6 +1242,10 @@ module mitosis_evp_tb;
     wait_idle();
     finish_records();
 
+    // REC_COUNT keeps the whole records across the reset and leaves out the
+    // one completed with filler beats
+    read_expect(REC_COUNT_ADDR, records_whole, 32'hFFFF, "REC_COUNT after a record cut by a core reset");
+
     // coefficient access during a long core reset ends with SLVERR
     fork
       begin
@@ -1122,6 +1269,40 @@ module mitosis_evp_tb;
     repeat (8) @(posedge core_clk);
     read_expect(STATUS_ADDR, 32'h0, 32'h8, "STATUS.CORE_RESET after the reset");
     read_expect(coef_address(5, 0), coefficients[5 * 4], 32'h0FFF_FFFF, "coefficient after a refused write");
+    check_counters(0, 0, 0, next_gap_read(), 1'b0);
+    expect_session(3);
+    next_line_number = 0;
+    stream_column = 0;
+
+    // Beat 0 of a lone record is taken at edge A - 4, and core_rst_n falls
+    // after edge A for 4 to 9 cycles. Every beat was loaded before the record
+    // stage saw the request, so the record leaves whole and REC_COUNT must
+    // count it.
+    for (int k = 0; k < int'(param(2)); k++) begin
+      int length;
+      int fillers;
+      length = int'(param(3)) + k;
+      wait_idle();
+      write_ok(REC_COUNT_ADDR, 32'h0);
+      fillers = filler_records;
+      fork
+        drive_segment(2 + k);
+        begin
+          while (!(rec_tvalid && rec_tready)) @(posedge core_clk);
+          repeat (4) @(posedge core_clk);
+          @(negedge core_clk);
+          pulse_core_reset(length);
+        end
+      join
+      expect_session(4 + k);
+      next_line_number = 0;
+      stream_column = 0;
+      if (filler_records != fillers) fail($sformatf("record before a reset of %0d cycles got filler beats", length));
+      repeat (INIT_CYCLES + 8) @(posedge core_clk);
+      read_expect(REC_COUNT_ADDR, 1, 32'hFFFF, $sformatf("REC_COUNT after a reset of %0d cycles behind a whole record", length));
+    end
+    wait_idle();
+    finish_records();
     check_counters(0, 0, 0, next_gap_read(), 1'b0);
   endtask
 
@@ -1516,7 +1697,6 @@ module mitosis_evp_tb;
 
   task automatic test_pool_exhaustion();
     lost_allowed = 1'b1;
-    order_free = 1'b1;
     bring_up();
     stream_on();
     fork
@@ -1607,7 +1787,6 @@ module mitosis_evp_tb;
     // together leave in label order. The refused offer counts as stall cycles,
     // so the count starts after it.
     restart_stream(3);
-    order_free = 1'b1;
     stall_cycles = 0;
     drive_stalled(3, int'(param(6)), int'(param(7)));
     if (stall_cycles != 0) fail($sformatf("zipper under a record backlog stalled the stream %0d cycles", stall_cycles));
@@ -1884,6 +2063,11 @@ module mitosis_evp_tb;
     endcase
     if (gap_read_index != gap_read_count)
       fail($sformatf("%0d ERR_GAP reads, the case has %0d", gap_read_index, gap_read_count));
+    if (segments_sent != segments)
+      fail($sformatf("%0d segments sent, the case has %0d", segments_sent, segments));
+    if (expected_count > 0 && expected_session[expected_count - 1] > stream_session)
+      fail($sformatf("the test ends in session %0d, the case has records of session %0d", stream_session,
+                     expected_session[expected_count - 1]));
     note($sformatf("%0d core cycles, %0d stall cycles", cycle, stall_cycles));
     report();
   end
