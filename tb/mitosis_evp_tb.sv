@@ -34,8 +34,8 @@ module mitosis_evp_tb;
 
   // CASE FILES
   localparam int STREAM_WORDS = 131072;
-  localparam int RECORD_WORDS = 16384;
-  localparam int RECORDS      = 2048;
+  localparam int RECORD_WORDS = 36864;
+  localparam int RECORDS      = 4096;
   localparam int GAP_READS    = 64;
   localparam int GAP_READS_WORD = 23;     // config word with the number of ERR_GAP reads
 
@@ -830,6 +830,10 @@ module mitosis_evp_tb;
         fail("records file out of step");
         break;
       end
+      if (expected_count == RECORDS) begin
+        fail("records.hex has more records than the bench holds");
+        break;
+      end
       expected_line[expected_count]     = int'(header[29:0]);
       expected_session[expected_count]  = int'(header[39:32]);
       expected_alone[expected_count]    = header[40];
@@ -1102,9 +1106,32 @@ module mitosis_evp_tb;
       end
     join
     wait_idle();
-    finish_records();
     check_counters(0, 0, 0, 0, 1'b0);
     note($sformatf("largest record age behind the backlog %0d cycles", age_worst));
+
+    // The remaining segments close a batch and then two objects a line with
+    // rec_tready low, so every line waits behind the batch. A line of two
+    // taken for a lone closing would start its records ahead of the batch,
+    // which the order check fails. The stall keeps records far past the age
+    // bound, so the bound is off.
+    age_limit = -1;
+    for (int segment = 2; segment < segments; segment++) begin
+      int base;
+      base = stream_line_of_segment_end(segment - 1);
+      restart_stream(segment);
+      fork
+        drive_segment(segment);
+        begin
+          wait_stream_position(base + int'(param(3)), 0);
+          @(negedge core_clk);
+          rec_tready = 1'b0;
+        end
+      join
+      rec_tready = 1'b1;
+      wait_idle();
+    end
+    finish_records();
+    check_counters(0, 0, 0, 0, 1'b0);
   endtask
 
   // One BIST run; pix_tready stays low while it runs.

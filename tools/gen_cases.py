@@ -14,6 +14,7 @@ COLUMNS = model.COLUMNS
 THRESHOLD = 20000
 MARGIN = 300
 LINE_BASE = 1 << 30
+LABELS = 256
 
 # Stream word: pixels [47:0], tlast [48], idle cycles before the beat [63:52]
 TLAST_BIT = 48
@@ -510,6 +511,121 @@ def zipper_comb(canvas, line):
     return line + 7
 
 
+PAIR_LEAD = 4       # lines before the link stalls in a pair segment
+
+
+def pair_canvas(pairs, first):
+    """Objects that close two a line, one pair after another, behind one batch.
+
+    The pool offers its next label ahead of time, so the first object of a
+    segment takes the label that the previous segment left on offer. A
+    one-line object on line 1 takes it and has left before the record link
+    stalls after PAIR_LEAD lines. The next offer is label 0, or label 1 when
+    the standing offer was 0, which only swaps labels 0 and 1.
+
+    With the link stalled no label is freed, so objects take labels in the
+    order in which they start. Labels below first start on the first stalled
+    line, in label order from the left: those in no pair as one-line objects,
+    the batch that closes on the next line, and the pair members as bars.
+    The other pairs start on later lines, each when at most one pair waits to
+    close, and from the second line after the batch one pair closes a line.
+    Objects sit on the 85 slots of two columns, and a slot rests for two
+    lines, since one blank line between two one-line objects smooths above
+    the threshold of this case.
+    """
+    members = {label for pair in pairs for label in pair}
+    if len(members) != 2 * len(pairs):
+        raise RuntimeError("pair labels overlap")
+    later = sorted(pair for pair in pairs if max(pair) >= first)
+    order = [label for pair in later for label in pair]
+    if order != list(range(first, first + len(order))):
+        raise RuntimeError("later pairs must take the labels after the first stalled line in order")
+    top = PAIR_LEAD + 1
+    start = {label: top for label in range(first)}
+    close = {label: top + 1 for label in range(first) if label not in members}
+    waiting = sorted(pair for pair in pairs if max(pair) < first)
+    line = top + 1
+    while waiting or later:
+        if line >= top + 2 and waiting and max(start[label] for label in waiting[0]) < line:
+            for label in waiting.pop(0):
+                close[label] = line
+        if later and len(waiting) <= 1:
+            pair = later.pop(0)
+            for label in pair:
+                start[label] = line
+            waiting.append(pair)
+        line += 1
+
+    canvas = Canvas(line + 2)
+    canvas.run(1, 0, 1)
+    slot_free = [0] * 85         # first line a new object may use the slot
+    slot_free[0] = 4
+    for line in sorted(set(start.values())):
+        labels = sorted(label for label in start if start[label] == line)
+        slots = [s for s in range(85) if slot_free[s] <= line][:len(labels)]
+        if len(slots) < len(labels):
+            raise RuntimeError("no free slot on line %d" % line)
+        for label, slot in zip(labels, slots):
+            canvas.bar(3 * slot, 3 * slot + 1, line, close[label] - 1)
+            slot_free[slot] = close[label] + 2
+    return canvas
+
+
+def pool_closings(rows, offer, stall):
+    """Labels that close in each line, from the standing offer of the label pool.
+
+    Each new object takes the offer, and the next offer is the lowest free
+    label. A label that closes before line stall is free again by the next
+    line, and after it none is freed.
+    """
+    free = set(range(LABELS))
+    previous = []
+    closings = []
+    for line, row in enumerate(rows):
+        current = []
+        for start, end in model.kept_runs(row):
+            touched = {label for p_start, p_end, label in previous if p_start <= end + 1 and start <= p_end + 1}
+            if len(touched) > 1:
+                raise RuntimeError("pair pattern merges objects")
+            if touched:
+                label = touched.pop()
+            elif offer is None:
+                raise RuntimeError("pair pattern runs out of labels on line %d" % line)
+            else:
+                label = offer
+                free.discard(label)
+                offer = min(free) if free else None
+            current.append((start, end, label))
+        seen = {label for _, _, label in current}
+        closed = sorted({label for _, _, label in previous} - seen)
+        closings.append(closed)
+        if line < stall:
+            free.update(closed)
+            if offer is None and free:
+                offer = min(free)
+        previous = current
+    return closings
+
+
+def tree_node(first, second):
+    """Node of the labeler's (any, several) tree where two labels meet, as (level, index)."""
+    level = (first ^ second).bit_length()
+    return level, first >> level
+
+
+def pair_nodes(rows):
+    """Tree nodes of the two-closing lines behind the batch, for any standing offer."""
+    found = []
+    for offer in (0, 1, 2, LABELS - 1):
+        closings = [labels for labels in pool_closings(rows, offer, PAIR_LEAD + 1) if labels]
+        if len(closings[0]) != 1 or len(closings[1]) < 8 or any(len(labels) != 2 for labels in closings[2:]):
+            raise RuntimeError("pair pattern must close one object, a batch and then two a line")
+        found.append(sorted(tree_node(*labels) for labels in closings[2:]))
+    if any(nodes != found[0] for nodes in found):
+        raise RuntimeError("pair pattern depends on the standing offer")
+    return found[0]
+
+
 # CASES
 
 def peak_workload():
@@ -530,7 +646,8 @@ def peak_workload():
 def latency():
     """A lone object closes while the labeler merges a chain beside it, or behind a full line of closings.
 
-    A second segment stalls the record link briefly under 34 closings a line.
+    A second segment stalls the record link briefly under 34 closings a line,
+    and three more close two objects a line behind a stalled link.
     """
     case = Case("latency", seed=12, threshold=24000)
     canvas = Canvas(1)
@@ -581,6 +698,27 @@ def latency():
     case.params[0] = 12         # input line of the segment with the stall
     case.params[1] = 100        # column where rec_tready falls
     case.params[2] = 40         # stall cycles
+
+    # Two objects close in each line behind a stalled link, one line for each
+    # node of the labeler's tree that tells one closing from several. Pairs of
+    # adjacent labels meet at every node once: (2t, 2t + 1) at the lowest level
+    # and (2t - 1, 2t) above it. A batch of closings comes first in each
+    # segment, and the labels that the batches take in the first two segments
+    # are paired in the third.
+    segments = [
+        ([(2 * t, 2 * t + 1) for t in range(4, 128)], 8),
+        ([(2 * t - 1, 2 * t) for t in list(range(1, 5)) + list(range(9, 128))], 17),
+        ([(2 * t, 2 * t + 1) for t in range(4)] + [(2 * t - 1, 2 * t) for t in range(5, 9)], 25),
+    ]
+    nodes = []
+    for pairs, first in segments:
+        rows = pair_canvas(pairs, first).rows
+        nodes += pair_nodes(rows)
+        case.segment()
+        case.burst(rows)
+    if sorted(nodes) != sorted((level, index) for level in range(1, 9) for index in range(LABELS >> level)):
+        raise RuntimeError("the two-closing lines miss a node of the tree")
+    case.params[3] = PAIR_LEAD + 1      # input line of each pair segment where rec_tready falls
     case.write()
 
 
