@@ -209,11 +209,11 @@ proc trim_delay_cells {spare} {
   return $removed
 }
 
-# ECO PASSES
-# A pass repairs against the extraction, routes its changes and extracts again. A second pass
-# starts only if that extraction still shows a miss: the nets that the first pass made or changed
-# were judged by the placement estimate, and on run 015 the 84 hold buffers of the one pass left
-# -0.053 ns at u_record_out.beat once routed.
+# ECO PASS
+# Each pass repairs against the extraction, routes its changes and extracts again, in a session of
+# its own. The second pass starts only from an extraction that still shows a miss: the nets that
+# the first pass made or changed were judged by the placement estimate, and on run 015 the 84 hold
+# buffers of the one pass left -0.053 ns at u_record_out.beat once routed.
 proc eco_misses {} {
   tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators -digits 3}
   set electrical [regexp -all -line {\(VIOLATED\)} $checks]
@@ -223,109 +223,270 @@ proc eco_misses {} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
-extract_apart pass0_before
-eco_report pass0_before
-for {set pass 0} {$pass < 2} {incr pass} {
-  set spef $::env(BUILD)/route_eco_[expr {$pass ? "pass[expr {$pass - 1}]_after" : "pass0_before"}].spef
-  foreach object [concat $capture_registers $capture_nets] {
-    $object setDoNotTouch 1
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-
-  # REPAIR
-  # Loads and slews first: the router detours some nets well beyond their global route (run 010:
-  # 1.6 to 2.1 mm over spans of 200 to 480 um), and the weak drivers of those nets set the worst
-  # setup paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing and
-  # pin swaps only, since buffering fails on the routed database (RSZ-0075, or a crash in
-  # GlobalRouter::getPinGridPositions). Then hold, keeping a setup margin. The incremental global
-  # route gives the new and changed nets their guides.
-  remove_fillers
-  global_route -start_incremental
-  foreach net $capture_inputs {
-    $net setDoNotTouch 1
-  }
-  repair_design -slew_margin 5 -cap_margin 5
-  foreach net $capture_inputs {
-    $net setDoNotTouch 0
-  }
-  for {set round 0} {$round < 3} {incr round} {
-    set sized [size_up_violators]
-    puts "ECO sized up $sized drivers of load and slew misses"
-    if {!$sized} break
-    read_signoff_spef $spef
-  }
-
-  # Delay cells come off setup misses before sizing, since a removed cell gains its whole delay.
-  if {[llength [trim_delay_cells 0.1]]} {
-    read_signoff_spef $spef
-  }
-
-  # Each net that the repair touches falls back to the placement estimate, which misses the
-  # router's detours: sizing that closed setup in the estimate left -0.29 ns against the extraction
-  # on run 013's database. The extraction is read again between rounds.
-  for {set round 0} {$round < 3} {incr round} {
-    repair_timing -setup -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-    read_signoff_spef $spef
-    puts "ECO setup round $round"
-    report_worst_slack -max -digits 3
-  }
-  foreach object [concat $capture_registers $capture_nets] {
-    $object setDoNotTouch 0
-  }
-  repair_timing -hold -hold_margin 0.03 -setup_margin 0.05 -max_buffer_percent 5
-  place_at_macro_inputs $block $before
-
-  # Cells that the repair left alone stay where they are.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-        [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-  }
-  check_placement -verbose
-  set new_cells 0
-  set changed_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      incr new_cells
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
-              [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-      incr changed_cells
-    }
-  }
-  puts "ECO pass $pass: $new_cells new cells, $changed_cells resized or moved cells"
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_route_eco.rpt
-
-  # ROUTING THE CHANGES
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  for {set round 0} {$round < 2} {incr round} {
-    if {![check_antennas]} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 2
-    detailed_placement
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  check_antennas -report_file $::env(BUILD)/reports/route_eco_antennas.txt
-
-  # PARASITICS AFTER THE PASS
-  extract_apart pass${pass}_after
-  eco_report pass${pass}_after
-  if {![eco_misses]} break
+set pass $::env(ECO_PASS)
+extract_apart pass${pass}_before
+eco_report pass${pass}_before
+if {![eco_misses]} {
+  puts "ECO pass $pass: nothing to repair"
+  write_db $::env(OUTPUT)
+  exit
 }
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] [net_pins $net]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set spef $::env(BUILD)/route_eco_pass${pass}_before.spef
+foreach object [concat $capture_registers $capture_nets] {
+  $object setDoNotTouch 1
+}
+
+remove_fillers
+
+# REPAIR
+# Loads and slews first: the router detours some nets well beyond their global route (run 010:
+# 1.6 to 2.1 mm over spans of 200 to 480 um), and the weak drivers of those nets set the worst
+# setup paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing and
+# pin swaps only, since buffering fails on the routed database (RSZ-0075, or a crash in
+# GlobalRouter::getPinGridPositions). Then hold, keeping a setup margin.
+foreach net $capture_inputs {
+  $net setDoNotTouch 1
+}
+repair_design -slew_margin 5 -cap_margin 5
+foreach net $capture_inputs {
+  $net setDoNotTouch 0
+}
+for {set round 0} {$round < 3} {incr round} {
+  set sized [size_up_violators]
+  puts "ECO sized up $sized drivers of load and slew misses"
+  if {!$sized} break
+  read_signoff_spef $spef
+}
+
+# Delay cells come off setup misses before sizing, since a removed cell gains its whole delay.
+if {[llength [trim_delay_cells 0.1]]} {
+  read_signoff_spef $spef
+}
+
+# Each net that the repair touches falls back to the placement estimate, which misses the
+# router's detours: sizing that closed setup in the estimate left -0.29 ns against the extraction
+# on run 013's database. The extraction is read again between rounds.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  read_signoff_spef $spef
+  puts "ECO setup round $round"
+  report_worst_slack -max -digits 3
+}
+foreach object [concat $capture_registers $capture_nets] {
+  $object setDoNotTouch 0
+}
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.05 -max_buffer_percent 5
+place_at_macro_inputs $block $before
+
+# Cells that the repair left alone stay where they are.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+check_placement -verbose
+set changed_cells {}
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+    lappend changed_cells $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+            [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend changed_cells $inst
+  }
+}
+puts "ECO pass $pass: $new_cells new cells, [expr {[llength $changed_cells] - $new_cells}] resized or moved cells"
+
+# GLOBAL ROUTE OF THE REPAIRED NETLIST
+# With the layer adjustments of flow/route.tcl. The repair runs without an incremental global
+# route: in a session that did not route the design, the first removal of a delay cell stopped
+# it with GRT-0703 (no routing segment at a pin). The nets that keep their wires lose their
+# guides below, so only the pass's nets are routed by these guides.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_eco$pass.rpt
+
+# NETS TO ROUTE
+# The detailed router, in a session that did not route the design, routes every net that has a
+# guide. The nets that the pass made, the nets whose pins changed, moved or changed size, and
+# the nets whose Metal1 or Metal2 wires lie over a new or changed cell (they would block its pin
+# access, 413 Metal2 shorts in a trial of release 1.2's ECO) lose their wires and keep their
+# guides. Every other net keeps its wire and loses its guide.
+set touched [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set file [open $::env(BUILD)/eco${pass}_cell_boxes.txt w]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  puts $file "[expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 300}] [expr {[$box yMax] + 300}]"
+}
+close $file
+write_def $::env(BUILD)/eco${pass}_placed.def
+exec python3 scripts/eco_wires_over.py $::env(BUILD)/eco${pass}_placed.def $::env(BUILD)/eco${pass}_cell_boxes.txt \
+  $::env(BUILD)/eco${pass}_wires_over.txt >@ stdout
+file delete $::env(BUILD)/eco${pass}_placed.def
+set file [open $::env(BUILD)/eco${pass}_wires_over.txt]
+set over 0
+foreach name [split [string trim [read $file]] "\n"] {
+  if {$name ne ""} {
+    dict set touched $name 1
+    incr over
+  }
+}
+close $file
+
+set added 0
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name]} {
+    incr added
+    dict set touched $name 1
+  } elseif {[dict get $start_nets $name] ne [net_pins $net] || [dict exists $touched $name]} {
+    dict set touched $name 1
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } else {
+    $net clearGuides
+  }
+}
+puts "ECO pass $pass routes $added new nets and [llength $rerouted] nets again, $over of them over changed cells"
+set report [open $::env(BUILD)/reports/eco${pass}_rerouted_nets.txt w]
+puts $report [join $rerouted "\n"]
+close $report
+
+# ROUTING THE CHANGES
+# A session that did not route the design reads the clock wires with a non-default rule without
+# their TAPER segments, and its router then reports about 3,300 spacing markers on them that no
+# iteration changes (release 1.2's ECO, run 025), so it stops after 8 iterations. Markers on the
+# pass's own nets are counted apart.
+proc eco_markers {report_file} {
+  global start_nets touched
+  set file [open $report_file]
+  set own 0
+  set other 0
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    # Names keep their escaped brackets, so the line is split on blanks, not read as a list.
+    set mine 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regsub {^net:} $source {} name]} continue
+      if {[dict exists $touched $name]} {
+        set mine 1
+      }
+    }
+    if {$mine} {
+      incr own
+    } else {
+      incr other
+    }
+  }
+  close $file
+  puts "ECO router markers: $own on the pass's nets, $other on nets that it left alone"
+  return $own
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+set drc_report $::env(BUILD)/reports/route_eco${pass}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+eco_markers $drc_report
+
+# ANTENNAS
+for {set round 0} {$round < 2} {incr round} {
+  if {![check_antennas]} break
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 2
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
+}
+check_antennas -report_file $::env(BUILD)/reports/route_eco${pass}_antennas.txt
+eco_markers $drc_report
+
+# CLOCK WIRES
+# The session writes the clock wires that it read without TAPER back wider at their pins. A net
+# with a non-default rule whose path the router left as it was takes its wire back from the start
+# database, which holds the same pins and vias. Other nets keep the router's wire: taking back
+# nets that the router had moved out of the way put them over new routes (run 023).
+proc wire_path {wire} {
+  set path {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if {$opcode in {0 2 4 5 6 7 8 9 10}} {
+      lappend path $opcode [$wire getData $index]
+    }
+  }
+  return $path
+}
+
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(INPUT)
+set start_block [[$start_db getChip] getBlock]
+set restored 0
+set moved 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] eq "NULL"} continue
+  set start_net [$start_block findNet $name]
+  if {$start_net eq "NULL"} continue
+  set source [$start_net getWire]
+  set wire [$net getWire]
+  if {$source eq "NULL" || $wire eq "NULL"} continue
+  if {[wire_path $source] ne [wire_path $wire]} {
+    incr moved
+    continue
+  }
+  odb::dbWire_destroy $wire
+  [odb::dbWire_create $net] append $source
+  incr restored
+}
+odb::dbDatabase_destroy $start_db
+puts "ECO pass $pass: $restored wires with a non-default rule taken back from the start database, $moved moved by the router"
+
+# PARASITICS AFTER THE PASS
+extract_apart pass${pass}_after
+eco_report pass${pass}_after
+eco_misses
 
 write_db $::env(OUTPUT)
