@@ -73,7 +73,11 @@ puts "ECO keeps [llength $capture_inputs] nets into capture registers out of rep
 # repair_design judges each net by the placement estimate, so a routed net that the extraction
 # finds over its limit is left as it is (run 013: 2 slew and 15 load misses up to 348 fF). The
 # drivers of those nets get the next larger size of their cell instead. Capture registers stay.
+# A driver with no larger size gets a buffer beside it that takes the net's loads, once per driver
+# (run 033: an sg13g2_nand4_1 of the coefficient BIST compare with 2.96 ns of slew over 320 um).
+set buffered_drivers [dict create]
 proc size_up_violators {} {
+  global buffered_drivers
   tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -violators -digits 3}
   set sized 0
   foreach line [split $checks "\n"] {
@@ -97,7 +101,22 @@ proc size_up_violators {} {
         set larger [list $other [get_name $lib_cell]]
       }
     }
-    if {$larger eq ""} continue
+    if {$larger eq ""} {
+      set net [get_nets -of_objects $pin]
+      set db_net [sta::sta_to_db_net $net]
+      if {[dict exists $buffered_drivers [get_full_name $cell]] || [$db_net isDoNotTouch]} continue
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set name eco$::env(ECO_PASS)_buffer_[dict size $buffered_drivers]
+      if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -buffer_name $name \
+                    -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]} message]} {
+        puts "ECO size-up cannot buffer [get_full_name $net]: $message"
+        continue
+      }
+      puts "ECO size-up buffers [get_full_name $net] behind [get_full_name $cell]"
+      dict set buffered_drivers [get_full_name $cell] 1
+      incr sized
+      continue
+    }
     replace_cell $cell [lindex $larger 1]
     incr sized
   }
