@@ -243,10 +243,24 @@ proc eco_misses {} {
 }
 
 set pass $::env(ECO_PASS)
+
+# Nets of the previous pass that its router left with a marker are routed again.
+set carried_nets {}
+if {$pass > 0} {
+  set file [open $::env(BUILD)/eco[expr {$pass - 1}]_marker_nets.txt]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+      lappend carried_nets $name
+    }
+  }
+  close $file
+}
+
 extract_apart pass${pass}_before
 eco_report pass${pass}_before
-if {![eco_misses]} {
+if {![eco_misses] && ![llength $carried_nets]} {
   puts "ECO pass $pass: nothing to repair"
+  close [open $::env(BUILD)/eco${pass}_marker_nets.txt w]
   write_db $::env(OUTPUT)
   exit
 }
@@ -391,6 +405,11 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+foreach name $carried_nets {
+  dict set touched $name 1
+}
+puts "ECO pass $pass routes [llength $carried_nets] nets again that kept a router marker in the previous pass"
+
 set added 0
 set rerouted {}
 foreach net [$block getNets] {
@@ -420,7 +439,8 @@ close $report
 # iteration changes (release 1.2's ECO, run 025), so it stops after 8 iterations. Markers on the
 # pass's own nets are counted apart.
 proc eco_markers {report_file} {
-  global start_nets touched
+  global start_nets touched marker_nets
+  set marker_nets [dict create]
   set file [open $report_file]
   set own 0
   set other 0
@@ -432,6 +452,7 @@ proc eco_markers {report_file} {
       if {![regsub {^net:} $source {} name]} continue
       if {[dict exists $touched $name]} {
         set mine 1
+        dict set marker_nets $name 1
       }
     }
     if {$mine} {
@@ -461,7 +482,22 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
 }
 check_antennas -report_file $::env(BUILD)/reports/route_eco${pass}_antennas.txt
-eco_markers $drc_report
+
+# A marker left on the pass's own nets (run 034's first pass: a Metal2 short on a rerouted
+# accumulator bit after the 8 iterations) gets its nets' wires taken off and routed once more.
+if {[eco_markers $drc_report]} {
+  foreach name [dict keys $marker_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  eco_markers $drc_report
+}
+set file [open $::env(BUILD)/eco${pass}_marker_nets.txt w]
+puts $file [join [dict keys $marker_nets] "\n"]
+close $file
 
 # CLOCK WIRES
 # The session writes the clock wires that it read without TAPER back wider at their pins. A net
