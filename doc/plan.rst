@@ -1346,19 +1346,19 @@ are flow settings and are not in the sign-off constraints. A shift-mode session
 then repairs hold at ``scan_clk``, where the resets reach their synchronizers
 with a minimum input delay of 0.
 
-The ECO runs at the end of the detailed-routing session (``flow/detailed.tcl``),
-since a new session cannot route a routed database incrementally (runs 009 and
-013). It writes a copy of the routed database, extracts that copy as sign-off
-does in a process of its own (``flow/extract.tcl``), and reads the SPEF at both
-corners. Extracting inside the session would take the router's patches off
-every wire, which gave run 013 28,661 Min_Area markers and 3 M2.b markers.
+The ECO runs in sessions of its own, one pass each (``flow/eco.tcl``). In the
+session that routed the design the router keeps its pin access alive, and its
+update for the ECO's cells stopped runs 028 and 031 with signal 11. Each pass
+writes a copy of the routed database, extracts that copy as sign-off does in a
+process of its own (``flow/extract.tcl``), and reads the SPEF at both corners.
 Nets that the repair touches take the placement estimate.
 
 The repair runs in this order:
 
 - loads and slews by ``repair_design``, then the next larger size for each
   driver of a load or slew miss that the extraction still shows, since
-  ``repair_design`` judges a routed net by the estimate;
+  ``repair_design`` judges a routed net by the estimate, or an sg13g2_buf_4
+  beside a driver that has no larger size;
 - removal of hold delay cells from setup misses: a cell goes when the hold
   slack through it, less its delay at the fast corner, stays above 0.1 ns.
   Hold repair before routing works on estimates with margins, and on run 016's
@@ -1370,11 +1370,22 @@ The repair runs in this order:
 - hold with a setup margin of 0.05 ns, with the capture registers released.
 
 Cells that the repair left alone are locked while the changed ones are
-legalized, and the changes are routed incrementally in the same session, with
-at most two antenna rounds after them. The routed changes are extracted again,
-and if that extraction still shows a setup, hold, slew or load miss, the repair
-and routing run once more against it, since the first pass judged its own new
-and changed nets by the placement estimate. With both corners loaded, the ECO
+legalized. The repair runs without an incremental global route, which a
+delay-cell removal stopped with GRT-0703 in such a session, and one global
+route of the repaired netlist follows it. A router in a session that did not
+route the design routes every net that has a guide, and re-routes the whole
+design when every net keeps one (runs 009 and 013). The pass's new nets, the
+nets whose pins changed, moved or changed size, and the nets whose Metal1 or
+Metal2 wires lie over a new or changed cell therefore lose their wires, and
+every other net loses its guide. The router stops after 8 iterations, because
+it reads the clock wires with a non-default rule without their TAPER segments
+and reports about 4,000 markers on them that no iteration changes; those wires
+are then taken back from the pass's start database. At most two antenna rounds
+follow, and nets of the pass that keep a marker are routed once more and handed
+to the next pass. The routed changes are extracted again, and if that
+extraction still shows a setup, hold, slew or load miss, a second pass runs
+against it, since the first pass judged its own new and changed nets by the
+placement estimate. With both corners loaded, the ECO
 leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
 it. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
 -0.412 to -0.053 ns on its own extraction (91 cells resized for setup, 84 hold
@@ -1437,9 +1448,9 @@ ECO of release 1.2
 ------------------
 
 Release 1.3 folds this change into the RTL, model, bench and case generator,
-and the ECO's files and make rules left main with the fold. Commit 740dd00 is
-the last that carries them, and ``make signoff`` from its checkout rebuilds
-releases 1.1 and 1.2. The rest of this section describes the ECO as it was
+and the ECO's make rules left main with the fold. Its files stay in the tree as
+they were, outside the build. Commit 740dd00 is the last whose Makefile runs
+them, and ``make signoff`` from its checkout rebuilds releases 1.1 and 1.2. The rest of this section describes the ECO as it was
 built.
 
 Release 1.2 adds ``ERR_GAP`` (Registers and counters) as an ECO on the routed

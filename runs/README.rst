@@ -38,6 +38,8 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 029   029_tree_trials        global route   -0.911   -0.9     +0.050    0        none  run 028's placement
 030   029_tree_trials        global route   none     none     none      stopped  none  run 028's placement
 031   029_tree_trials        routed, ECO    -1.586   -74.25   -0.216    0        0     run 028's placement
+033   033_eco_session        ECO pass 0     -0.080   -0.08    +0.028    0        0 (b) 2.57 + 1.14 macros
+034   034_mended_rtl         ECO pass 0     +0.010   0        +0.016    0        2 (b) 2.71 + 1.14 macros
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -94,3 +96,10 @@ placement with the sized tree; 029's row is the slow global-route session's own 
 030 stopped in that session with GRT-0116; run 031 is run 030 from its tree with overflow allowed at
 the incremental routes, and its row is the extraction before the ECO, where it stopped with signal 11
 as run 028 did (runs/029_tree_trials.rst).
+Run 032 was stopped in synthesis and has no figures. Runs 033 and 034 are the
+first with the ECO in sessions of its own (flow/eco.tcl): their rows give the
+flow's own extraction after the ECO's first pass at the slow corner (hold at
+the fast corner), and (b) marks the router's markers on the pass's own nets,
+not the deck's count. Run 033 built the RTL of commit a672adc as a trial of
+that ECO; run 034 builds main's RTL of commit 719cccd and had not reached
+sign-off when its record was written.

@@ -13,7 +13,11 @@ Release 1.2 (tag `v1.2`, commit 204712e) is the signed-off release. One `make si
 that commit, from a clean checkout in an empty build folder, gave `SIGNOFF PASS` for release 1.1
 (30 checks) and for release 1.2 (31 checks), with every own check passing (run 027,
 runs/027_one_signoff.rst). Release 1.3, a recovery of peak power, is under way on main and is
-**not signed off** (Release 1.3 below). [signoff/pending](signoff/pending) holds one row of the
+**not signed off** (Release 1.3 below). Main also mends two faults seen at the ports: a record
+that closes alone in its line now leaves within the latency target however many records of
+earlier lines still wait (58 cycles behind 85 waiting records, where it took 178), and
+`REC_COUNT` counts a record that leaves whole while a core reset begins. Both are in the bench,
+model and cases; no layout with them has reached sign-off yet (Open items). [signoff/pending](signoff/pending) holds one row of the
 project's own, the clock-tree skew target of the specification, which the sign-off command does
 not check (Open items below).
 
@@ -36,9 +40,9 @@ equal to run 025's in every manifest entry (run 027, runs/027_one_signoff.rst).
 
 Release 1.3, under way on main, recovers peak power (doc/plan.rst, Power). Its first step
 folds `ERR_GAP` into the RTL, model, bench and case generator, so that `make signoff` on main
-builds one layout from the folded RTL. The ECO's files and make rules have left main: releases
-1.1 and 1.2 are rebuilt by `make signoff` from a checkout of commit 740dd00, the last one that
-carries the ECO. From release 1.3 on, sign-off's power figure is taken over the stream of the
+builds one layout from the folded RTL. The ECO's make rules have left main, and its files stay in
+the tree outside the build and CI: releases 1.1 and 1.2 are rebuilt by `make signoff` from a
+checkout of commit 740dd00, the last one whose Makefile carries the ECO. From release 1.3 on, sign-off's power figure is taken over the stream of the
 peak workload (`from_ns` and `to_ns` in `[power]`). The power, IR-drop and current-density
 figures of releases 1.0, 1.1 and 1.2 below average the whole peak_workload run, of which about
 59% is reset, table initialization and coefficient writes.
@@ -132,22 +136,39 @@ Each item names the run that gave its figure.
   default mutant checks passed again on run 026's layouts of both releases (run 027): the same
   figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
   above.
-- **Release 1.3 baseline.** Run 028's first start stopped in the detailed-route ECO with
-  signal 11 in the router's pin access (`drt::FlexPA::genInstRowPattern`), after the ECO placed
-  241 cells, and a second start repeated it exactly. Before the ECO the extracted design missed
-  setup by 0.924 ns and hold by 0.168 ns, and after the ECO's setup rounds one endpoint was left
-  at -0.356 ns (the coefficient macro's BIST fail flag). The baseline is not closed, and its
+- **Layout of main.** Run 034 builds main's RTL (commit 719cccd, both mends) with the sized tree
+  and the ECO in sessions of its own, from an empty build folder (runs/034_mended_rtl.rst). After
+  the ECO's first pass the flow's own extraction read +0.010 ns setup and +0.016 ns hold with no
+  slew or load miss, and the router left one Metal2 short between a rerouted accumulator bit of
+  slice 0 and an untouched neighbour, which the second pass's route of the rerouted net alone
+  did not clear. The run had not reached the final stage's sign-off when this README was
+  written, so no layout of release 1.3 or of the mends is signed off. The ECO routes again only
+  the marked nets that it had touched; the neighbour needs its guide back too (not done).
+- **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
+  `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
+  had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
+  same state without a crash. Not fixed.
+- **Router crash in the ECO.** Runs 028 and 031 stopped with signal 11 in
+  `drt::FlexPA::updateDirtyInsts` when the ECO's incremental global route ran in the session
+  that had routed the design. The ECO now runs in sessions of its own (flow/eco.tcl), and run
+  033's pass ended with no router marker on its nets (runs/033_eco_session.rst). The crash
+  itself was not diagnosed.
+- **Release 1.3 baseline.** Run 028 (the folded RTL with release 1.2's flow) was not closed, so
+  the power goal of 135.7 mW still stands on release 1.2's stream figure, and the baseline's
   streaming power, breakdown, IR drop and current density are not measured on its own layout.
-- **Sized tree.** The tree of release 1.3 spreads 0.77 ns at the slow corner after the tree on
-  the baseline's placement, against 0.60 ns for the baseline's own tree and the specification's
-  0.5 ns. Runs 029 and 030 of the lever stopped at global route (a 0.91 ns setup miss with more
-  branch buffers downsized, then GRT-0116 in the slow session's hold repair). Run 031 has the
-  flow's fix, routed with no marker, and stopped in the detailed-route ECO with the same signal 11
-  as run 028, with setup at -0.496 ns after the ECO's setup rounds.
-- **Router crash in the ECO.** Both runs of the folded design (028 and 031) stop with signal 11
-  in `drt::FlexPA::updateDirtyInsts`, called by the ECO's `global_route -end_incremental` for
-  its new cells in flow/detailed.tcl. Release 1.1 passed the same script (run 027). Until it is
-  found, no layout of release 1.3 reaches sign-off, and this is the first item of the next run.
+- **Sized tree.** The tree of release 1.3 spreads 0.77 to 0.87 ns at the slow corner after the
+  tree (runs 029, 033, 034), against 0.60 ns for the baseline's tree and the specification's
+  0.5 ns.
+- **Lone-closing decision.** The labeler decides at the line end, in one cycle, whether exactly
+  one of 256 labels closes, and the result reaches every label's state. Synthesis gave 95,253
+  cells for main against 81,380 for the same design without it (runs 034 and 033), most of the
+  difference buffers. Deciding a cycle ahead of the state update would take it off that path;
+  not done.
+- **Order check of the bench.** The ports show neither labels nor hand-overs, so the bench
+  checks the record order with allowances: up to four records already past the hand-over may
+  leave before a lone closing, lines whose records may have waited together are judged
+  loosely, and label order inside a batch is not checked. The record-age bound behind a
+  backlog (832 cycles in the latency run, 346 measured) is derived by reasoning, not proved.
 - **Mutants that the bench does not catch.** Written against the gated RTL, the default draw
   picked three mutants that survived. Built by hand on copies of the present RTL and run through
   the bench in Verilator (not through sign-off's mutants check), all three pass every run there
@@ -196,6 +217,9 @@ sign-off command yet. Where it stands:
 | lever 1: clock buffers sized to their load, no dummy loads | c1dfd61 | stage estimate 127.6 mW against 159.3 mW for the baseline's tree | runs/029_tree_trials.rst |
 | lever 1, full run from the baseline's placement (runs 030, 031) | ba2c191 | routed with no marker; 128.7 mW estimated before the ECO against 160.3 mW for the baseline; the ECO stopped with signal 11 in the router as in run 028 | runs/029_tree_trials.rst |
 | gating of the run-sum accumulators and the BIST registers | none | written and simulated, not applied: the default mutant draw falls to 24 of 30 | doc/plan.rst, Power |
+| ECO in sessions of its own, after the router crash of runs 028 and 031 | 01e95af, f86a7db | run 033: pass 0 from -1.803 / -0.464 ns to -0.080 / +0.028 ns, no router marker on its nets | runs/033_eco_session.rst |
+| record order: a lone closing goes first, the batch it interrupts resumes after it; `REC_COUNT` counts every record without a filler beat | 719cccd | bench 16 of 16, mutants 27 of 30 (20 of 20 in control logic), coverage passes; latency 58 cycles | doc/plan.rst, Records and latency; doc/design_review.rst, C1 to C3 |
+| full run of main from an empty folder (run 034) | f86a7db | see the record | runs/034_mended_rtl.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
@@ -212,8 +236,9 @@ as a 4-bit command, in which the `ERR_GAP` clear is 14, so that it no longer dec
 `LINE_COUNT` load (doc/plan.rst, Registers and counters; doc/design_review.rst, E1 to E4).
 
 It is an ECO on release 1.1's routed database, and release 1.1's RTL, constraints and flow are
-not edited (the files below are those of commit 740dd00; release 1.3 folded the change into the
-RTL), so `make` still rebuilds release 1.1 (run 021 rebuilt it at commit 4afed07 with
+not edited (release 1.3 folded the change into the RTL). The files below stay in the tree as they
+were at commit 740dd00, outside the build and CI, and run at that commit, whose Makefile has their
+rules, so `make` still rebuilds release 1.1 (run 021 rebuilt it at commit 4afed07 with
 `SIGNOFF PASS` and the same figures, and matched its manifest, runs/020_manifest.txt, in 40 of
 41 entries and in the ECO's start, the database and the date-blanked GDS). The pieces:
 
@@ -317,10 +342,10 @@ scripts' platform files in `$FLOW_HOME`.
                      # check on it (15 minutes at commit af52575 in a fresh clone)
     make place       # synthesis to detailed placement, databases in build/mitosis_evp/
     make cts grt route final gds views
-                     # clock tree, global and detailed routing with the ECO on the routed
-                     # layout's own extraction (flow/detailed.tcl), final database, netlist,
-                     # SDC and SPEF, GDS, and the hand-off views in build/mitosis_evp/views/
-                     # with their read-back checks
+                     # clock tree, global and detailed routing, the ECO on the routed
+                     # layout's own extraction in two sessions of its own (flow/eco.tcl),
+                     # final database, netlist, SDC and SPEF, GDS, and the hand-off views in
+                     # build/mitosis_evp/views/ with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020)
     make power-breakdown SIGNOFF_OUT=build/signoff/mitosis_evp
@@ -367,6 +392,9 @@ at each corner.
   storage that the specification sizes: the 16-run addend queue of the feature store, the
   128-entry merge table and the per-label state of the labeler. Runs 001 to 003 give the
   counts.
-- The ECO on the routed layout runs in the detailed-routing session (flow/detailed.tcl). An ECO
-  in a session of its own made the routed timing worse once everything was routed again
-  (runs/009_closure_trials.rst), and cannot route incrementally (runs/013).
+- The ECO on the routed layout runs in sessions of its own, one pass each (flow/eco.tcl). In the
+  session that routed the design the router's pin access stays live, and its incremental update
+  stopped runs 028 and 031 with signal 11. A session that did not route the design routes every
+  net that has a guide and re-routes everything when all nets keep theirs (runs/009 and 013), so
+  only the pass's nets keep guides, and the clock wires that such a session reads without their
+  TAPER segments are taken back from the start database (runs/033_eco_session.rst).
