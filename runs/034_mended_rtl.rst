@@ -25,6 +25,8 @@ global route overflow          0                          0
 detailed route                 no marker, 1 antenna round no marker, 2 antenna rounds
 ECO pass 0, before (extracted) -2.126 ns, hold -0.160 ns  -1.803 ns, hold -0.464 ns
 ECO pass 0, router             2 markers on its nets      0 markers on its nets
+ECO pass 0, after (extracted)  +0.010 ns, hold +0.016 ns  -0.080 ns, hold +0.028 ns
+ECO pass 1, after (extracted)  +0.034 ns, hold -0.024 ns  stopped (signal 11)
 ============================== ========================== =========================
 
 The synthesized netlist is 13,873 cells larger than run 033's, most of them
@@ -40,3 +42,23 @@ between a rerouted accumulator bit of slice 0 (``u_slice0.acc[13]``) and a
 neighbour after the 8 iterations. Pass 0 ran with commit f86a7db, which does
 not route such nets again, so that net was handed to the second pass by hand
 (``eco0_marker_nets.txt``, which commit 37c62ff makes each pass write).
+
+The second pass found no setup, slew or load miss, placed 22 hold buffers for
+the margin of 0.03 ns, routed them and the marked net with 118 others, and
+routed the marked net once more in the same session. The short stayed::
+
+    ECO router markers: 2 on the pass's nets, 4061 on nets that it left alone
+    violation type: Short
+        srcs: net:_007883_ net:u_feature_store.u_slice0.acc\[13\]
+        bbox = (1777.3400, 2020.3100) - (1777.5400, 2020.3450) on Layer Metal2
+    ECO pass1_after   worst slack max 0.034   worst slack min -0.024 (u_record_out.beat[190], area[7])
+
+The neighbour ``_007883_`` kept its wire and, with its guide cleared, could
+not move. The next pass must route both nets of such a marker, so that the
+neighbour gets a guide back. The two hold misses at the fast corner (-0.024
+and -0.010 ns) came with the new routes of the second pass.
+
+The layout after the ECO is runs/034_eco_route.png. The final stage was
+running when this record was written: no GDS, views, sign-off run or own check
+of this layout exists yet, and its figures above are the flow's own
+extraction.

@@ -39,7 +39,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 030   029_tree_trials        global route   none     none     none      stopped  none  run 028's placement
 031   029_tree_trials        routed, ECO    -1.586   -74.25   -0.216    0        0     run 028's placement
 033   033_eco_session        ECO pass 0     -0.080   -0.08    +0.028    0        0 (b) 2.57 + 1.14 macros
-034   034_mended_rtl         ECO pass 0     +0.010   0        +0.016    0        2 (b) 2.71 + 1.14 macros
+034   034_mended_rtl         ECO pass 1     +0.034   0        -0.024    0        2 (b) 2.71 + 1.14 macros
 ===== ====================== ============== ======== ======== ========= ======== ===== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -98,8 +98,8 @@ the incremental routes, and its row is the extraction before the ECO, where it s
 as run 028 did (runs/029_tree_trials.rst).
 Run 032 was stopped in synthesis and has no figures. Runs 033 and 034 are the
 first with the ECO in sessions of its own (flow/eco.tcl): their rows give the
-flow's own extraction after the ECO's first pass at the slow corner (hold at
-the fast corner), and (b) marks the router's markers on the pass's own nets,
+flow's own extraction after the ECO's last pass that ran, at the slow corner
+(hold at the fast corner): the first pass in run 033, the second in run 034, and (b) marks the router's markers on the pass's own nets,
 not the deck's count. Run 033 built the RTL of commit a672adc as a trial of
 that ECO; run 034 builds main's RTL of commit 719cccd and had not reached
 sign-off when its record was written.
