@@ -137,13 +137,14 @@ Each item names the run that gave its figure.
   figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
   above.
 - **Layout of main.** Run 034 builds main's RTL (commit 719cccd, both mends) with the sized tree
-  and the ECO in sessions of its own, from an empty build folder (runs/034_mended_rtl.rst). After
-  the ECO's first pass the flow's own extraction read +0.010 ns setup and +0.016 ns hold with no
-  slew or load miss, and the router left one Metal2 short between a rerouted accumulator bit of
-  slice 0 and an untouched neighbour, which the second pass's route of the rerouted net alone
-  did not clear. The run had not reached the final stage's sign-off when this README was
-  written, so no layout of release 1.3 or of the mends is signed off. The ECO routes again only
-  the marked nets that it had touched; the neighbour needs its guide back too (not done).
+  and the ECO in sessions of its own, from an empty build folder (runs/034_mended_rtl.rst, layout
+  runs/034_eco_route.png). After the ECO's second pass the flow's own extraction read +0.034 ns
+  setup and -0.024 ns hold (2 endpoints of the record stage) with no slew or load miss, and one
+  Metal2 short is left between a rerouted accumulator bit of slice 0 and an untouched neighbour,
+  which routing the rerouted net again did not clear. The ECO routes again only the marked nets
+  that it had touched, and the neighbour needs its guide back too (not done). The run had not
+  reached sign-off when this README was written, so no layout of release 1.3 or of the mends is
+  signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
