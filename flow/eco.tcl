@@ -291,9 +291,11 @@ remove_fillers
 # REPAIR
 # Loads and slews first: the router detours some nets well beyond their global route (run 010:
 # 1.6 to 2.1 mm over spans of 200 to 480 um), and the weak drivers of those nets set the worst
-# setup paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing and
-# pin swaps only, since buffering fails on the routed database (RSZ-0075, or a crash in
-# GlobalRouter::getPinGridPositions). Then hold, keeping a setup margin.
+# setup paths of run 012 (sg13g2_nor3_2 into 284 fF at 2.76 ns of slew). Then setup by sizing
+# only, since buffering fails on the routed database (RSZ-0075, or a crash in
+# GlobalRouter::getPinGridPositions), and a pin swap stopped run 033's second pass with signal 11
+# in GlobalRouter::addDirtyNet (run 034's passes swapped 1 to 4 pins). Then hold, keeping a setup
+# margin.
 foreach net $capture_inputs {
   $net setDoNotTouch 1
 }
@@ -317,7 +319,7 @@ if {[llength [trim_delay_cells 0.1]]} {
 # router's detours: sizing that closed setup in the estimate left -0.29 ns against the extraction
 # on run 013's database. The extraction is read again between rounds.
 for {set round 0} {$round < 3} {incr round} {
-  repair_timing -setup -sequence sizeup,swap -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -sequence sizeup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
   read_signoff_spef $spef
   puts "ECO setup round $round"
   report_worst_slack -max -digits 3
@@ -437,9 +439,13 @@ close $report
 # A session that did not route the design reads the clock wires with a non-default rule without
 # their TAPER segments, and its router then reports about 3,300 spacing markers on them that no
 # iteration changes (release 1.2's ECO, run 025), so it stops after 8 iterations. Markers on the
-# pass's own nets are counted apart.
+# pass's own nets are counted apart. Such a marker names every signal net on it without a
+# non-default rule: a net that this pass left alone has no guide and cannot be routed again in
+# this session, so it is routed again in the next pass together with the pass's net (run 034's
+# first pass: a Metal2 short of a rerouted accumulator bit against an untouched net, which
+# rerouting the accumulator bit alone left in place).
 proc eco_markers {report_file} {
-  global start_nets touched marker_nets
+  global block touched marker_nets
   set marker_nets [dict create]
   set file [open $report_file]
   set own 0
@@ -447,18 +453,25 @@ proc eco_markers {report_file} {
   foreach line [split [read $file] "\n"] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     # Names keep their escaped brackets, so the line is split on blanks, not read as a list.
+    set names {}
     set mine 0
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![regsub {^net:} $source {} name]} continue
+      lappend names $name
       if {[dict exists $touched $name]} {
         set mine 1
-        dict set marker_nets $name 1
       }
     }
-    if {$mine} {
-      incr own
-    } else {
+    if {!$mine} {
       incr other
+      continue
+    }
+    incr own
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
+        dict set marker_nets $name 1
+      }
     }
   }
   close $file
@@ -484,11 +497,13 @@ for {set round 0} {$round < 2} {incr round} {
 check_antennas -report_file $::env(BUILD)/reports/route_eco${pass}_antennas.txt
 
 # A marker left on the pass's own nets (run 034's first pass: a Metal2 short on a rerouted
-# accumulator bit after the 8 iterations) gets its nets' wires taken off and routed once more.
+# accumulator bit after the 8 iterations) gets the wires of the pass's nets on it taken off and
+# routed once more. The report keeps the markers of the first route, so the nets of both go to
+# the next pass.
 if {[eco_markers $drc_report]} {
   foreach name [dict keys $marker_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [dict exists $touched $name] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
