@@ -336,11 +336,13 @@ views-maps: current-density
 # The whole sign-off run on 8 cores and the project's own checks: the floorplan check on the final
 # database, the scan shift through every chain of the final netlist, the four-state run, and the
 # strap and via current density from the sign-off run's IR files with the maps for the views. Every
-# one runs, and the target fails if any did.
+# one runs, and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 2>&1 | tee $(BUILD)/signoff_run.log; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_run.log; \
 	signoff_status=$${PIPESTATUS[0]}; \
 	INPUT=$(BUILD)/final.odb SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log; \
 	floorplan_status=$${PIPESTATUS[0]}; \

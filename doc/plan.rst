@@ -1365,8 +1365,10 @@ The repair runs in this order:
   extraction every SRAM data input that missed setup kept 0.35 to 0.79 ns of
   hold. Cells behind ``ctl_clk`` registers stay, since the session does not
   time hold on their paths;
-- setup by sizing and pin swaps only, because buffering fails on the routed
-  layout (``RSZ-0075``), in three rounds with the SPEF read again after each;
+- setup by sizing only, in three rounds with the SPEF read again after each.
+  Buffering fails on the routed layout (``RSZ-0075``), and a pin swap stopped
+  run 033's second pass with signal 11 in the global router's callback, where
+  run 034's passes had swapped only 1 to 4 pins;
 - hold with a setup margin of 0.05 ns, with the capture registers released.
 
 Cells that the repair left alone are locked while the changed ones are
@@ -1381,11 +1383,17 @@ every other net loses its guide. The router stops after 8 iterations, because
 it reads the clock wires with a non-default rule without their TAPER segments
 and reports about 4,000 markers on them that no iteration changes; those wires
 are then taken back from the pass's start database. At most two antenna rounds
-follow, and nets of the pass that keep a marker are routed once more and handed
-to the next pass. The routed changes are extracted again, and if that
-extraction still shows a setup, hold, slew or load miss, a second pass runs
-against it, since the first pass judged its own new and changed nets by the
-placement estimate. With both corners loaded, the ECO
+follow. Nets of the pass that keep a marker are routed once more, and every
+signal net without a non-default rule on such a marker goes to the next pass,
+which routes them again from its own global route. A net that the pass left
+alone has no guide in its session, so only the next pass can move it (run 034:
+a Metal2 short of a rerouted accumulator bit against an untouched net stayed
+through two routes of the accumulator bit alone). The routed changes are
+extracted again. A next pass repairs whatever that extraction still misses
+(setup, hold, slew or load), since each pass judged its own new and changed
+nets by the placement estimate. There are at most three passes, and a pass
+with no miss and no carried net writes its start database unchanged. With both
+corners loaded, the ECO
 leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
 it. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
 -0.412 to -0.053 ns on its own extraction (91 cells resized for setup, 84 hold
