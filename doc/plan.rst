@@ -1379,7 +1379,10 @@ route the design routes every net that has a guide, and re-routes the whole
 design when every net keeps one (runs 009 and 013). The pass's new nets, the
 nets whose pins changed, moved or changed size, and the nets whose Metal1 or
 Metal2 wires lie over a new or changed cell therefore lose their wires, and
-every other net loses its guide. The router stops after 8 iterations, because
+every other net loses its guide. The wires go before the global route, which
+skips every net that has one: run 035 took them off after it, and 115 nets
+that had kept no guide from the routing session were left with no wire at all.
+A pass stops when a net that it routes has no guide. The router stops after 8 iterations, because
 it reads the clock wires with a non-default rule without their TAPER segments
 and reports about 4,000 markers on them that no iteration changes; those wires
 are then taken back from the pass's start database. At most two antenna rounds
@@ -1391,7 +1394,7 @@ a Metal2 short of a rerouted accumulator bit against an untouched net stayed
 through two routes of the accumulator bit alone). The routed changes are
 extracted again. A next pass repairs whatever that extraction still misses
 (setup, hold, slew or load), since each pass judged its own new and changed
-nets by the placement estimate. There are at most three passes, and a pass
+nets by the placement estimate. There are at most four passes, and a pass
 with no miss and no carried net writes its start database unchanged. With both
 corners loaded, the ECO
 leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows

@@ -360,24 +360,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO pass $pass: $new_cells new cells, [expr {[llength $changed_cells] - $new_cells}] resized or moved cells"
 
-# GLOBAL ROUTE OF THE REPAIRED NETLIST
-# With the layer adjustments of flow/route.tcl. The repair runs without an incremental global
-# route: in a session that did not route the design, the first removal of a delay cell stopped
-# it with GRT-0703 (no routing segment at a pin). The nets that keep their wires lose their
-# guides below, so only the pass's nets are routed by these guides.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.15
-global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_eco$pass.rpt
-
 # NETS TO ROUTE
 # The detailed router, in a session that did not route the design, routes every net that has a
 # guide. The nets that the pass made, the nets whose pins changed, moved or changed size, and
 # the nets whose Metal1 or Metal2 wires lie over a new or changed cell (they would block its pin
-# access, 413 Metal2 shorts in a trial of release 1.2's ECO) lose their wires and keep their
-# guides. Every other net keeps its wire and loses its guide.
+# access, 413 Metal2 shorts in a trial of release 1.2's ECO) lose their wires before the global
+# route, which routes only nets without a wire. Every other net keeps its wire and loses its
+# guide after it.
 set touched [dict create]
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
@@ -426,14 +415,38 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-  } else {
-    $net clearGuides
   }
 }
 puts "ECO pass $pass routes $added new nets and [llength $rerouted] nets again, $over of them over changed cells"
 set report [open $::env(BUILD)/reports/eco${pass}_rerouted_nets.txt w]
 puts $report [join $rerouted "\n"]
 close $report
+
+# GLOBAL ROUTE OF THE REPAIRED NETLIST
+# With the layer adjustments of flow/route.tcl. The repair runs without an incremental global
+# route: in a session that did not route the design, the first removal of a delay cell stopped
+# it with GRT-0703 (no routing segment at a pin). The global route skips every net that has a
+# wire. Run 035's passes destroyed the wires of their nets after it, and the detailed router left
+# 115 nets that had kept no guide from the routing session without any wire.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_eco$pass.rpt
+
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  } elseif {![llength [$net getGuides]] && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "ECO pass $pass: [llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
+}
 
 # ROUTING THE CHANGES
 # A session that did not route the design reads the clock wires with a non-default rule without

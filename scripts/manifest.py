@@ -52,19 +52,20 @@ EXPECTED = [
     (15, "5_2_detailed.odb"),
     (16, "5_3_eco0.odb"),
     (17, "5_4_eco1.odb"),
-    (18, "5_5_eco.odb"),
-    (19, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
-    (20, "final.v"),
-    (21, "final_pg.v"),
-    (22, "final.def"),
-    (23, "final.sdc"),
-    (24, "final.spef"),
-    (25, "final.gds"),
-] + [(26, "views/" + name) for name in
+    (18, "5_5_eco2.odb"),
+    (19, "5_6_eco.odb"),
+    (20, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
+    (21, "final.v"),
+    (22, "final_pg.v"),
+    (23, "final.def"),
+    (24, "final.sdc"),
+    (25, "final.spef"),
+    (26, "final.gds"),
+] + [(27, "views/" + name) for name in
      ["mitosis_evp.gds", "mitosis_evp.v", "mitosis_evp_pg.v", "mitosis_evp.lef"]
      + [f"mitosis_evp_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("spef", "lib")]
      + ["mitosis_evp_func.sdc", "mitosis_evp_shift.sdc"]
-] + [(27, "views/" + name) for name in
+] + [(28, "views/" + name) for name in
      ["ir_drop.png", "current_density.png"]
      + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
 ]
