@@ -127,7 +127,8 @@ $(BUILD)/5_2_detailed.odb: $(BUILD)/route.inputs
 # stopped both runs of the release 1.3 baseline and of the sized tree with signal 11; a new session
 # starts the router afresh. A later pass repairs only what the routes of the pass before still
 # miss, and routes again the nets of the router markers that the pass before left on its own nets.
-# A pass with nothing to do writes its input out unchanged.
+# A pass with nothing to do writes its input out unchanged. The last pass loads the fast corner
+# alone for hold on the paths to and from ctl_clk, which a session with both corners does not see.
 $(BUILD)/5_3_eco0.odb: $(BUILD)/eco0.inputs
 	ECO_PASS=0 INPUT=$(BUILD)/5_2_detailed.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco0.log
@@ -141,7 +142,7 @@ $(BUILD)/5_5_eco2.odb: $(BUILD)/eco2.inputs
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco2.log
 
 $(BUILD)/5_6_eco.odb: $(BUILD)/eco3.inputs
-	ECO_PASS=3 INPUT=$(BUILD)/5_5_eco2.odb SDC=constraints/func.sdc OUTPUT=$@ \
+	ECO_PASS=3 CORNERS=fast INPUT=$(BUILD)/5_5_eco2.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
 # FINAL DATABASE, NETLIST, DEF, SDC AND SPEF

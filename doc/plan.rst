@@ -1396,9 +1396,11 @@ extracted again. A next pass repairs whatever that extraction still misses
 (setup, hold, slew or load), since each pass judged its own new and changed
 nets by the placement estimate. There are at most four passes, and a pass
 with no miss and no carried net writes its start database unchanged. With both
-corners loaded, the ECO
-leaves hold on ``ctl_clk`` paths alone, and no fast-corner session follows
-it. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
+corners loaded, OpenSTA finds no hold path at the fast corner from a
+``ctl_clk`` register to an SRAM data input (run 035: ``coef_wdata[17]`` to
+``u_ff_coef0``, -0.013 ns at sign-off), so the fourth pass loads the fast
+corner alone and repairs hold only on paths to and from ``ctl_clk``, as the
+fast session of the global route does. In run 015 the ECO took setup from -1.550 to -0.356 ns and hold from
 -0.412 to -0.053 ns on its own extraction (91 cells resized for setup, 84 hold
 buffers), and the sign-off run read the same figures. Its size-up of drivers
 matched no pin name with a bracket in run 015, so bus bits kept their size

@@ -244,6 +244,17 @@ proc eco_misses {} {
 
 set pass $::env(ECO_PASS)
 
+# PASS AT THE FAST CORNER
+# With both corners loaded, OpenSTA finds no hold path at the fast corner from a ctl_clk register
+# to an SRAM data input (run 035: u_regs.coef_wdata[17] to A_DIN[49] of u_ff_coef0, -0.013 ns in
+# sign-off, no path in a session with both corners). The last pass loads the fast corner alone and,
+# as the fast session of the global route does, repairs hold only on paths to and from ctl_clk,
+# whose setup has at least one core_clk period.
+set fast_only [expr {$corners eq "fast"}]
+if {$fast_only} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
+}
+
 # Nets of the previous pass that its router left with a marker are routed again.
 set carried_nets {}
 if {$pass > 0} {
@@ -296,33 +307,35 @@ remove_fillers
 # GlobalRouter::getPinGridPositions), and a pin swap stopped run 033's second pass with signal 11
 # in GlobalRouter::addDirtyNet (run 034's passes swapped 1 to 4 pins). Then hold, keeping a setup
 # margin.
-foreach net $capture_inputs {
-  $net setDoNotTouch 1
-}
-repair_design -slew_margin 5 -cap_margin 5
-foreach net $capture_inputs {
-  $net setDoNotTouch 0
-}
-for {set round 0} {$round < 3} {incr round} {
-  set sized [size_up_violators]
-  puts "ECO sized up $sized drivers of load and slew misses"
-  if {!$sized} break
-  read_signoff_spef $spef
-}
+if {!$fast_only} {
+  foreach net $capture_inputs {
+    $net setDoNotTouch 1
+  }
+  repair_design -slew_margin 5 -cap_margin 5
+  foreach net $capture_inputs {
+    $net setDoNotTouch 0
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set sized [size_up_violators]
+    puts "ECO sized up $sized drivers of load and slew misses"
+    if {!$sized} break
+    read_signoff_spef $spef
+  }
 
-# Delay cells come off setup misses before sizing, since a removed cell gains its whole delay.
-if {[llength [trim_delay_cells 0.1]]} {
-  read_signoff_spef $spef
-}
+  # Delay cells come off setup misses before sizing, since a removed cell gains its whole delay.
+  if {[llength [trim_delay_cells 0.1]]} {
+    read_signoff_spef $spef
+  }
 
-# Each net that the repair touches falls back to the placement estimate, which misses the
-# router's detours: sizing that closed setup in the estimate left -0.29 ns against the extraction
-# on run 013's database. The extraction is read again between rounds.
-for {set round 0} {$round < 3} {incr round} {
-  repair_timing -setup -sequence sizeup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-  read_signoff_spef $spef
-  puts "ECO setup round $round"
-  report_worst_slack -max -digits 3
+  # Each net that the repair touches falls back to the placement estimate, which misses the
+  # router's detours: sizing that closed setup in the estimate left -0.29 ns against the extraction
+  # on run 013's database. The extraction is read again between rounds.
+  for {set round 0} {$round < 3} {incr round} {
+    repair_timing -setup -sequence sizeup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+    read_signoff_spef $spef
+    puts "ECO setup round $round"
+    report_worst_slack -max -digits 3
+  }
 }
 foreach object [concat $capture_registers $capture_nets] {
   $object setDoNotTouch 0
