@@ -1355,6 +1355,11 @@ Nets that the repair touches take the placement estimate.
 
 The repair runs in this order:
 
+- the next larger size for each clock buffer that drives a clock pin over
+  0.2 ns of slew at the slow corner, since the tree sizes its buffers on the
+  placement estimate and sign-off holds clock pins to 150 ps at the typical
+  corner (run 035: 267 ps at typical and 419 ps at slow behind an sg13g2_buf_4
+  leaf with 237 fF of routed wire);
 - loads and slews by ``repair_design``, then the next larger size for each
   driver of a load or slew miss that the extraction still shows, since
   ``repair_design`` judges a routed net by the estimate, or an sg13g2_buf_4

@@ -123,6 +123,45 @@ proc size_up_violators {} {
   return $sized
 }
 
+# CLOCK SLEW
+# Sign-off holds clock pins to 150 ps at the typical corner, and the tree sizes its buffers on the
+# placement estimate. Run 035 had 11 pins over it, up to 267 ps behind an sg13g2_buf_4 leaf with
+# 237 fF of routed wire, which read 419 ps at the slow corner (a ratio of 1.57). The driver of a
+# clock pin over 0.2 ns at the slow corner gets the next larger size, in up to three rounds (on
+# run 035's layout two rounds sized 10 drivers and left 6 pins at 0.203 to 0.212 ns behind an
+# sg13g2_buf_16).
+proc size_up_clock_drivers {} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 0.2} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $cell] $cell
+  }
+  set sized 0
+  dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    set larger {}
+    if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+      foreach lib_cell [get_lib_cells -quiet */sg13g2_buf_*] {
+        if {[regexp {^sg13g2_buf_([0-9]+)$} [get_name $lib_cell] -> other] && $other > $size &&
+            [get_name $lib_cell] ni $::dont_use && ($larger eq "" || $other < [lindex $larger 0])} {
+          set larger [list $other [get_name $lib_cell]]
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts "ECO clock slew: $name ($master) has no larger size"
+      continue
+    }
+    replace_cell $cell [lindex $larger 1]
+    puts "ECO clock slew: $name from $master to [lindex $larger 1]"
+    incr sized
+  }
+  return $sized
+}
+
 # DELAY CELLS WITH HOLD TO SPARE
 # Hold repair before routing works on estimates with margins, and on run 016's extraction every one
 # of the 44 SRAM data inputs that missed setup kept 0.35 to 0.79 ns of hold at the fast corner,
@@ -308,6 +347,10 @@ remove_fillers
 # in GlobalRouter::addDirtyNet (run 034's passes swapped 1 to 4 pins). Then hold, keeping a setup
 # margin.
 if {!$fast_only} {
+  for {set round 0} {$round < 3} {incr round} {
+    if {![size_up_clock_drivers]} break
+    read_signoff_spef $spef
+  }
   foreach net $capture_inputs {
     $net setDoNotTouch 1
   }
