@@ -347,8 +347,11 @@ remove_fillers
 # in GlobalRouter::addDirtyNet (run 034's passes swapped 1 to 4 pins). Then hold, keeping a setup
 # margin.
 if {!$fast_only} {
+  # Without the estimate first, the next repair_design stopped with EST-0104 (inconsistent
+  # parasitics state) after the clock buffers' new sizes.
   for {set round 0} {$round < 3} {incr round} {
     if {![size_up_clock_drivers]} break
+    estimate_parasitics -placement
     read_signoff_spef $spef
   }
   foreach net $capture_inputs {
