@@ -423,9 +423,8 @@ puts "ECO pass $pass: $new_cells new cells, [expr {[llength $changed_cells] - $n
 # The detailed router, in a session that did not route the design, routes every net that has a
 # guide. The nets that the pass made, the nets whose pins changed, moved or changed size, and
 # the nets whose Metal1 or Metal2 wires lie over a new or changed cell (they would block its pin
-# access, 413 Metal2 shorts in a trial of release 1.2's ECO) lose their wires before the global
-# route, which routes only nets without a wire. Every other net keeps its wire and loses its
-# guide after it.
+# access, 413 Metal2 shorts in a trial of release 1.2's ECO) lose their wires and keep a guide.
+# Every other net keeps its wire and loses its guide.
 set touched [dict create]
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
@@ -460,8 +459,17 @@ foreach name $carried_nets {
 }
 puts "ECO pass $pass routes [llength $carried_nets] nets again that kept a router marker in the previous pass"
 
+# A net whose pins are unchanged and that still has its guide from the routing session keeps that
+# guide, which the global route of the whole design made. The global route below sees none of the
+# wires that stay: with its guides for all 1,735 nets of run 036's first pass, the router left
+# shorts on them on Metal2 and on TopMetal1 over the feature macros, where run 035's first pass,
+# with the routing session's guides, left one. Every other net of the pass is
+# routed globally afresh. The global route skips every net that has a wire, so those nets lose
+# their wires first, and the rest after it (run 035 took every wire off after the global route,
+# and 115 nets without a guide were left with no wire at all).
 set added 0
 set rerouted {}
+set fresh 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -471,22 +479,24 @@ foreach net [$block getNets] {
   } elseif {[dict get $start_nets $name] ne [net_pins $net] || [dict exists $touched $name]} {
     dict set touched $name 1
     lappend rerouted $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[dict get $start_nets $name] ne [net_pins $net] || ![llength [$net getGuides]]} {
+      $net clearGuides
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr fresh
     }
   }
 }
-puts "ECO pass $pass routes $added new nets and [llength $rerouted] nets again, $over of them over changed cells"
+puts "ECO pass $pass routes $added new nets and [llength $rerouted] nets again, $over of them over changed cells; $fresh of them get a new guide"
 set report [open $::env(BUILD)/reports/eco${pass}_rerouted_nets.txt w]
 puts $report [join $rerouted "\n"]
 close $report
 
-# GLOBAL ROUTE OF THE REPAIRED NETLIST
+# GLOBAL ROUTE OF THE PASS'S NETS
 # With the layer adjustments of flow/route.tcl. The repair runs without an incremental global
 # route: in a session that did not route the design, the first removal of a delay cell stopped
-# it with GRT-0703 (no routing segment at a pin). The global route skips every net that has a
-# wire. Run 035's passes destroyed the wires of their nets after it, and the detailed router left
-# 115 nets that had kept no guide from the routing session without any wire.
+# it with GRT-0703 (no routing segment at a pin).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
@@ -499,7 +509,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {![dict exists $touched [$net getName]]} {
     $net clearGuides
-  } elseif {![llength [$net getGuides]] && [$net getITermCount] + [$net getBTermCount] > 1} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength [$net getGuides]] && [$net getITermCount] + [$net getBTermCount] > 1} {
     lappend unguided [$net getName]
   }
 }
@@ -511,8 +526,9 @@ if {[llength $unguided]} {
 # A session that did not route the design reads the clock wires with a non-default rule without
 # their TAPER segments, and its router then reports about 3,300 spacing markers on them that no
 # iteration changes (release 1.2's ECO, run 025), so it stops after 8 iterations. Markers on the
-# pass's own nets are counted apart. Such a marker names every signal net on it without a
-# non-default rule: a net that this pass left alone has no guide and cannot be routed again in
+# pass's own nets are counted apart. Such a marker names the pass's nets on it and every other
+# signal net on it without a non-default rule, since the clock wires that the pass left alone carry
+# the false markers. A net that this pass left alone has no guide and cannot be routed again in
 # this session, so it is routed again in the next pass together with the pass's net (run 034's
 # first pass: a Metal2 short of a rerouted accumulator bit against an untouched net, which
 # rerouting the accumulator bit alone left in place).
@@ -541,7 +557,8 @@ proc eco_markers {report_file} {
     incr own
     foreach name $names {
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
+          ([dict exists $touched $name] || [$net getNonDefaultRule] eq "NULL")} {
         dict set marker_nets $name 1
       }
     }
