@@ -5,42 +5,44 @@ Each run that decided something has a record here. Timing is at the slow
 corner with 5% OCV and 220 ps setup uncertainty; before the clock tree the
 clocks are ideal and hold is not judged.
 
-===== ====================== ============== ======== ======== ========= ======== ===== ==================
-run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow DRC   area (cells, mm2)
-===== ====================== ============== ======== ======== ========= ======== ===== ==================
-001   001_first_placement    placement      -1.668   -44.5    -0.654    no route none  1.70 + 1.14 macros
-002   002_placement_adders   placement      -0.073   -0.157   -0.621    no route none  1.47 + 1.14 macros
-003   003_labeler_cut        placement      -0.020   -0.035   -0.635    no route none  1.38 + 1.14 macros
-004   004_first_tree         global route   -0.762   -25.6    +0.050    not kept none  1.38 + 1.14 macros
-005   005_route_probes       global route   -0.018   -0.018   +0.049    36 - 122 none  1.38 + 1.14 macros
-006   006_first_route        GDS, sign-off  -2.532   -11.82   -0.149    0        0     2.15 + 1.14 macros
-007   007_rc_correlation     analysis       -2.532   none     none      none     none  run 006's layout
-008   008_clock_gate_corners small case     none     none     -1.850    none     none  none
-009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none  2.17 + 1.14 macros
-010   010_release_run        GDS, sign-off  -1.080   -6.24    -0.589    1        0     56.3% utilization
-011   011_gates_resets       global route   -0.161   -0.95    -1.021    1        none  56% utilization
-012   011_gates_resets       routed, final  -0.630   -12.09   -0.296    0        none  56% utilization
-013   013_route_eco          GDS, sign-off  -0.213   -0.28    -0.125    0        3     56.9% utilization
-015   015_clean_run          GDS, sign-off  -0.356   -1.96    -0.053    0        0     56.9% utilization
-016   016_capture_placement  routed, no ECO -1.725   -12.67   -0.042    0        2 (a) 56.9% utilization
-017   017_release_rebuild    GDS, sign-off  -0.658   -0.71    -0.032    0        0     56.9% utilization
-018   018_head_rebuild       routed, no ECO -1.433   -11.15   -0.075    0        0 (a) 56.9% utilization
-019   019_delay_trim         GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
-020   020_clean_signoff      GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
-021   021_release12_eco      GDS, sign-off  +0.068   0        +0.030    0        0     56.7% (1.1), 56.8% (ECO)
-022   022_eco_trials         ECO trials     none     none     none      none     1,660 run 020's layout
-023   023_eco_second         ECO, sign-off  +0.046   0        +0.130    0        none  56.8% (ECO)
-024   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.7% utilization
-025   025_eco_third          GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
-026   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0     56.8% (ECO)
-027   027_one_signoff        GDS, sign-off  +0.068   0        +0.030    0        0     56.7% (1.1), 56.8% (ECO)
-028   028_baseline           routed, ECO    -0.924   -17.77   -0.168    0        0     51.9% placed
-029   029_tree_trials        global route   -0.911   -0.9     +0.050    0        none  run 028's placement
-030   029_tree_trials        global route   none     none     none      stopped  none  run 028's placement
-031   029_tree_trials        routed, ECO    -1.586   -74.25   -0.216    0        0     run 028's placement
-033   033_eco_session        ECO pass 0     -0.080   -0.08    +0.028    0        0 (b) 2.57 + 1.14 macros
-034   034_mended_rtl         ECO pass 1     +0.034   0        -0.024    0        2 (b) 2.71 + 1.14 macros
-===== ====================== ============== ======== ======== ========= ======== ===== ==================
+===== ====================== ============== ======== ======== ========= ======== ====== ==================
+run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow DRC    area (cells, mm2)
+===== ====================== ============== ======== ======== ========= ======== ====== ==================
+001   001_first_placement    placement      -1.668   -44.5    -0.654    no route none   1.70 + 1.14 macros
+002   002_placement_adders   placement      -0.073   -0.157   -0.621    no route none   1.47 + 1.14 macros
+003   003_labeler_cut        placement      -0.020   -0.035   -0.635    no route none   1.38 + 1.14 macros
+004   004_first_tree         global route   -0.762   -25.6    +0.050    not kept none   1.38 + 1.14 macros
+005   005_route_probes       global route   -0.018   -0.018   +0.049    36 - 122 none   1.38 + 1.14 macros
+006   006_first_route        GDS, sign-off  -2.532   -11.82   -0.149    0        0      2.15 + 1.14 macros
+007   007_rc_correlation     analysis       -2.532   none     none      none     none   run 006's layout
+008   008_clock_gate_corners small case     none     none     -1.850    none     none   none
+009   009_closure_trials     tree; ECO      -2.383   -472.7   +0.078    0        none   2.17 + 1.14 macros
+010   010_release_run        GDS, sign-off  -1.080   -6.24    -0.589    1        0      56.3% utilization
+011   011_gates_resets       global route   -0.161   -0.95    -1.021    1        none   56% utilization
+012   011_gates_resets       routed, final  -0.630   -12.09   -0.296    0        none   56% utilization
+013   013_route_eco          GDS, sign-off  -0.213   -0.28    -0.125    0        3      56.9% utilization
+015   015_clean_run          GDS, sign-off  -0.356   -1.96    -0.053    0        0      56.9% utilization
+016   016_capture_placement  routed, no ECO -1.725   -12.67   -0.042    0        2 (a)  56.9% utilization
+017   017_release_rebuild    GDS, sign-off  -0.658   -0.71    -0.032    0        0      56.9% utilization
+018   018_head_rebuild       routed, no ECO -1.433   -11.15   -0.075    0        0 (a)  56.9% utilization
+019   019_delay_trim         GDS, sign-off  +0.068   0        +0.030    0        0      56.7% utilization
+020   020_clean_signoff      GDS, sign-off  +0.068   0        +0.030    0        0      56.7% utilization
+021   021_release12_eco      GDS, sign-off  +0.068   0        +0.030    0        0      56.7% (1.1), 56.8% (ECO)
+022   022_eco_trials         ECO trials     none     none     none      none     1,660  run 020's layout
+023   023_eco_second         ECO, sign-off  +0.046   0        +0.130    0        none   56.8% (ECO)
+024   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0      56.7% utilization
+025   025_eco_third          GDS, sign-off  +0.068   0        +0.030    0        0      56.8% (ECO)
+026   024_clean_halves       GDS, sign-off  +0.068   0        +0.030    0        0      56.8% (ECO)
+027   027_one_signoff        GDS, sign-off  +0.068   0        +0.030    0        0      56.7% (1.1), 56.8% (ECO)
+028   028_baseline           routed, ECO    -0.924   -17.77   -0.168    0        0      51.9% placed
+029   029_tree_trials        global route   -0.911   -0.9     +0.050    0        none   run 028's placement
+030   029_tree_trials        global route   none     none     none      stopped  none   run 028's placement
+031   029_tree_trials        routed, ECO    -1.586   -74.25   -0.216    0        0      run 028's placement
+033   033_eco_session        ECO pass 0     -0.080   -0.08    +0.028    0        0 (b)  2.57 + 1.14 macros
+034   034_mended_rtl         ECO pass 1     +0.034   0        -0.024    0        2 (b)  2.71 + 1.14 macros
+035   035_eco_opens          GDS, sign-off  +0.050   0        -0.013    0        0      2.71 + 1.14 macros
+036   036_eco_fresh_guides   ECO pass 0     none     none     none      0        16 (b) 2.71 + 1.14 macros
+===== ====================== ============== ======== ======== ========= ======== ====== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
 From run 004 on, slack is read after the clock tree and repair (hold at both
@@ -103,3 +105,9 @@ flow's own extraction after the ECO's last pass that ran, at the slow corner
 not the deck's count. Run 033 built the RTL of commit a672adc as a trial of
 that ECO; run 034 builds main's RTL of commit 719cccd and had not reached
 sign-off when its record was written.
+Run 035 ran the ECO's passes on run 034's routed layout and the sign-off command, which was
+stopped after its routing and LVS checks had failed on 115 open nets; its setup figure is the
+flow's extraction after the last pass, its hold figure the sign-off run's at the fast corner, and
+its DRC column the deck's default, which passed. Run 036 was stopped in the first pass of the
+next ECO; its DRC column counts the router's markers on the pass's nets after one antenna round,
+in a report that keeps the first route's markers too.

@@ -17,7 +17,7 @@ runs/027_one_signoff.rst). Release 1.3, a recovery of peak power, is under way o
 that closes alone in its line now leaves within the latency target however many records of
 earlier lines still wait (58 cycles behind 85 waiting records, where it took 178), and
 `REC_COUNT` counts a record that leaves whole while a core reset begins. Both are in the bench,
-model and cases; no layout with them has reached sign-off yet (Open items). [signoff/pending](signoff/pending) holds one row of the
+model and cases; no layout with them passes sign-off yet (Open items). [signoff/pending](signoff/pending) holds one row of the
 project's own, the clock-tree skew target of the specification, which the sign-off command does
 not check (Open items below).
 
@@ -137,18 +137,24 @@ Each item names the run that gave its figure.
   figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
   above.
 - **Layout of main.** Run 034 builds main's RTL (commit 719cccd, both mends) with the sized tree
-  and the ECO in sessions of its own, from an empty build folder (runs/034_mended_rtl.rst, layout
-  runs/034_eco_route.png). After the ECO's second pass the flow's own extraction read +0.034 ns
-  setup and -0.024 ns hold (2 endpoints of the record stage) with no slew or load miss, and one
-  Metal2 short is left between a rerouted accumulator bit of slice 0 and an untouched neighbour,
-  which routing the rerouted net again did not clear. The ECO routes again only the marked nets
-  that it had touched, and the neighbour needs its guide back too (not done). The run had not
-  reached sign-off when this README was written, so no layout of release 1.3 or of the mends is
-  signed off.
+  from an empty build folder to the detailed route (runs/034_mended_rtl.rst). Run 035 ran the ECO
+  on that routed layout in three passes and reached the sign-off command (runs/035_eco_opens.rst,
+  layout runs/035_eco_route.png). The command failed on 115 open nets (routing, parasitics and
+  LVS), on one hold miss of -0.013 ns from `u_regs.coef_wdata[17]` to an SRAM data input of
+  `u_ff_coef0` at the fast corner, and on 11 clock pins over 150 ps at the typical corner (up to
+  267 ps). DRC, bench, equivalence, gate-level bench, IR drop and power (129.6 mW on the stream,
+  goal 135.7 mW) passed; mutants and the goals check had not run. The ECO now takes the wires of
+  its nets off before its global route, sizes up clock buffers that drive a pin over 0.2 ns at
+  the slow corner, and ends with a pass at the fast corner for hold on `ctl_clk` paths. Run 036
+  found that fresh global routes for every net of a pass leave shorts (runs/036_eco_fresh_guides.rst),
+  so a net with unchanged pins keeps its guide from the routing session. Run 037, the ECO of
+  commit c3db0f8 on the same routed layout, was running when this README was written; no layout
+  of release 1.3 or of the mends is signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
-  same state without a crash. Not fixed.
+  same state without a crash. The ECO now repairs setup by sizing alone (run 034's passes had
+  swapped 1 to 4 pins each); the crash itself was not diagnosed.
 - **Router crash in the ECO.** Runs 028 and 031 stopped with signal 11 in
   `drt::FlexPA::updateDirtyInsts` when the ECO's incremental global route ran in the session
   that had routed the design. The ECO now runs in sessions of its own (flow/eco.tcl), and run
@@ -221,6 +227,8 @@ sign-off command yet. Where it stands:
 | ECO in sessions of its own, after the router crash of runs 028 and 031 | 01e95af, f86a7db | run 033: pass 0 from -1.803 / -0.464 ns to -0.080 / +0.028 ns, no router marker on its nets | runs/033_eco_session.rst |
 | record order: a lone closing goes first, the batch it interrupts resumes after it; `REC_COUNT` counts every record without a filler beat | 719cccd | bench 16 of 16, mutants 27 of 30 (20 of 20 in control logic), coverage passes; latency 58 cycles | doc/plan.rst, Records and latency; doc/design_review.rst, C1 to C3 |
 | full run of main from an empty folder (run 034) | f86a7db | see the record | runs/034_mended_rtl.rst |
+| ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
+| ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 running | runs/036_eco_fresh_guides.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
@@ -344,7 +352,7 @@ scripts' platform files in `$FLOW_HOME`.
     make place       # synthesis to detailed placement, databases in build/mitosis_evp/
     make cts grt route final gds views
                      # clock tree, global and detailed routing, the ECO on the routed
-                     # layout's own extraction in two sessions of its own (flow/eco.tcl),
+                     # layout's own extraction in four sessions of its own (flow/eco.tcl),
                      # final database, netlist, SDC and SPEF, GDS, and the hand-off views in
                      # build/mitosis_evp/views/ with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
