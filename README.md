@@ -148,8 +148,11 @@ Each item names the run that gave its figure.
   the slow corner, and ends with a pass at the fast corner for hold on `ctl_clk` paths. Run 036
   found that fresh global routes for every net of a pass leave shorts (runs/036_eco_fresh_guides.rst),
   so a net with unchanged pins keeps its guide from the routing session. Run 037, the ECO of
-  commit c3db0f8 on the same routed layout, was running when this README was written; no layout
-  of release 1.3 or of the mends is signed off.
+  commit c3db0f8 on the same routed layout, read +0.055 ns setup and +0.026 ns hold on its own
+  extraction after its second pass, with no router marker on the pass's nets and two SRAM
+  inputs 0.004 ns over their slew limit (runs/037_eco_kept_guides.rst). Its third pass was
+  running when this README was written, and no layout of release 1.3 or of the mends is signed
+  off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
@@ -228,7 +231,7 @@ sign-off command yet. Where it stands:
 | record order: a lone closing goes first, the batch it interrupts resumes after it; `REC_COUNT` counts every record without a filler beat | 719cccd | bench 16 of 16, mutants 27 of 30 (20 of 20 in control logic), coverage passes; latency 58 cycles | doc/plan.rst, Records and latency; doc/design_review.rst, C1 to C3 |
 | full run of main from an empty folder (run 034) | f86a7db | see the record | runs/034_mended_rtl.rst |
 | ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
-| ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 running | runs/036_eco_fresh_guides.rst |
+| ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 at +0.055 / +0.026 ns after its second pass, not yet signed off | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
