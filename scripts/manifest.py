@@ -54,18 +54,19 @@ EXPECTED = [
     (17, "5_4_eco1.odb"),
     (18, "5_5_eco2.odb"),
     (19, "5_6_eco.odb"),
-    (20, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
-    (21, "final.v"),
-    (22, "final_pg.v"),
-    (23, "final.def"),
-    (24, "final.sdc"),
-    (25, "final.spef"),
-    (26, "final.gds"),
-] + [(27, "views/" + name) for name in
+    (20, "5_7_opens.odb"),
+    (21, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
+    (22, "final.v"),
+    (23, "final_pg.v"),
+    (24, "final.def"),
+    (25, "final.sdc"),
+    (26, "final.spef"),
+    (27, "final.gds"),
+] + [(28, "views/" + name) for name in
      ["mitosis_evp.gds", "mitosis_evp.v", "mitosis_evp_pg.v", "mitosis_evp.lef"]
      + [f"mitosis_evp_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("spef", "lib")]
      + ["mitosis_evp_func.sdc", "mitosis_evp_shift.sdc"]
-] + [(28, "views/" + name) for name in
+] + [(29, "views/" + name) for name in
      ["ir_drop.png", "current_density.png"]
      + [f"ir/{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
 ]

@@ -1,0 +1,164 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# NETS WITHOUT A WIRE
+# The antenna round of an ECO pass takes the wires off the nets that its diodes join and off some
+# of their neighbours, and gives them no guide, so the router leaves them with no wire at all. Run
+# 037 lost 23, 24 and 2 nets in the three passes that had an antenna round and none in the pass
+# without one, and sign-off found 60 loaded nets without parasitics. This stage routes every signal
+# net with two or more pins and no wire, and fails if one is left.
+proc open_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Markers of the router that name a net of the round. The other nets on such a marker lose their
+# wires too, except clock wires with a non-default rule, since a session that did not route the
+# design reads those without their TAPER segments and reports false spacing markers on them.
+proc round_markers {report_file routed} {
+  set own 0
+  set file [open $report_file]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set names {}
+    set mine 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regsub {^net:} $source {} name]} continue
+      lappend names $name
+      if {[dict exists $routed $name]} {
+        set mine 1
+      }
+    }
+    if {!$mine} continue
+    incr own
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
+          ([dict exists $routed $name] || [$net getNonDefaultRule] eq "NULL")} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $file
+  return $own
+}
+
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# ROUNDS
+# The global route skips every net that has a wire, so it guides exactly the nets of the round.
+# An antenna repair or an own marker leaves nets without a wire for the next round.
+set drc_report $::env(BUILD)/reports/route_opens_drc.rpt
+set routed_all [dict create]
+set markers 0
+set antennas 0
+for {set round 0} {$round < 3} {incr round} {
+  set open [open_nets]
+  puts "ECO opens, round $round: [llength $open] signal nets without a wire: [lrange $open 0 29]"
+  if {![llength $open]} break
+  set routed [dict create]
+  foreach name $open {
+    dict set routed $name 1
+    dict set routed_all $name 1
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $routed [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_opens$round.rpt
+  foreach name $open {
+    if {![llength [[$block findNet $name] getGuides]]} {
+      error "ECO opens: $name has no guide after the global route"
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  set markers [round_markers $drc_report $routed]
+  puts "ECO opens, round $round: $markers router markers on the round's nets"
+  set antennas [check_antennas]
+  if {$antennas} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  }
+}
+set open [open_nets]
+if {[llength $open] || $markers || $antennas} {
+  error "ECO opens: [llength $open] nets without a wire, $markers router markers and $antennas antenna violations are left: [lrange $open 0 29]"
+}
+check_antennas -report_file $::env(BUILD)/reports/route_opens_antennas.txt
+set file [open $::env(BUILD)/reports/opens_rerouted_nets.txt w]
+puts $file [join [dict keys $routed_all] "\n"]
+close $file
+
+# CLOCK WIRES
+# As in flow/eco.tcl: a net with a non-default rule that the router left on its path takes its
+# wire back from the start database, since this session writes the clock wires back wider at
+# their pins.
+proc wire_path {wire} {
+  set path {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if {$opcode in {0 2 4 5 6 7 8 9 10}} {
+      lappend path $opcode [$wire getData $index]
+    }
+  }
+  return $path
+}
+
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(INPUT)
+set start_block [[$start_db getChip] getBlock]
+set restored 0
+set moved 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $routed_all $name] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] eq "NULL"} continue
+  set start_net [$start_block findNet $name]
+  if {$start_net eq "NULL"} continue
+  set source [$start_net getWire]
+  set wire [$net getWire]
+  if {$source eq "NULL" || $wire eq "NULL"} continue
+  if {[wire_path $source] ne [wire_path $wire]} {
+    incr moved
+    continue
+  }
+  odb::dbWire_destroy $wire
+  [odb::dbWire_create $net] append $source
+  incr restored
+}
+odb::dbDatabase_destroy $start_db
+puts "ECO opens: $restored wires with a non-default rule taken back from the start database, $moved moved by the router"
+
+# TIMING AFTER THE ROUTES
+# From a copy of the database extracted in a process of its own, as in flow/eco.tcl.
+set database $::env(BUILD)/route_opens.odb
+set spef $::env(BUILD)/route_opens.spef
+write_db $database
+exec env INPUT=$database SPEF=$spef CORNERS=slow openroad -no_init -no_splash -exit flow/extract.tcl \
+  > $::env(BUILD)/logs/5_7_extract.log 2>@1
+file delete $database
+read_signoff_spef $spef
+set report $::env(BUILD)/reports/route_opens_timing.txt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
+set file [open $report]
+puts "ECO opens, timing after the routes\n[read $file]"
+close $file
+
+write_db $::env(OUTPUT)
