@@ -48,8 +48,8 @@ $(eval $(call inputs,eco0,$(BUILD)/5_2_detailed.odb $(SETUP) flow/eco.tcl flow/e
 $(eval $(call inputs,eco1,$(BUILD)/5_3_eco0.odb $(SETUP) flow/eco.tcl flow/extract.tcl scripts/eco_wires_over.py))
 $(eval $(call inputs,eco2,$(BUILD)/5_4_eco1.odb $(SETUP) flow/eco.tcl flow/extract.tcl scripts/eco_wires_over.py))
 $(eval $(call inputs,eco3,$(BUILD)/5_5_eco2.odb $(SETUP) flow/eco.tcl flow/extract.tcl scripts/eco_wires_over.py))
-$(eval $(call inputs,opens,$(BUILD)/5_6_eco.odb $(SETUP) flow/eco_opens.tcl flow/extract.tcl))
-$(eval $(call inputs,final,$(BUILD)/5_7_opens.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
+$(eval $(call inputs,last,$(BUILD)/5_6_eco.odb $(SETUP) flow/eco_last.tcl flow/extract.tcl))
+$(eval $(call inputs,final,$(BUILD)/5_7_last.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
@@ -118,7 +118,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 	ROUTE_STEP=fast CORNERS=fast INPUT=$(BUILD)/5_1_slow.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
-route: $(BUILD)/5_7_opens.odb
+route: $(BUILD)/5_7_last.odb
 $(BUILD)/5_2_detailed.odb: $(BUILD)/route.inputs
 	ROUTE_STEP=detailed GLOBAL_ROUTE_LOG=$(LOGS)/5_1_grt.log INPUT=$(BUILD)/5_1_grt.odb SDC=constraints/func.sdc \
 	  OUTPUT=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_detailed.log
@@ -146,16 +146,17 @@ $(BUILD)/5_6_eco.odb: $(BUILD)/eco3.inputs
 	ECO_PASS=3 CORNERS=fast INPUT=$(BUILD)/5_5_eco2.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
-# The antenna rounds of the passes leave some nets with no wire, which a last session routes.
-$(BUILD)/5_7_opens.odb: $(BUILD)/opens.inputs
+# A last session moves clock buffers of the largest size that miss the slew limit to their sinks,
+# and routes every net without a wire (the antenna rounds of the passes leave some).
+$(BUILD)/5_7_last.odb: $(BUILD)/last.inputs
 	INPUT=$(BUILD)/5_6_eco.odb SDC=constraints/func.sdc OUTPUT=$@ \
-	  $(OPENROAD) flow/eco_opens.tcl 2>&1 | tee $(LOGS)/5_7_opens.log
+	  $(OPENROAD) flow/eco_last.tcl 2>&1 | tee $(LOGS)/5_7_last.log
 
 # FINAL DATABASE, NETLIST, DEF, SDC AND SPEF
 # The flow's own report of the final stage is at the slow corner; sign-off times both.
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	CORNERS=slow INPUT=$(BUILD)/5_7_opens.odb SDC=constraints/func.sdc \
+	CORNERS=slow INPUT=$(BUILD)/5_7_last.odb SDC=constraints/func.sdc \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS

@@ -54,7 +54,7 @@ EXPECTED = [
     (17, "5_4_eco1.odb"),
     (18, "5_5_eco2.odb"),
     (19, "5_6_eco.odb"),
-    (20, "5_7_opens.odb"),
+    (20, "5_7_last.odb"),
     (21, "final.odb"),  # flow/final.tcl: database, both netlists, DEF, SDC, then SPEF
     (22, "final.v"),
     (23, "final_pg.v"),

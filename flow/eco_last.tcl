@@ -2,12 +2,92 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 
+# CLOCK DRIVERS WITH NO LARGER SIZE
+# A clock buffer that the passes have sized to sg13g2_buf_16 can still leave its far sinks over
+# the slew limit when the slew comes from the wire. Run 037's sign-off had 6 sinks at 175 ps at
+# the typical corner (0.218 ns slow) behind clkbuf_3_1_0 of the slice-5 addend tree, a buf_16
+# placed 230 um from its six registers with 245 fF of wire. Such a driver moves to the middle of
+# its sinks, and its nets lose their wires and are routed below.
+set spef $::env(BUILD)/route_last_before.spef
+exec env INPUT=$::env(INPUT) SPEF=$spef CORNERS=slow openroad -no_init -no_splash -exit flow/extract.tcl \
+  > $::env(BUILD)/logs/5_7_extract_before.log 2>@1
+read_signoff_spef $spef
+
+proc clock_drivers_over {limit} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
+  }
+  return $drivers
+}
+
+set moved_drivers {}
+dict for {name pins} [clock_drivers_over 0.2] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {$master ne "sg13g2_buf_16"} {
+    error "ECO last: $name ($master) drives [llength $pins] clock pins over 0.2 ns and has a larger size, which the passes give"
+  }
+  set output [$inst findITerm X]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set box [$inst getBBox]
+  set x [expr {$sum_x / $count - [$box getDX] / 2}]
+  set y [expr {$sum_y / $count - [$box getDY] / 2}]
+  puts "ECO last: $name from [$inst getLocation] to $x $y for [llength $pins] clock pins over 0.2 ns: [lrange $pins 0 5]"
+  lappend moved_drivers $inst [list $x $y]
+}
+
+if {[llength $moved_drivers]} {
+  remove_fillers
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach {inst location} $moved_drivers {
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$location
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  foreach {inst location} $moved_drivers {
+    puts "ECO last: [$inst getName] placed at [$inst getLocation]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 # NETS WITHOUT A WIRE
 # The antenna round of an ECO pass takes the wires off the nets that its diodes join and off some
 # of their neighbours, and gives them no guide, so the router leaves them with no wire at all. Run
 # 037 lost 23, 24 and 2 nets in the three passes that had an antenna round and none in the pass
-# without one, and sign-off found 60 loaded nets without parasitics. This stage routes every signal
-# net with two or more pins and no wire, and fails if one is left.
+# without one, and sign-off found 60 loaded nets without parasitics. This session routes every
+# signal net with two or more pins and no wire, the nets of the moved drivers among them, and
+# fails if one is left.
 proc open_nets {} {
   set names {}
   foreach net [$::block getNets] {
@@ -59,13 +139,13 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # ROUNDS
 # The global route skips every net that has a wire, so it guides exactly the nets of the round.
 # An antenna repair or an own marker leaves nets without a wire for the next round.
-set drc_report $::env(BUILD)/reports/route_opens_drc.rpt
+set drc_report $::env(BUILD)/reports/route_last_drc.rpt
 set routed_all [dict create]
 set markers 0
 set antennas 0
 for {set round 0} {$round < 3} {incr round} {
   set open [open_nets]
-  puts "ECO opens, round $round: [llength $open] signal nets without a wire: [lrange $open 0 29]"
+  puts "ECO last, round $round: [llength $open] signal nets without a wire: [lrange $open 0 29]"
   if {![llength $open]} break
   set routed [dict create]
   foreach name $open {
@@ -77,15 +157,15 @@ for {set round 0} {$round < 3} {incr round} {
       $net clearGuides
     }
   }
-  global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_opens$round.rpt
+  global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_last$round.rpt
   foreach name $open {
     if {![llength [[$block findNet $name] getGuides]]} {
-      error "ECO opens: $name has no guide after the global route"
+      error "ECO last: $name has no guide after the global route"
     }
   }
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
   set markers [round_markers $drc_report $routed]
-  puts "ECO opens, round $round: $markers router markers on the round's nets"
+  puts "ECO last, round $round: $markers router markers on the round's nets"
   set antennas [check_antennas]
   if {$antennas} {
     remove_fillers
@@ -96,10 +176,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set open [open_nets]
 if {[llength $open] || $markers || $antennas} {
-  error "ECO opens: [llength $open] nets without a wire, $markers router markers and $antennas antenna violations are left: [lrange $open 0 29]"
+  error "ECO last: [llength $open] nets without a wire, $markers router markers and $antennas antenna violations are left: [lrange $open 0 29]"
 }
-check_antennas -report_file $::env(BUILD)/reports/route_opens_antennas.txt
-set file [open $::env(BUILD)/reports/opens_rerouted_nets.txt w]
+check_antennas -report_file $::env(BUILD)/reports/route_last_antennas.txt
+set file [open $::env(BUILD)/reports/last_rerouted_nets.txt w]
 puts $file [join [dict keys $routed_all] "\n"]
 close $file
 
@@ -140,25 +220,27 @@ foreach net [$block getNets] {
   incr restored
 }
 odb::dbDatabase_destroy $start_db
-puts "ECO opens: $restored wires with a non-default rule taken back from the start database, $moved moved by the router"
+puts "ECO last: $restored wires with a non-default rule taken back from the start database, $moved moved by the router"
 
 # TIMING AFTER THE ROUTES
 # From a copy of the database extracted in a process of its own, as in flow/eco.tcl.
-set database $::env(BUILD)/route_opens.odb
-set spef $::env(BUILD)/route_opens.spef
+set database $::env(BUILD)/route_last.odb
+set spef $::env(BUILD)/route_last_after.spef
 write_db $database
 exec env INPUT=$database SPEF=$spef CORNERS=slow openroad -no_init -no_splash -exit flow/extract.tcl \
-  > $::env(BUILD)/logs/5_7_extract.log 2>@1
+  > $::env(BUILD)/logs/5_7_extract_after.log 2>@1
 file delete $database
 read_signoff_spef $spef
-set report $::env(BUILD)/reports/route_opens_timing.txt
+set report $::env(BUILD)/reports/route_last_timing.txt
 report_worst_slack -max -digits 3 > $report
 report_worst_slack -min -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
 set file [open $report]
-puts "ECO opens, timing after the routes\n[read $file]"
+puts "ECO last, timing after the routes\n[read $file]"
 close $file
+set over [clock_drivers_over 0.2]
+puts "ECO last: [llength [concat {*}[dict values $over]]] clock pins over 0.2 ns behind [dict size $over] drivers: $over"
 
 write_db $::env(OUTPUT)
