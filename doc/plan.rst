@@ -1414,6 +1414,19 @@ setup misses in the first pass and 2 in the second, the worst path went from
 -1.441 to -0.030 ns in the first pass, and the sign-off run read +0.068 ns of
 setup and +0.030 ns of hold (runs/019_delay_trim.rst).
 
+A last session follows the passes. An antenna round of a pass takes the wires
+off the nets that its diodes join and off some nets beside them, which have no
+guide in that session, so the router leaves them with no wire and no marker
+(run 037: 23, 24 and 2 nets in the three passes with an antenna round, none in
+the pass without one). The last session gives every signal net with two or
+more pins and no wire a global route and routes it, in up to three rounds, each
+followed by an antenna check whose repair leaves its nets to the next round,
+and it stops with an error if a net stays without a wire. Before that, a clock
+buffer of the largest size (sg13g2_buf_16) that leaves clock pins over 0.2 ns
+at the slow corner moves to the middle of its sinks, since its slew then comes
+from the wire (run 037: 0.108 ns at the output, 0.218 ns at registers 230 um
+away); its nets are routed with the others.
+
 Metal4 is blocked for routing over every macro, 1 um inside its outline. The
 SRAM LEF obstructs Metal4 only in part, and the detailed router filled the gaps
 between the macro's Metal4 supply pins over ``u_pix_delay``, which 233 to 237

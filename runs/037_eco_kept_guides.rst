@@ -45,15 +45,84 @@ among them both nets of the short, and the router left no marker on them::
     ECO misses: setup 0.055, hold 0.026, 2 slew and load pins
 
 The two pins left are the ``A_BM[56]`` inputs of both coefficient macros, at
-0.600 ns against the macro's 0.595 ns limit. The third pass started from that
-extraction at 23:41. The third and fourth passes, the final stage, the views
-and the sign-off run had not run when this record was written.
+0.600 ns against the macro's 0.595 ns limit.
 
-=============================== ================= ===================== =====================
-figure (flow's own extraction)  before the ECO    after the first pass  after the second pass
-=============================== ================= ===================== =====================
-setup, slow corner              -2.126 ns         -0.075 ns             +0.055 ns
-hold, fast corner               -0.160 ns         +0.021 ns             +0.026 ns
-slew and load pins              19                14                    2
-router markers on the pass      none              1 short (2 markers)   none
-=============================== ================= ===================== =====================
+Third and fourth passes
+-----------------------
+
+The run was stopped during the third pass and started again from the second
+pass's database at commit 11550b1, whose changes since c3db0f8 are records
+only, so every stage input kept its hash. The third pass sized up the two
+drivers of ``A_BM[56]``, added 9 hold buffers and routed 45 nets with no
+marker; the fourth, at the fast corner alone, added 9 hold buffers on
+``ctl_clk`` paths (-0.016 ns before)::
+
+    ECO misses: setup 0.056, hold 0.030, 0 slew and load pins     (third pass)
+    ECO misses: setup 1.975, hold 0.029, 0 slew and load pins     (fourth pass, fast corner only)
+
+Sign-off
+--------
+
+The sign-off command failed on four checks and passed the other 24::
+
+    FAIL  parasitics   0 of 3 items passed, 365 s
+            fail slow_1p08V_125C: 60 of 115577 loaded nets have no or partial parasitics
+    FAIL  clocks       11 of 13 items passed, 783 s
+            fail slew/func/typ_1p20V_25C: 174.62 ps (at most 150),
+              u_feature_store.u_slice5.addend[31]$_DFF_PN0_/CLK; 6 of 16687 pins over
+    FAIL  routing      5 of 6 items passed, 882 s
+            fail opens: 60 of 115607 signal nets open
+    FAIL  lvs          11 of 12 items passed, 1270 s
+    PASS  mutants      2 of 2 items passed, 1317 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL mitosis_evp (not signed off): 24 passed; failed: routing, lvs, parasitics, clocks
+
+The 60 open nets have no wire at all, and none of them is on the lists of
+nets that the passes routed. Each pass's database was read for them: the
+detailed route of run 034 has all 60 wires, and the passes took 23, 24, 0 and
+2 of them. The passes that lost nets are exactly the three that ran an
+antenna round (``repair_antennas`` after the detailed route, 11, 8 and 3
+diodes); the third pass had no antenna violation and lost none. The nets lost
+include the ones the diodes joined (``clknet_8_184_0_clk_regs`` carries
+``ANTENNA_66`` to ``ANTENNA_69``) and nets beside them. The antenna repair takes
+their wires off, and since every net that the pass left alone has no guide in
+the pass's session, the router does not route them again and reports no
+marker. The mechanism inside the repair was not read in its source.
+
+The six clock pins are the slice-5 addend registers 26 to 31, behind
+``clkbuf_3_1_0_u_feature_store.u_slice5.addend_clock``, an sg13g2_buf_16 that
+the first pass had sized up and that has no larger size. It sits 230 um north
+of its six registers with 245 fF of wire, and the slew at its output is 0.108
+ns against 0.218 ns at the far register (slow corner), so the wire sets it.
+
+Bench (16 runs), gate-level bench (24 runs), equivalence, crossings, coverage,
+antennas, DRC with the kit's main rules, IR drop, power (129.6 mW on the
+stream), setup (+0.056 ns) and hold (+0.029 ns) passed, but the timing checks
+read the 60 nets without parasitics. The mutants check passed with the three
+survivors of the Open items of the README (``evp_labeler.sv`` now line 87), and
+the goals check passed with a record latency of 58 cycles. Of the project's
+own checks, the floorplan check and the scan shift through all eight chains
+passed.
+
+Fix
+---
+
+A last ECO session (``flow/eco_last.tcl``, stage ``5_7_last``) moves a clock
+buffer of the largest size that leaves clock pins over 0.2 ns at the slow
+corner to the middle of its sinks, routes every signal net with two or more
+pins and no wire, and fails if a net stays open. Run 038 runs it on this
+run's fourth-pass database.
+
+=============================== ============ ============ ============ ============ ============
+figure (flow's own extraction)  before       first pass   second pass  third pass   fourth pass
+=============================== ============ ============ ============ ============ ============
+setup, slow corner              -2.126 ns    -0.075 ns    +0.055 ns    +0.056 ns    not loaded
+hold, fast corner               -0.160 ns    +0.021 ns    +0.026 ns    +0.030 ns    +0.029 ns
+slew and load pins              19           14           2            0            0
+router markers on the pass      none         1 short      none         none         none
+nets left without a wire        0            23           47           47           49 (60 nets)
+=============================== ============ ============ ============ ============ ============
+
+The last row counts the 51 open nets that the probe found by name in each
+database; the other 9 of sign-off's 60 have escaped names that it did not
+match.
