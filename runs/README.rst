@@ -42,7 +42,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 034   034_mended_rtl         ECO pass 1     +0.034   0        -0.024    0        2 (b)  2.71 + 1.14 macros
 035   035_eco_opens          GDS, sign-off  +0.050   0        -0.013    0        0      2.71 + 1.14 macros
 036   036_eco_fresh_guides   ECO pass 0     none     none     none      0        16 (b) 2.71 + 1.14 macros
-037   037_eco_kept_guides    ECO pass 1     +0.055   0        +0.026    0        0 (b)  2.71 + 1.14 macros
+037   037_eco_kept_guides    GDS, sign-off  +0.056   0        +0.029    0        0      2.71 + 1.14 macros
 ===== ====================== ============== ======== ======== ========= ======== ====== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -111,5 +111,7 @@ stopped after its routing and LVS checks had failed on 115 open nets; its setup 
 flow's extraction after the last pass, its hold figure the sign-off run's at the fast corner, and
 its DRC column the deck's default, which passed. Run 036 was stopped in the first pass of the
 next ECO; its DRC column counts the router's markers on the pass's nets after one antenna round,
-in a report that keeps the first route's markers too. Run 037's row is the flow's own extraction
-after the ECO's second pass, with the third pass running when the table was written.
+in a report that keeps the first route's markers too. Run 037 ran four ECO passes and the sign-off command, which failed on 60
+nets without a wire and on 6 clock pins over the slew limit; its row is the sign-off run's setup
+at the slow corner and hold at the fast corner, and its DRC column the deck's default, which
+passed.

@@ -105,7 +105,7 @@ Each item names the run that gave its figure.
   feature macros to the operation table of doc/plan.rst (Operations), passes on the RTL and
   fails on both changes applied to a copy (`make unit-feature-bad`). The sign-off check does not
   run that test, so it still counts both as survivors. The third survivor, the labeler's
-  forwarding compare (`evp_labeler.sv` line 86), decides nothing on a legal stream and has no
+  forwarding compare (`evp_labeler.sv` line 87), decides nothing on a legal stream and has no
   test. A second draw of the same check (`signoff run signoff/mitosis_evp.toml --only mutants
   --seed 2`) caught 25 of 30 with the bench of either release, below the bar, and 16 of 20 in
   control logic. The bench of commit 96c6d2e answers three of its survivors. With it that draw
@@ -150,9 +150,15 @@ Each item names the run that gave its figure.
   so a net with unchanged pins keeps its guide from the routing session. Run 037, the ECO of
   commit c3db0f8 on the same routed layout, read +0.055 ns setup and +0.026 ns hold on its own
   extraction after its second pass, with no router marker on the pass's nets and two SRAM
-  inputs 0.004 ns over their slew limit (runs/037_eco_kept_guides.rst). Its third pass was
-  running when this README was written, and no layout of release 1.3 or of the mends is signed
-  off.
+  inputs 0.004 ns over their slew limit (runs/037_eco_kept_guides.rst). After four passes its
+  sign-off run gave `SIGNOFF FAIL` with 24 checks passed: 60 nets had no wire (routing,
+  parasitics and LVS), all of them lost in the three passes that ran an antenna round, and 6
+  slice-5 addend registers read 175 ps of clock slew at the typical corner behind a buf_16
+  placed 230 um from them. Setup read +0.056 ns and hold +0.029 ns, and DRC, antennas, the
+  bench, equivalence, mutants, the gate-level bench, IR drop and power (129.6 mW on the
+  stream) passed. The ECO now ends with a last session (stage `5_7_last`) that moves such a
+  clock buffer to its sinks, routes every net left without a wire and stops with an error if
+  one stays open. No layout of release 1.3 or of the mends is signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
@@ -231,7 +237,7 @@ sign-off command yet. Where it stands:
 | record order: a lone closing goes first, the batch it interrupts resumes after it; `REC_COUNT` counts every record without a filler beat | 719cccd | bench 16 of 16, mutants 27 of 30 (20 of 20 in control logic), coverage passes; latency 58 cycles | doc/plan.rst, Records and latency; doc/design_review.rst, C1 to C3 |
 | full run of main from an empty folder (run 034) | f86a7db | see the record | runs/034_mended_rtl.rst |
 | ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
-| ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 at +0.055 / +0.026 ns after its second pass, not yet signed off | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
+| ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 `SIGNOFF FAIL`: 60 nets without a wire, 6 clock pins over 150 ps, +0.056 / +0.029 ns | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
