@@ -1418,7 +1418,13 @@ A last session follows the passes. An antenna round of a pass takes the wires
 off the nets that its diodes join and off some nets beside them, which have no
 guide in that session, so the router leaves them with no wire and no marker
 (run 037: 23, 24 and 2 nets in the three passes with an antenna round, none in
-the pass without one). The last session gives every signal net with two or
+the pass without one). In the global router's source (``updateDirtyNets`` in
+``src/grt/src/GlobalRouter.cpp`` of the public OpenROAD repository, not the
+installed build's own source), ``repair_antennas`` destroys the wire of every
+net that the diode insertion and its legalization touch, and routes again only
+the nets whose pins moved. The others keep the global route that the session
+holds for them, and a pass clears the guides of every net outside its own, so
+those nets are left with neither. The last session gives every signal net with two or
 more pins and no wire a global route and routes it, in up to three rounds, each
 followed by an antenna check whose repair leaves its nets to the next round,
 and it stops with an error if a net stays without a wire. Before that, a clock

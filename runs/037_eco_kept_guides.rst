@@ -87,7 +87,12 @@ include the ones the diodes joined (``clknet_8_184_0_clk_regs`` carries
 ``ANTENNA_66`` to ``ANTENNA_69``) and nets beside them. The antenna repair takes
 their wires off, and since every net that the pass left alone has no guide in
 the pass's session, the router does not route them again and reports no
-marker. The mechanism inside the repair was not read in its source.
+marker. In the global router's public source (``updateDirtyNets`` in
+``GlobalRouter.cpp``; the installed build's own source was not read), the
+repair destroys the wire of every net that the diodes and their legalization
+touch and routes again only those whose pins moved; the others keep the
+session's global route, which a pass has cleared for every net outside its
+own.
 
 The six clock pins are the slice-5 addend registers 26 to 31, behind
 ``clkbuf_3_1_0_u_feature_store.u_slice5.addend_clock``, an sg13g2_buf_16 that
@@ -110,8 +115,10 @@ Fix
 A last ECO session (``flow/eco_last.tcl``, stage ``5_7_last``) moves a clock
 buffer of the largest size that leaves clock pins over 0.2 ns at the slow
 corner to the middle of its sinks, routes every signal net with two or more
-pins and no wire, and fails if a net stays open. Run 038 runs it on this
-run's fourth-pass database.
+pins and no wire, and fails if a net stays open. A first start of it on this
+run's fourth-pass database was cut off in its detailed route when the machine
+stopped, with the build folder lost, so run 038 builds the layout again from
+an empty folder.
 
 =============================== ============ ============ ============ ============ ============
 figure (flow's own extraction)  before       first pass   second pass  third pass   fourth pass
