@@ -1,0 +1,85 @@
+Run 038: main from an empty build folder with the last ECO session
+===================================================================
+
+Run 038 is ``make signoff SIGNOFF_FLAGS=--record`` at commit 291baba in a
+fresh clone with an empty build folder, at 8 threads on 8 pinned cores,
+started at 02:50. The machine of run 037 had stopped and its build folder was
+lost, so the layout is built again from synthesis, with the ECO's last session
+(``flow/eco_last.tcl``, stage ``5_7_last``) after the four passes
+(runs/037_eco_kept_guides.rst, Fix). The RTL, the constraints and every stage
+up to the detailed route are those of run 034.
+
+Stages up to the detailed route
+-------------------------------
+
+Every figure that run 034's record gives up to the detailed route repeats, so
+the build repeats at 8 threads on another machine:
+
+============================== ========================== ==========================
+stage                          run 038 (291baba)          run 034 (719cccd)
+============================== ========================== ==========================
+synthesis                      95,253 cells, 2.71 mm2     95,253 cells, 2.71 mm2
+after the tree (slow)          -0.879 ns, skew 0.787 ns   -0.879 ns, skew 0.787 ns
+global route, slow session     -0.342 ns after repair     -0.342 ns after repair
+global route overflow          0                          0
+detailed route                 no marker, 1 antenna round no marker, 1 antenna round
+============================== ========================== ==========================
+
+The detailed route needed 17 iterations to reach no marker, and its antenna
+round found 40 nets, inserted 47 diodes and routed clean in 4 more::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 40 net violations.
+    [INFO GRT-0015] Inserted 47 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+The detailed route holds 8.41 m of wire, 2.13 m of it on Metal2 and 3.56 m on
+Metal3.
+
+Time
+----
+
+On this machine the stages took much longer than in earlier runs: synthesis
+to the tree 43 minutes, the two global-route sessions 51 minutes, and the
+detailed route 2 h 42 min (the first two iterations about 35 and 28 minutes
+each), so the detailed-route database was written at 07:06, 4 h 16 min after
+the start. The ECO's first pass started then and repeats run 037's first pass
+so far (49 delay cells removed, 372 new cells, 372 new nets and 1,735 nets
+routed again, 420 of them with a new guide). At this rate the whole ``make
+signoff`` takes about 8 h 30 min.
+
+Trial of the last session
+-------------------------
+
+The last session had not run to its end before. While the passes ran, it ran
+once as a trial, outside the flow and on 7 other cores, on a copy of this
+run's detailed-route database prepared so that each of its parts has work: the
+10 clock buffers that leave clock pins over 0.2 ns at the slow corner (up to
+0.408 ns at ``u_slice6.acc[32]``) were sized to sg13g2_buf_16 as the passes
+size them, with their nets' wires taken off, and the wires of 21 other signal
+nets were taken off, six of them nets that diodes join. The session found the
+40 nets without a wire that this leaves::
+
+    ECO last, round 0: 40 signal nets without a wire: _000719_ _006999_ ...
+
+A first try of the trial extracted the database in its own preparing session
+and wrote it from there. The last session's router then stopped on that copy
+with DRT-1010 (non-orthogonal wire) on nets that nothing had touched, such as
+``rec_tdata[54]``. Extraction changes the wires of the session that runs it,
+which is why the flow extracts a copy in a process of its own (flow/setup.tcl,
+Parasitics estimate), so the first try's copy is taken as damaged by it. The
+second try prepared the copy without extraction and got past that point. Its first routing
+iteration read 1,090 markers over the whole die, most of them the clock-wire
+markers that a session which did not route the design reports (README, Open
+items); the markers that name a net of the round are what the session judges.
+The trial was still routing when this record was written.
+
+What was not run
+----------------
+
+At the time of this record the ECO's first pass was running. No pass, last
+session, final database, GDS, view, sign-off run or own check of this layout
+has a result yet, and the layout is not signed off. The build folder is on a
+machine that may not survive, so a later ``make signoff`` may begin from
+synthesis again.

@@ -158,7 +158,10 @@ Each item names the run that gave its figure.
   bench, equivalence, mutants, the gate-level bench, IR drop and power (129.6 mW on the
   stream) passed. The ECO now ends with a last session (stage `5_7_last`) that moves such a
   clock buffer to its sinks, routes every net left without a wire and stops with an error if
-  one stays open. No layout of release 1.3 or of the mends is signed off.
+  one stays open. Run 038 builds main again from an empty build folder with that session
+  (runs/038_clean_rebuild.rst). It repeats run 034 exactly up to the detailed route, which
+  ended 4 h 16 min after the start, and its ECO was in its passes when this README was written.
+  No layout of release 1.3 or of the mends is signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
@@ -238,6 +241,7 @@ sign-off command yet. Where it stands:
 | full run of main from an empty folder (run 034) | f86a7db | see the record | runs/034_mended_rtl.rst |
 | ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
 | ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 `SIGNOFF FAIL`: 60 nets without a wire, 6 clock pins over 150 ps, +0.056 / +0.029 ns | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
+| last ECO session: a buf_16 clock driver moved to its sinks, every net without a wire routed, an error if one stays open (run 038) | 0775cd0 | run 038 from an empty folder: equal to run 034 up to the detailed route, ECO passes running, not signed off | runs/038_clean_rebuild.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
@@ -365,7 +369,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # final database, netlist, SDC and SPEF, GDS, and the hand-off views in
                      # build/mitosis_evp/views/ with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
-                     # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020)
+                     # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020;
+                     # main: 4 h 16 min to the detailed route alone in run 038, before the
+                     # ECO's four passes and its last session)
     make power-breakdown SIGNOFF_OUT=build/signoff/mitosis_evp
                      # sign-off's power run by group, unit, clock cell and tree level,
                      # with gate and register load shares (make power-breakdown-bad must fail)
