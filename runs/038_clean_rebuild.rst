@@ -35,7 +35,8 @@ round found 40 nets, inserted 47 diodes and routed clean in 4 more::
     [INFO ANT-0002] Found 0 net violations.
 
 The detailed route holds 8.41 m of wire, 2.13 m of it on Metal2 and 3.56 m on
-Metal3.
+Metal3. The layout after the detailed route, drawn by
+``scripts/layout_image.py`` from its DEF, is runs/038_detailed_route.png.
 
 Time
 ----
