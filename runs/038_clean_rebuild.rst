@@ -70,16 +70,21 @@ with DRT-1010 (non-orthogonal wire) on nets that nothing had touched, such as
 ``rec_tdata[54]``. Extraction changes the wires of the session that runs it,
 which is why the flow extracts a copy in a process of its own (flow/setup.tcl,
 Parasitics estimate), so the first try's copy is taken as damaged by it. The
-second try prepared the copy without extraction and got past that point. Its first routing
-iteration read 1,090 markers over the whole die, most of them the clock-wire
-markers that a session which did not route the design reports (README, Open
-items); the markers that name a net of the round are what the session judges.
-The trial was still routing when this record was written.
+second try prepared the copy without extraction and got past that point. Its
+first two routing iterations read 4,435 and 4,086 markers over the whole die,
+as the ECO's first pass did on the same layout (4,624 to 3,990 in its first
+four iterations), most of them the clock-wire markers that a session which did
+not route the design reports (README, Open items). The session judges only the
+markers that name a net of its round, and the trial was still in its third
+iteration when this record was written, so whether the round's nets route
+clean, and the move of a clock buffer (which needs the passes' wires to find
+a pin over 0.2 ns), are not yet seen.
 
 What was not run
 ----------------
 
-At the time of this record the ECO's first pass was running. No pass, last
+At the time of this record (08:25) the ECO's first pass was in its detailed
+route. No pass, last
 session, final database, GDS, view, sign-off run or own check of this layout
 has a result yet, and the layout is not signed off. The build folder is on a
 machine that may not survive, so a later ``make signoff`` may begin from
