@@ -80,12 +80,58 @@ iteration when this record was written, so whether the round's nets route
 clean, and the move of a clock buffer (which needs the passes' wires to find
 a pin over 0.2 ns), are not yet seen.
 
+The trial ran to its end in a second session on the same copy (cores 8 to
+14, started at 09:45, database written at 12:13). Its first round routed all
+40 nets with no marker on them; the antenna check then found one net, the
+repair inserted 4 diodes and left 13 nets without a wire, which the second
+round routed, again with no marker on them; the third round found no open
+net::
+
+    ECO last, round 0: 0 router markers on the round's nets
+    [INFO GRT-0015] Inserted 4 diodes.
+    ECO last, round 1: 13 signal nets without a wire: _019220_ ...
+    ECO last, round 1: 0 router markers on the round's nets
+    ECO last, round 2: 0 signal nets without a wire:
+    ECO last: 946 wires with a non-default rule taken back from the start database, 0 moved by the router
+    ECO last: 0 clock pins over 0.2 ns behind 0 drivers:
+
+So the routing of open nets and the antenna rounds work as the stage intends.
+The move of a clock driver was not exercised: after the trial's sizing no
+clock pin was over 0.2 ns at the slow corner, so no driver moved. The trial's
+timing (-2.029 ns setup, -0.161 ns hold) is that of the detailed route before
+any ECO pass (-2.126 ns and -0.160 ns in pass 0's extraction) and says
+nothing about the flow's result. No sign-off run read the trial's database.
+
+ECO passes, second session
+--------------------------
+
+``make signoff`` was started again at 09:30 in the same folder, at commit
+f9aff27, which differs from 291baba only in documents, so every stage up to
+the detailed route was kept and the make began at the first ECO pass. The
+passes gave, from the flow's own extraction after each pass (slow corner for
+setup, fast for hold):
+
+============== =========== ========== ============================ ===========
+pass           setup (ns)  hold (ns)  new cells, nets routed       written
+============== =========== ========== ============================ ===========
+before pass 0  -2.126      -0.160
+pass 0         -0.075      +0.021     372 new, 1,735 again         12:51
+pass 1         +0.055      +0.026     30 new, 181 again            14:24
+pass 2         running                9 new, 36 again
+============== =========== ========== ============================ ===========
+
+Pass 0 had 2 router markers on its own nets after its first route and an
+antenna round of 5 nets (11 diodes); pass 1 none on its own nets and an
+antenna round of 3 nets (8 diodes). A pass took 1 h 20 min to 1 h 35 min on
+this machine, most of it in whole-die routing iterations of about 5 to 10
+minutes each.
+
 What was not run
 ----------------
 
-At the time of this record (08:25) the ECO's first pass was in its detailed
-route. No pass, last
-session, final database, GDS, view, sign-off run or own check of this layout
-has a result yet, and the layout is not signed off. The build folder is on a
-machine that may not survive, so a later ``make signoff`` may begin from
-synthesis again.
+At the time of this record (14:50) the third ECO pass was running. The fourth
+pass, the last session on the flow's own database, the final database, GDS,
+views, sign-off run and own checks of this layout have no result, and the
+layout is not signed off. Stage databases up to the second pass are in the
+build folder, so a later ``make signoff`` in it resumes at the third pass if
+the folder survives.

@@ -43,7 +43,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 035   035_eco_opens          GDS, sign-off  +0.050   0        -0.013    0        0      2.71 + 1.14 macros
 036   036_eco_fresh_guides   ECO pass 0     none     none     none      0        16 (b) 2.71 + 1.14 macros
 037   037_eco_kept_guides    GDS, sign-off  +0.056   0        +0.029    0        0      2.71 + 1.14 macros
-038   038_clean_rebuild      detailed route -0.342   -0.8     +0.052    0        0      2.71 + 1.14 macros
+038   038_clean_rebuild      ECO pass 1     +0.055   0        +0.026    0        0 (b)  2.71 + 1.14 macros
 ===== ====================== ============== ======== ======== ========= ======== ====== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -116,7 +116,8 @@ in a report that keeps the first route's markers too. Run 037 ran four ECO passe
 nets without a wire and on 6 clock pins over the slew limit; its row is the sign-off run's setup
 at the slow corner and hold at the fast corner, and its DRC column the deck's default, which
 passed.
-Run 038 is ``make signoff`` at commit 291baba in a clean clone with an empty build folder; its
-row gives the slow global-route session's repair (setup) and the fast session's hold repair, as
-the detailed route that followed reports no timing, and the router's markers after the detailed
-route. Its ECO was running when the table was written.
+Run 038 is ``make signoff`` at commit 291baba in a clean clone with an empty build folder,
+continued at commit f9aff27 (documents only) in the same folder from its first ECO pass; its row
+gives the flow's own extraction after the second pass (pass 1), setup at the slow corner and hold
+at the fast corner, and (b) the router's markers on that pass's own nets. Its third pass was
+running when the table was written.

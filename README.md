@@ -160,7 +160,12 @@ Each item names the run that gave its figure.
   clock buffer to its sinks, routes every net left without a wire and stops with an error if
   one stays open. Run 038 builds main again from an empty build folder with that session
   (runs/038_clean_rebuild.rst). It repeats run 034 exactly up to the detailed route, which
-  ended 4 h 16 min after the start, and its ECO was in its passes when this README was written.
+  ended 4 h 16 min after the start. Its first two ECO passes gave -0.075 ns and then +0.055 ns
+  setup (slow) with +0.026 ns hold (fast) in the flow's own extraction, at about 1 h 30 min a
+  pass, and its third pass was running when this README was written. A trial of the last session
+  on a prepared copy of the detailed route routed all 40 nets that it was given without a wire,
+  and the 13 that its antenna round left, with no marker on them and no open net at the end; the
+  move of a clock driver was not exercised there, since no clock pin was over 0.2 ns.
   No layout of release 1.3 or of the mends is signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
@@ -241,7 +246,7 @@ sign-off command yet. Where it stands:
 | full run of main from an empty folder (run 034) | f86a7db | see the record | runs/034_mended_rtl.rst |
 | ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
 | ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 `SIGNOFF FAIL`: 60 nets without a wire, 6 clock pins over 150 ps, +0.056 / +0.029 ns | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
-| last ECO session: a buf_16 clock driver moved to its sinks, every net without a wire routed, an error if one stays open (run 038) | 0775cd0 | run 038 from an empty folder: equal to run 034 up to the detailed route, ECO passes running, not signed off | runs/038_clean_rebuild.rst |
+| last ECO session: a buf_16 clock driver moved to its sinks, every net without a wire routed, an error if one stays open (run 038) | 0775cd0 | run 038 from an empty folder: equal to run 034 up to the detailed route, two of four ECO passes done (+0.055 ns setup, +0.026 ns hold), last session run only as a trial, not signed off | runs/038_clean_rebuild.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
@@ -370,8 +375,8 @@ scripts' platform files in `$FLOW_HOME`.
                      # build/mitosis_evp/views/ with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020;
-                     # main: 4 h 16 min to the detailed route alone in run 038, before the
-                     # ECO's four passes and its last session)
+                     # main: 4 h 16 min to the detailed route alone in run 038, and about
+                     # 1 h 30 min for each of the ECO's four passes; longer than one session)
     make power-breakdown SIGNOFF_OUT=build/signoff/mitosis_evp
                      # sign-off's power run by group, unit, clock cell and tree level,
                      # with gate and register load shares (make power-breakdown-bad must fail)
