@@ -147,7 +147,8 @@ $(BUILD)/5_6_eco.odb: $(BUILD)/eco3.inputs
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
 # A last session moves clock buffers of the largest size that miss the slew limit to their sinks,
-# and routes every net without a wire (the antenna rounds of the passes leave some).
+# and routes every net without a wire (the antenna rounds of the passes leave some) together with
+# the nets that kept a router marker in the last pass.
 $(BUILD)/5_7_last.odb: $(BUILD)/last.inputs
 	INPUT=$(BUILD)/5_6_eco.odb SDC=constraints/func.sdc OUTPUT=$@ \
 	  $(OPENROAD) flow/eco_last.tcl 2>&1 | tee $(LOGS)/5_7_last.log

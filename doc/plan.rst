@@ -1387,10 +1387,16 @@ Metal2 wires lie over a new or changed cell therefore lose their wires, and
 every other net loses its guide. The wires go before the global route, which
 skips every net that has one: run 035 took them off after it, and 115 nets
 that had kept no guide from the routing session were left with no wire at all.
-A pass stops when a net that it routes has no guide. The router stops after 8 iterations, because
-it reads the clock wires with a non-default rule without their TAPER segments
-and reports about 4,000 markers on them that no iteration changes; those wires
-are then taken back from the pass's start database. At most two antenna rounds
+A pass stops when a net that it routes has no guide. The tree's non-default
+rule doubles the spacing at the default width. A session that did not route a
+clock net reads its wire without the TAPER segments at the pins, so its router
+holds the double spacing up to every clock pin and reports markers there that
+no iteration changes (about 4,000 in run 038's passes, where every iteration
+then walked the whole die). Each wired net with the rule is therefore routed
+around with the default rule, which keeps the width and the kit's spacing, and
+takes its rule back after the router. The router stops after 8 iterations, and
+the clock wires that it left on their paths are taken back from the pass's
+start database with their RULE and TAPER codes. At most two antenna rounds
 follow. Nets of the pass that keep a marker are routed once more, and every
 signal net without a non-default rule on such a marker goes to the next pass,
 which routes them again from its own global route. A net that the pass left
@@ -1424,10 +1430,14 @@ installed build's own source), ``repair_antennas`` destroys the wire of every
 net that the diode insertion and its legalization touch, and routes again only
 the nets whose pins moved. The others keep the global route that the session
 holds for them, and a pass clears the guides of every net outside its own, so
-those nets are left with neither. The last session gives every signal net with two or
+those nets are left with neither. The last session takes the wires off the nets
+that kept a router marker in the fourth pass, gives every signal net with two or
 more pins and no wire a global route and routes it, in up to three rounds, each
-followed by an antenna check whose repair leaves its nets to the next round,
-and it stops with an error if a net stays without a wire. Before that, a clock
+followed by an antenna check whose repair leaves its nets to the next round.
+A marker on a net of a round takes the wires off the signal nets on it for the
+next round, and the session stops with an error if a net stays without a wire
+or a marker stays on one. Its router reads the wired clock nets with the
+default rule, as the passes do. Before that, a clock
 buffer of the largest size (sg13g2_buf_16) that leaves clock pins over 0.2 ns
 at the slow corner moves to the middle of its sinks, since its slew then comes
 from the wire (run 037: 0.108 ns at the output, 0.218 ns at registers 230 um

@@ -523,15 +523,33 @@ if {[llength $unguided]} {
 }
 
 # ROUTING THE CHANGES
-# A session that did not route the design reads the clock wires with a non-default rule without
-# their TAPER segments, and its router then reports about 3,300 spacing markers on them that no
-# iteration changes (release 1.2's ECO, run 025), so it stops after 8 iterations. Markers on the
-# pass's own nets are counted apart. Such a marker names the pass's nets on it and every other
-# signal net on it without a non-default rule, since the clock wires that the pass left alone carry
-# the false markers. A net that this pass left alone has no guide and cannot be routed again in
-# this session, so it is routed again in the next pass together with the pass's net (run 034's
-# first pass: a Metal2 short of a rerouted accumulator bit against an untouched net, which
-# rerouting the accumulator bit alone left in place).
+# The tree's non-default rule doubles the spacing at the default width. A session that did not
+# route a clock net reads its wire without the TAPER segments at the pins, so its router holds the
+# double spacing up to every clock pin and reports markers there that no iteration clears. Each
+# wired net with a rule therefore goes to the router without it, which keeps the width and the
+# kit's own spacing, and takes its rule back after the route.
+proc route_details {args} {
+  set ruled {}
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO router: [expr {[llength $ruled] / 2}] wired nets routed around with the default rule"
+  detailed_route {*}$args
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
+}
+
+# Markers on the pass's own nets are counted apart. Such a marker names the pass's nets on it and
+# every other signal net on it without a non-default rule, since the clock wires keep the tree's
+# route. A net that this pass left alone has no guide and cannot be routed again in this session,
+# so it is routed again in the next pass together with the pass's net (run 034's first pass: a
+# Metal2 short of a rerouted accumulator bit against an untouched net, which rerouting the
+# accumulator bit alone left in place).
 proc eco_markers {report_file} {
   global block touched marker_nets
   set marker_nets [dict create]
@@ -571,7 +589,7 @@ proc eco_markers {report_file} {
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 set drc_report $::env(BUILD)/reports/route_eco${pass}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+route_details -output_drc $drc_report -droute_end_iter 8 -verbose 1
 eco_markers $drc_report
 
 # ANTENNAS
@@ -581,7 +599,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 2
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
+  route_details -output_drc $drc_report -droute_end_iter 3 -verbose 1
 }
 check_antennas -report_file $::env(BUILD)/reports/route_eco${pass}_antennas.txt
 
@@ -596,7 +614,7 @@ if {[eco_markers $drc_report]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  route_details -output_drc $drc_report -droute_end_iter 8 -verbose 1
   eco_markers $drc_report
 }
 set file [open $::env(BUILD)/eco${pass}_marker_nets.txt w]
@@ -604,9 +622,9 @@ puts $file [join [dict keys $marker_nets] "\n"]
 close $file
 
 # CLOCK WIRES
-# The session writes the clock wires that it read without TAPER back wider at their pins. A net
-# with a non-default rule whose path the router left as it was takes its wire back from the start
-# database, which holds the same pins and vias. Other nets keep the router's wire: taking back
+# The router writes the clock wires that it read without their rule back without the rule's codes.
+# A net with a non-default rule whose path the router left as it was takes its wire back from the
+# start database, which holds the same path with its RULE and TAPER codes. Other nets keep the router's wire: taking back
 # nets that the router had moved out of the way put them over new routes (run 023).
 proc wire_path {wire} {
   set path {}

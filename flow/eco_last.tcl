@@ -100,8 +100,7 @@ proc open_nets {} {
 }
 
 # Markers of the router that name a net of the round. The other nets on such a marker lose their
-# wires too, except clock wires with a non-default rule, since a session that did not route the
-# design reads those without their TAPER segments and reports false spacing markers on them.
+# wires too, except clock wires with a non-default rule, which keep the tree's route.
 proc round_markers {report_file routed} {
   set own 0
   set file [open $report_file]
@@ -129,6 +128,42 @@ proc round_markers {report_file routed} {
   close $file
   return $own
 }
+
+# As in flow/eco.tcl: each wired net with the tree's non-default rule goes to the router without
+# it, since a session that did not route it reads its wire without the TAPER segments at the pins
+# and would hold the double spacing up to every clock pin.
+proc route_details {args} {
+  set ruled {}
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO last router: [expr {[llength $ruled] / 2}] wired nets routed around with the default rule"
+  detailed_route {*}$args
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
+}
+
+# Nets that kept a router marker in the last pass lose their wires and join the first round.
+set carried 0
+set file [open $::env(BUILD)/eco3_marker_nets.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO last: $name of the last pass's marker nets is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr carried
+  }
+}
+close $file
+puts "ECO last: $carried nets that kept a router marker in the last pass lose their wires"
 
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
@@ -163,7 +198,7 @@ for {set round 0} {$round < 3} {incr round} {
       error "ECO last: $name has no guide after the global route"
     }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  route_details -output_drc $drc_report -droute_end_iter 8 -verbose 1
   set markers [round_markers $drc_report $routed]
   puts "ECO last, round $round: $markers router markers on the round's nets"
   set antennas [check_antennas]
@@ -185,8 +220,7 @@ close $file
 
 # CLOCK WIRES
 # As in flow/eco.tcl: a net with a non-default rule that the router left on its path takes its
-# wire back from the start database, since this session writes the clock wires back wider at
-# their pins.
+# wire back from the start database, with its RULE and TAPER codes.
 proc wire_path {wire} {
   set path {}
   for {set index 0} {$index < [$wire length]} {incr index} {
