@@ -1434,8 +1434,8 @@ those nets are left with neither. The last session takes the wires off the nets
 that kept a router marker in the fourth pass, gives every signal net with two or
 more pins and no wire a global route and routes it, in up to three rounds, each
 followed by an antenna check whose repair leaves its nets to the next round.
-A marker on a net of a round takes the wires off the signal nets on it for the
-next round, and the session stops with an error if a net stays without a wire
+A marker on a net of a round takes the wires off every signal net on it, clock
+nets with a non-default rule included, for the next round, and the session stops with an error if a net stays without a wire
 or a marker stays on one. Its router reads the wired clock nets with the
 default rule, as the passes do. Before that, a clock
 buffer of the largest size (sg13g2_buf_16) that leaves clock pins over 0.2 ns

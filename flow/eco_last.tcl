@@ -99,8 +99,10 @@ proc open_nets {} {
   return $names
 }
 
-# Markers of the router that name a net of the round. The other nets on such a marker lose their
-# wires too, except clock wires with a non-default rule, which keep the tree's route.
+# Markers of the router that name a net of the round. Every other signal net on such a marker,
+# clock nets with a non-default rule included, loses its wire too and joins the next round, since
+# a wire that the round does not move keeps its marker (a diode of an antenna repair can be placed
+# under a clock net's Metal2 wire).
 proc round_markers {report_file routed} {
   set own 0
   set file [open $report_file]
@@ -119,8 +121,7 @@ proc round_markers {report_file routed} {
     incr own
     foreach name $names {
       set net [$::block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
-          ([dict exists $routed $name] || [$net getNonDefaultRule] eq "NULL")} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
