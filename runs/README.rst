@@ -44,6 +44,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 036   036_eco_fresh_guides   ECO pass 0     none     none     none      0        16 (b) 2.71 + 1.14 macros
 037   037_eco_kept_guides    GDS, sign-off  +0.056   0        +0.029    0        0      2.71 + 1.14 macros
 038   038_clean_rebuild      ECO pass 1     +0.055   0        +0.026    0        0 (b)  2.71 + 1.14 macros
+039   039_clock_rule_off     ECO pass 0     -0.074   -0.074   +0.017    0        2 (b)  2.71 + 1.14 macros
 ===== ====================== ============== ======== ======== ========= ======== ====== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -121,3 +122,15 @@ continued at commit f9aff27 (documents only) in the same folder from its first E
 gives the flow's own extraction after the second pass (pass 1), setup at the slow corner and hold
 at the fast corner, and (b) the router's markers on that pass's own nets. Its third pass was
 running when the table was written.
+Run 039 is ``make`` to the detailed route at commit 4bccae1 in a clean clone with an empty build
+folder, then ``make signoff`` at commit f54bdd6 in the same folder from the first ECO pass; its row
+gives the flow's own extraction after the first pass (pass 0), setup at the slow corner and hold
+at the fast corner, and (b) the router's markers on that pass's own nets. Its second pass was
+running when the table was written.
+
+runs/signoff.csv holds the figures of ``mitosis_evp`` only, since
+``make signoff`` on main builds no other level. Its bench figures are main's, written by
+``signoff run signoff/mitosis_evp.toml --only bench --record`` (record latency 58 cycles); its
+layout, power and synthesis figures are still release 1.1's (run 019) until a whole run of main
+with ``--record`` renews them. The rows of ``mitosis_evp_gap`` (release 1.2, run 025) stay in the
+file at commit 740dd00, whose Makefile builds that level.

@@ -1,7 +1,7 @@
 name,figure,value
 mitosis_evp,bench_pixel_stall_cycles,0
 mitosis_evp,bench_record_interval_cycles,8
-mitosis_evp,bench_record_latency_cycles,50
+mitosis_evp,bench_record_latency_cycles,58
 mitosis_evp,bench_stream_end_ns,206846
 mitosis_evp,bench_stream_start_ns,122944
 mitosis_evp,cell_area_um2,2.19767e+06
@@ -17,21 +17,3 @@ mitosis_evp,setup_slack_ns,0.068333
 mitosis_evp,synth_cells,81468
 mitosis_evp,timed_endpoints,104879
 mitosis_evp,wire_length_um,7.92589e+06
-mitosis_evp_gap,bench_pixel_stall_cycles,0
-mitosis_evp_gap,bench_record_interval_cycles,8
-mitosis_evp_gap,bench_record_latency_cycles,50
-mitosis_evp_gap,bench_stream_end_ns,206846
-mitosis_evp_gap,bench_stream_start_ns,122944
-mitosis_evp_gap,cell_area_um2,2.20108e+06
-mitosis_evp_gap,core_area_um2,5.88797e+06
-mitosis_evp_gap,die_area_um2,5.99408e+06
-mitosis_evp_gap,excepted_endpoints,12
-mitosis_evp_gap,exceptions,8
-mitosis_evp_gap,hold_slack_ns,0.030231
-mitosis_evp_gap,max_delays_ns,7.353
-mitosis_evp_gap,period_ns,7.353
-mitosis_evp_gap,power_mw,111.466
-mitosis_evp_gap,setup_slack_ns,0.068333
-mitosis_evp_gap,synth_cells,81573
-mitosis_evp_gap,timed_endpoints,104993
-mitosis_evp_gap,wire_length_um,7.95939e+06

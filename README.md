@@ -166,7 +166,18 @@ Each item names the run that gave its figure.
   on a prepared copy of the detailed route routed all 40 nets that it was given without a wire,
   and the 13 that its antenna round left, with no marker on them and no open net at the end; the
   move of a clock driver was not exercised there, since no clock pin was over 0.2 ns.
-  No layout of release 1.3 or of the mends is signed off.
+  A `make signoff` of commit 4bccae1 on another machine stopped in the last session with 5 nets
+  without a wire and 7 router markers on its nets (`_017929_` first). Run 039 rebuilt the layout
+  (runs/039_clock_rule_off.rst). Its first ECO pass placed four diodes on `_017929_` and kept a
+  Metal2 short between that net and a clock net that the pass did not move. ECO routers also held
+  the clock rule's double spacing up to every clock pin, since they read those wires without
+  their TAPER segments (about 4,000 markers over the die in run 038). The ECO's routers now take
+  the rule off the wired clock nets for their run, and the last session routes the fourth pass's
+  marker nets again and takes the wire off every net on a marker of its own nets, ruled clock
+  nets included. Run 039's first pass then read no marker on the nets that it left alone and
+  took 42 minutes. Its second pass was running when this README was written. Two trials of the last session ended with no
+  open net and no marker on their nets (see the record for the second). No layout of release 1.3 or of the mends is
+  signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
@@ -247,6 +258,7 @@ sign-off command yet. Where it stands:
 | ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
 | ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 `SIGNOFF FAIL`: 60 nets without a wire, 6 clock pins over 150 ps, +0.056 / +0.029 ns | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
 | last ECO session: a buf_16 clock driver moved to its sinks, every net without a wire routed, an error if one stays open (run 038) | 0775cd0 | run 038 from an empty folder: equal to run 034 up to the detailed route, two of four ECO passes done (+0.055 ns setup, +0.026 ns hold), last session run only as a trial, not signed off | runs/038_clean_rebuild.rst |
+| ECO routers with the clock rule off the wired clock nets; the last session routes the fourth pass's marker nets again and moves ruled clock wires off its markers (run 039) | f54bdd6, d796d1e | a `make signoff` of 4bccae1 elsewhere stopped in the last session (5 nets open, 7 markers); run 039's first pass: no marker on nets left alone, 42 min; two trials of the last session; not signed off | runs/039_clock_rule_off.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
@@ -375,8 +387,10 @@ scripts' platform files in `$FLOW_HOME`.
                      # build/mitosis_evp/views/ with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020;
-                     # main: 4 h 16 min to the detailed route alone in run 038, and about
-                     # 1 h 30 min for each of the ECO's four passes; longer than one session)
+                     # main: 2 h 07 min to the detailed route and 42 min for the first of the
+                     # ECO's four passes in run 039). runs/signoff.csv holds main's bench
+                     # figures and release 1.1's layout figures, so the first whole run of
+                     # main needs SIGNOFF_FLAGS=--record
     make power-breakdown SIGNOFF_OUT=build/signoff/mitosis_evp
                      # sign-off's power run by group, unit, clock cell and tree level,
                      # with gate and register load shares (make power-breakdown-bad must fail)
@@ -425,5 +439,7 @@ at each corner.
   session that routed the design the router's pin access stays live, and its incremental update
   stopped runs 028 and 031 with signal 11. A session that did not route the design routes every
   net that has a guide and re-routes everything when all nets keep theirs (runs/009 and 013), so
-  only the pass's nets keep guides, and the clock wires that such a session reads without their
-  TAPER segments are taken back from the start database (runs/033_eco_session.rst).
+  only the pass's nets keep guides. Such a session reads the clock wires without their TAPER
+  segments, so its router gets the wired clock nets without their non-default rule, and those
+  wires are taken back from the start database after the route (runs/033_eco_session.rst,
+  runs/039_clock_rule_off.rst).
