@@ -127,13 +127,52 @@ detailed route before any ECO pass.
 
 The second trial ran commit d796d1e on the first pass's database, with that
 pass's four marker nets listed as the fourth pass's, ``_017929_`` and the
-clock net among them.
+clock net among them. It moved ``clkbuf_3_1_0_u_feature_store.u_slice5.addend_clock``
+(a buf_16 with 6 clock pins over 0.2 ns) to the middle of its sinks, the first
+time that this part of the session ran, and then routed 22 open nets, among
+them ``_017928_`` to ``_017933_``, which the first pass's antenna round had
+left without a wire. The short at ``_017929_``'s diode was gone, but a new one
+stayed through all three rounds, and the session stopped as the reported run
+did::
 
-What was not run
-----------------
+    ECO last, round 0: 22 signal nets without a wire: _006736_ _017928_ _017929_ _017930_ ...
+    ECO last, round 0: 2 router markers on the round's nets
+    ECO last, round 1: 2 signal nets without a wire: {u_feature_store.u_slice6.addend\[41\]} net59783
+    ECO last, round 1: 2 router markers on the round's nets
+    ECO last, round 2: 2 signal nets without a wire: {u_feature_store.u_slice6.addend\[41\]} net59783
+    ECO last, round 2: 2 router markers on the round's nets
+    Error: eco_last.tcl, 216 ECO last: 2 nets without a wire, 2 router markers and 0 antenna violations are left: {u_feature_store.u_slice6.addend\[41\]} net59783
 
-The reported run's own layout and reports were not read, so whether its seven
-markers were of the first kind, the second or another is not known. Passes 1 to
-3, the last session on the flow's own database, the final database, GDS,
-views, sign-off run and own checks of run 039 had no result when this record
-was written, and the layout is not signed off.
+The short lies on Metal2 at (2477.66, 542.08) to (2477.86, 542.37), on the
+input pin of the delay cell ``hold57776`` (``net59783``), which sits beside
+``clkbuf_3_7__f_u_feature_store.u_slice6.addend_clock`` and above
+``hold59783`` and the diode ``ANTENNA_159``. The router ran
+``u_feature_store.u_slice6.addend[41]`` north over that pin on Metal2 in every
+round. Each round gives both nets the same global route, so a round repeats the
+one before it. The reported stop named ``_017929_`` first, so it was likely of
+this kind, a pin-access conflict in a cluster that the first pass's antenna
+repair packed, which neither fix clears. Its markers were not read.
+
+Second pass
+-----------
+
+The second pass (written at 19:17, 39 minutes) read +0.051 ns setup and
++0.026 ns hold on its own extraction, again with no marker on nets that it left
+alone. Its antenna round placed 12 diodes on 5 nets, and 7 markers stayed on
+its own nets, among them a Metal4 short of ``_025991_`` along 118 um of a
+macro's routing blockage at x = 522.14 um. The third pass routes those nets
+again.
+
+What is open
+------------
+
+The last session still stops on a short that its three rounds cannot clear
+(second trial), so ``make signoff`` of main still stops at ``5_7_last``. A
+fix has to give the router room at such a spot, for example by moving the
+cells whose pins a marker touches apart before the next round, or by routing a
+marker's nets with other global routes. Neither was written or tried.
+
+The reported run's own layout and reports were not read. Passes 2 and 3, the
+last session on the flow's own database, the final database, GDS, views,
+sign-off run and own checks of run 039 had no result when this record was
+written (the third ECO pass was running), and the layout is not signed off.

@@ -175,9 +175,13 @@ Each item names the run that gave its figure.
   the rule off the wired clock nets for their run, and the last session routes the fourth pass's
   marker nets again and takes the wire off every net on a marker of its own nets, ruled clock
   nets included. Run 039's first pass then read no marker on the nets that it left alone and
-  took 42 minutes. Its second pass was running when this README was written. Two trials of the last session ended with no
-  open net and no marker on their nets (see the record for the second). No layout of release 1.3 or of the mends is
-  signed off.
+  took 42 minutes, and its second pass 39. A trial of the last session on a prepared copy of the
+  detailed route ended with no open net and no marker on its nets. A second trial, on the first
+  pass's database, moved a buf_16 clock driver to its sinks and then stopped as the reported run
+  did: a Metal2 short between `u_feature_store.u_slice6.addend[41]` and `net59783`, at a delay
+  cell's pin in the cluster around `_017929_`'s diodes, stayed through all three rounds. So
+  `make signoff` of main still stops at `5_7_last`, and a fix that gives the router room at such
+  a spot is open. No layout of release 1.3 or of the mends is signed off.
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
@@ -258,7 +262,7 @@ sign-off command yet. Where it stands:
 | ECO passes on run 034's routed layout, to the sign-off command (run 035) | 6f6f5b0 | `SIGNOFF FAIL`: 115 open nets, hold -0.013 ns on a `ctl_clk` path, 11 clock pins over 150 ps | runs/035_eco_opens.rst |
 | ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 `SIGNOFF FAIL`: 60 nets without a wire, 6 clock pins over 150 ps, +0.056 / +0.029 ns | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
 | last ECO session: a buf_16 clock driver moved to its sinks, every net without a wire routed, an error if one stays open (run 038) | 0775cd0 | run 038 from an empty folder: equal to run 034 up to the detailed route, two of four ECO passes done (+0.055 ns setup, +0.026 ns hold), last session run only as a trial, not signed off | runs/038_clean_rebuild.rst |
-| ECO routers with the clock rule off the wired clock nets; the last session routes the fourth pass's marker nets again and moves ruled clock wires off its markers (run 039) | f54bdd6, d796d1e | a `make signoff` of 4bccae1 elsewhere stopped in the last session (5 nets open, 7 markers); run 039's first pass: no marker on nets left alone, 42 min; two trials of the last session; not signed off | runs/039_clock_rule_off.rst |
+| ECO routers with the clock rule off the wired clock nets; the last session routes the fourth pass's marker nets again and moves ruled clock wires off its markers (run 039) | f54bdd6, d796d1e | a `make signoff` of 4bccae1 elsewhere stopped in the last session (5 nets open, 7 markers); run 039's first pass: no marker on nets left alone, 42 min; a trial on the first pass's database stops on a 2-net short that three rounds keep; not signed off | runs/039_clock_rule_off.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
