@@ -163,6 +163,12 @@ its own nets, among them a Metal4 short of ``_025991_`` along 118 um of a
 macro's routing blockage at x = 522.14 um. The third pass routes those nets
 again.
 
+A third trial, a scratch copy of the session on the same database, also took
+the wires off every net with a pin on a cell within 5 um of a marker of a
+round's nets (23 nets). Its second round routed 18 nets and kept the same short
+at the same place, so rerouting the neighbours does not clear it either. That
+copy is not part of the flow.
+
 What is open
 ------------
 
@@ -170,9 +176,12 @@ The last session still stops on a short that its three rounds cannot clear
 (second trial), so ``make signoff`` of main still stops at ``5_7_last``. A
 fix has to give the router room at such a spot, for example by moving the
 cells whose pins a marker touches apart before the next round, or by routing a
-marker's nets with other global routes. Neither was written or tried.
+marker's nets with other global routes. Neither was written or tried, and
+rerouting the neighbours (third trial) did not help.
 
-The reported run's own layout and reports were not read. Passes 2 and 3, the
-last session on the flow's own database, the final database, GDS, views,
-sign-off run and own checks of run 039 had no result when this record was
-written (the third ECO pass was running), and the layout is not signed off.
+The reported run's own layout and reports were not read. The third pass
+(pass 2, 9 new cells, written at 19:37 after 20 minutes) read +0.049 ns setup
+and +0.027 ns hold, with no marker on its own nets and no antenna violation. Pass 3, the last session on the
+flow's own database, the final database, GDS, views, sign-off run and own
+checks of run 039 had no result when this record was written (pass 3 was
+running), and the layout is not signed off.

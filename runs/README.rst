@@ -126,8 +126,8 @@ Run 039 is ``make`` to the detailed route at commit 4bccae1 in a clean clone wit
 folder, then ``make signoff`` at commit f54bdd6 in the same folder from the first ECO pass; its row
 gives the flow's own extraction after the first pass (pass 0), setup at the slow corner and hold
 at the fast corner, and (b) the router's markers on that pass's own nets. Its second pass read
-+0.051 ns setup and +0.026 ns hold with 7 markers on its own nets, and its third pass was running
-when the table was written.
++0.051 ns setup and +0.026 ns hold with 7 markers on its own nets, its third pass none, and its
+fourth pass was running when the table was written.
 
 runs/signoff.csv holds the figures of ``mitosis_evp`` only, since
 ``make signoff`` on main builds no other level. Its bench figures are main's, written by
