@@ -48,7 +48,7 @@ $(eval $(call inputs,eco0,$(BUILD)/5_2_detailed.odb $(SETUP) flow/eco.tcl flow/e
 $(eval $(call inputs,eco1,$(BUILD)/5_3_eco0.odb $(SETUP) flow/eco.tcl flow/extract.tcl scripts/eco_wires_over.py))
 $(eval $(call inputs,eco2,$(BUILD)/5_4_eco1.odb $(SETUP) flow/eco.tcl flow/extract.tcl scripts/eco_wires_over.py))
 $(eval $(call inputs,eco3,$(BUILD)/5_5_eco2.odb $(SETUP) flow/eco.tcl flow/extract.tcl scripts/eco_wires_over.py))
-$(eval $(call inputs,last,$(BUILD)/5_6_eco.odb $(SETUP) flow/eco_last.tcl flow/extract.tcl))
+$(eval $(call inputs,last,$(BUILD)/5_6_eco.odb $(SETUP) flow/eco_last.tcl flow/eco_last_round.tcl flow/eco_last_finish.tcl flow/clock_drivers.tcl flow/extract.tcl))
 $(eval $(call inputs,final,$(BUILD)/5_7_last.odb $(SETUP) flow/final.tcl scripts/clock_tree_report.tcl))
 
 # SYNTHESIS

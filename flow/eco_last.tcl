@@ -13,17 +13,7 @@ exec env INPUT=$::env(INPUT) SPEF=$spef CORNERS=slow openroad -no_init -no_splas
   > $::env(BUILD)/logs/5_7_extract_before.log 2>@1
 read_signoff_spef $spef
 
-proc clock_drivers_over {limit} {
-  set drivers [dict create]
-  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
-    }
-  }
-  return $drivers
-}
+source flow/clock_drivers.tcl
 
 set moved_drivers {}
 dict for {name pins} [clock_drivers_over 0.2] {
@@ -81,74 +71,6 @@ if {[llength $moved_drivers]} {
   }
 }
 
-# NETS WITHOUT A WIRE
-# The antenna round of an ECO pass takes the wires off the nets that its diodes join and off some
-# of their neighbours, and gives them no guide, so the router leaves them with no wire at all. Run
-# 037 lost 23, 24 and 2 nets in the three passes that had an antenna round and none in the pass
-# without one, and sign-off found 60 loaded nets without parasitics. This session routes every
-# signal net with two or more pins and no wire, the nets of the moved drivers among them, and
-# fails if one is left.
-proc open_nets {} {
-  set names {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[$net getITermCount] + [$net getBTermCount] > 1} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-
-# Markers of the router that name a net of the round. Every other signal net on such a marker,
-# clock nets with a non-default rule included, loses its wire too and joins the next round, since
-# a wire that the round does not move keeps its marker (a diode of an antenna repair can be placed
-# under a clock net's Metal2 wire).
-proc round_markers {report_file routed} {
-  set own 0
-  set file [open $report_file]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set names {}
-    set mine 0
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regsub {^net:} $source {} name]} continue
-      lappend names $name
-      if {[dict exists $routed $name]} {
-        set mine 1
-      }
-    }
-    if {!$mine} continue
-    incr own
-    foreach name $names {
-      set net [$::block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  close $file
-  return $own
-}
-
-# As in flow/eco.tcl: each wired net with the tree's non-default rule goes to the router without
-# it, since a session that did not route it reads its wire without the TAPER segments at the pins
-# and would hold the double spacing up to every clock pin.
-proc route_details {args} {
-  set ruled {}
-  foreach net [$::block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend ruled $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  puts "ECO last router: [expr {[llength $ruled] / 2}] wired nets routed around with the default rule"
-  detailed_route {*}$args
-  foreach {net rule} $ruled {
-    $net setNonDefaultRule $rule
-  }
-}
-
 # Nets that kept a router marker in the last pass lose their wires and join the first round.
 set carried 0
 set file [open $::env(BUILD)/eco3_marker_nets.txt]
@@ -166,116 +88,48 @@ foreach name [split [string trim [read $file]] "\n"] {
 close $file
 puts "ECO last: $carried nets that kept a router marker in the last pass lose their wires"
 
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.15
-
 # ROUNDS
-# The global route skips every net that has a wire, so it guides exactly the nets of the round.
-# An antenna repair or an own marker leaves nets without a wire for the next round.
-set drc_report $::env(BUILD)/reports/route_last_drc.rpt
-set routed_all [dict create]
-set markers 0
-set antennas 0
-for {set round 0} {$round < 3} {incr round} {
-  set open [open_nets]
-  puts "ECO last, round $round: [llength $open] signal nets without a wire: [lrange $open 0 29]"
-  if {![llength $open]} break
-  set routed [dict create]
-  foreach name $open {
-    dict set routed $name 1
-    dict set routed_all $name 1
-  }
-  foreach net [$block getNets] {
-    if {![dict exists $routed [$net getName]]} {
-      $net clearGuides
-    }
-  }
-  global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/congestion_last$round.rpt
-  foreach name $open {
-    if {![llength [[$block findNet $name] getGuides]]} {
-      error "ECO last: $name has no guide after the global route"
-    }
-  }
-  route_details -output_drc $drc_report -droute_end_iter 8 -verbose 1
-  set markers [round_markers $drc_report $routed]
-  puts "ECO last, round $round: $markers router markers on the round's nets"
-  set antennas [check_antennas]
-  if {$antennas} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_placement
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  }
-}
-set open [open_nets]
-if {[llength $open] || $markers || $antennas} {
-  error "ECO last: [llength $open] nets without a wire, $markers router markers and $antennas antenna violations are left: [lrange $open 0 29]"
-}
-check_antennas -report_file $::env(BUILD)/reports/route_last_antennas.txt
-set file [open $::env(BUILD)/reports/last_rerouted_nets.txt w]
-puts $file [join [dict keys $routed_all] "\n"]
-close $file
-
-# CLOCK WIRES
-# As in flow/eco.tcl: a net with a non-default rule that the router left on its path takes its
-# wire back from the start database, with its RULE and TAPER codes.
-proc wire_path {wire} {
-  set path {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    set opcode [expr {[$wire getOpcode $index] & 31}]
-    if {$opcode in {0 2 4 5 6 7 8 9 10}} {
-      lappend path $opcode [$wire getData $index]
-    }
-  }
-  return $path
-}
-
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(INPUT)
-set start_block [[$start_db getChip] getBlock]
-set restored 0
-set moved 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $routed_all $name] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] eq "NULL"} continue
-  set start_net [$start_block findNet $name]
-  if {$start_net eq "NULL"} continue
-  set source [$start_net getWire]
-  set wire [$net getWire]
-  if {$source eq "NULL" || $wire eq "NULL"} continue
-  if {[wire_path $source] ne [wire_path $wire]} {
-    incr moved
-    continue
-  }
-  odb::dbWire_destroy $wire
-  [odb::dbWire_create $net] append $source
-  incr restored
-}
-odb::dbDatabase_destroy $start_db
-puts "ECO last: $restored wires with a non-default rule taken back from the start database, $moved moved by the router"
-
-# TIMING AFTER THE ROUTES
-# From a copy of the database extracted in a process of its own, as in flow/eco.tcl.
-set database $::env(BUILD)/route_last.odb
-set spef $::env(BUILD)/route_last_after.spef
+# Each round routes in an openroad session of its own. The detailed router keeps its own copy of
+# the design from one detailed_route to the next in a session, and a wire taken off in the
+# database between the two stays in that copy. In run 039's trials a Metal2 short between two
+# nets of a round came back at the same place in three rounds of one session, and the same two
+# nets routed clean in 2 iterations in a new session.
+set database $::env(BUILD)/route_last_0.odb
 write_db $database
-exec env INPUT=$database SPEF=$spef CORNERS=slow openroad -no_init -no_splash -exit flow/extract.tcl \
-  > $::env(BUILD)/logs/5_7_extract_after.log 2>@1
-file delete $database
-read_signoff_spef $spef
-set report $::env(BUILD)/reports/route_last_timing.txt
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
-report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
-set file [open $report]
-puts "ECO last, timing after the routes\n[read $file]"
-close $file
-set over [clock_drivers_over 0.2]
-puts "ECO last: [llength [concat {*}[dict values $over]]] clock pins over 0.2 ns behind [dict size $over] drivers: $over"
+close [open $::env(BUILD)/reports/last_rerouted_nets.txt w]
+for {set round 0} {$round < 5} {incr round} {
+  set next $::env(BUILD)/route_last_[expr {$round + 1}].odb
+  set log $::env(BUILD)/logs/5_7_round$round.log
+  if {[catch {exec env INPUT=$database OUTPUT=$next ROUND=$round \
+      openroad -no_init -no_splash -exit flow/eco_last_round.tcl > $log 2>@1} message]} {
+    error "ECO last: round $round failed ($log): $message"
+  }
+  file delete $database
+  set database $next
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "ECO last*" $line]} {
+      puts $line
+    }
+  }
+  close $file
+  set file [open $::env(BUILD)/reports/route_last_round$round.txt]
+  set status [read $file]
+  close $file
+  if {![dict get $status open] && ![dict get $status markers] && ![dict get $status antennas]} break
+}
+if {[dict get $status open] || [dict get $status markers] || [dict get $status antennas]} {
+  error "ECO last: [dict get $status open] nets without a wire, [dict get $status markers] router markers and [dict get $status antennas] antenna violations are left: [dict get $status nets]"
+}
 
-write_db $::env(OUTPUT)
+# CLOCK WIRES AND TIMING
+# In a session of its own as well, on the last round's database.
+set log $::env(BUILD)/logs/5_7_finish.log
+if {[catch {exec env INPUT=$database START=$::env(INPUT) OUTPUT=$::env(OUTPUT) \
+    openroad -no_init -no_splash -exit flow/eco_last_finish.tcl > $log 2>@1} message]} {
+  error "ECO last: the last step failed ($log): $message"
+}
+file delete $database
+set file [open $log]
+puts [read $file]
+close $file
