@@ -1432,12 +1432,19 @@ the nets whose pins moved. The others keep the global route that the session
 holds for them, and a pass clears the guides of every net outside its own, so
 those nets are left with neither. The last session takes the wires off the nets
 that kept a router marker in the fourth pass, gives every signal net with two or
-more pins and no wire a global route and routes it, in up to three rounds, each
+more pins and no wire a global route and routes it, in up to five rounds, each
 followed by an antenna check whose repair leaves its nets to the next round.
 A marker on a net of a round takes the wires off every signal net on it, clock
-nets with a non-default rule included, for the next round, and the session stops with an error if a net stays without a wire
-or a marker stays on one. Its router reads the wired clock nets with the
-default rule, as the passes do. Before that, a clock
+nets with a non-default rule included, for the next round, and the session stops
+with an error if a net stays without a wire or a marker stays on one. Every
+round runs in an openroad session of its own, and so does the step that takes
+the clock wires back and reports timing. The detailed router keeps its own copy
+of the design from one ``detailed_route`` to the next in a session and only
+updates it, and a round in the same session does not clear a short between two
+of its nets: in run 040 three rounds in one session kept three two-net Metal2
+shorts at the same places, and the two nets of one of them routed clean in 2
+iterations in a new session. Its router reads the wired clock
+nets with the default rule, as the passes do. Before that, a clock
 buffer of the largest size (sg13g2_buf_16) that leaves clock pins over 0.2 ns
 at the slow corner moves to the middle of its sinks, since its slew then comes
 from the wire (run 037: 0.108 ns at the output, 0.218 ns at registers 230 um

@@ -90,10 +90,10 @@ puts "ECO last: $carried nets that kept a router marker in the last pass lose th
 
 # ROUNDS
 # Each round routes in an openroad session of its own. The detailed router keeps its own copy of
-# the design from one detailed_route to the next in a session, and a wire taken off in the
-# database between the two stays in that copy. In run 039's trials a Metal2 short between two
-# nets of a round came back at the same place in three rounds of one session, and the same two
-# nets routed clean in 2 iterations in a new session.
+# the design from one detailed_route to the next in a session and only updates it, and a round in
+# the same session did not clear a short between two of its nets: in run 040 three rounds of one
+# session kept three two-net Metal2 shorts at the same places, and the two nets of one of them
+# routed clean in 2 iterations in a new session.
 set database $::env(BUILD)/route_last_0.odb
 write_db $database
 close [open $::env(BUILD)/reports/last_rerouted_nets.txt w]
