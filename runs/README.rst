@@ -45,6 +45,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 037   037_eco_kept_guides    GDS, sign-off  +0.056   0        +0.029    0        0      2.71 + 1.14 macros
 038   038_clean_rebuild      ECO pass 1     +0.055   0        +0.026    0        0 (b)  2.71 + 1.14 macros
 039   039_clock_rule_off     ECO pass 0     -0.074   -0.074   +0.017    0        2 (b)  2.71 + 1.14 macros
+040   040_round_sessions     GDS, sign-off  +0.049   0        +0.012    0        0      56.3% utilization
 ===== ====================== ============== ======== ======== ========= ======== ====== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -128,10 +129,11 @@ gives the flow's own extraction after the first pass (pass 0), setup at the slow
 at the fast corner, and (b) the router's markers on that pass's own nets. Its second pass read
 +0.051 ns setup and +0.026 ns hold with 7 markers on its own nets, its third pass none, and its
 fourth pass was running when the table was written.
+Run 040 is ``make signoff`` at commit 253b07a in run 039's folder, which began at the last ECO
+session since every earlier stage's inputs had the same content; its row gives the sign-off run,
+setup at the slow corner and hold at the fast corner.
 
 runs/signoff.csv holds the figures of ``mitosis_evp`` only, since
-``make signoff`` on main builds no other level. Its bench figures are main's, written by
-``signoff run signoff/mitosis_evp.toml --only bench --record`` (record latency 58 cycles); its
-layout, power and synthesis figures are still release 1.1's (run 019) until a whole run of main
-with ``--record`` renews them. The rows of ``mitosis_evp_gap`` (release 1.2, run 025) stay in the
-file at commit 740dd00, whose Makefile builds that level.
+``make signoff`` on main builds no other level. Run 040 wrote them with ``--record``. The rows of
+``mitosis_evp_gap`` (release 1.2, run 025) stay in the file at commit 740dd00, whose Makefile
+builds that level.

@@ -13,11 +13,14 @@ Release 1.2 (tag `v1.2`, commit 204712e) is the signed-off release. One `make si
 that commit, from a clean checkout in an empty build folder, gave `SIGNOFF PASS` for release 1.1
 (30 checks) and for release 1.2 (31 checks), with every own check passing (run 027,
 runs/027_one_signoff.rst). Release 1.3, a recovery of peak power, is under way on main and is
-**not signed off** (Release 1.3 below). Main also mends two faults seen at the ports: a record
+**not a release yet** (Release 1.3 below). Main's layout gives `SIGNOFF PASS` (28 checks) with
+every own check passing in run 040 (runs/040_round_sessions.rst), which began at the last ECO
+stage in an earlier run's build folder; no `make signoff` of main from an empty folder in one go
+has passed here yet. Main also mends two faults seen at the ports: a record
 that closes alone in its line now leaves within the latency target however many records of
 earlier lines still wait (58 cycles behind 85 waiting records, where it took 178), and
 `REC_COUNT` counts a record that leaves whole while a core reset begins. Both are in the bench,
-model and cases; no layout with them passes sign-off yet (Open items). [signoff/pending](signoff/pending) holds one row of the
+model and cases, and run 040's layout carries them. [signoff/pending](signoff/pending) holds one row of the
 project's own, the clock-tree skew target of the specification, which the sign-off command does
 not check (Open items below).
 
@@ -53,21 +56,21 @@ at SRAM data inputs and 194 ps of clock slew at typical.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run 017) | release 1.1 (run 020) | release 1.2 (run 025) |
-|---|---|---|---|---|
-| pixel stalls on the peak workload | 0 cycles | 0 | 0 | 0 |
-| record interval while records wait | 8 cycles | 8 | 8 | 8 |
-| record latency | 96 cycles | 50 | 50 | 50 |
-| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | +0.068 ns (slice-4 accumulator); recovery +3.01 ns; fast +2.16 ns, typical +1.52 ns | +0.068 ns (the same path); recovery +3.00 ns; fast +2.16 ns, typical +1.52 ns |
-| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode |
-| clock slew, typical corner | 150 ps | **194 ps** (3 pins of the slice-3 entry leaf) | 132 ps | 132 ps |
-| slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none | none |
-| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.12 mV (0.59%); 111.2 mW | VDD 4.61 mV (0.38%) at peak, 5.76 mV (0.48%) at 1.25 x; VSS 5.71 mV (0.48%), 7.14 mV (0.59%); 111.5 mW |
-| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 |
-| peak-workload power on the stream window (typical) | at most 85% of release 1.3's baseline (goal) | not measured | 159.3 mW (run 028's measurement of run 027's layout) | 159.6 mW (the same); VSS drop 7.83 mV (0.65%), current density 46.8% at 1.25 x |
-| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) | pass (24 of 24) |
-| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros | 105,354 cells and 13 macros (248 added by the ECO) |
-| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | 56.7%, 5.994 mm2 | 56.8%, 5.994 mm2 |
+| target | limit | release 1.0 (run 017) | release 1.1 (run 020) | release 1.2 (run 025) | main (run 040) |
+|---|---|---|---|---|---|
+| pixel stalls on the peak workload | 0 cycles | 0 | 0 | 0 | 0 |
+| record interval while records wait | 8 cycles | 8 | 8 | 8 | 8 |
+| record latency | 96 cycles | 50 | 50 | 50 | 58 |
+| setup, all clocks, slow corner with OCV | 0 ns | **-0.658 ns** (2 of 35,670 endpoints, TNS -0.71 ns; slice-2 BIST compare, record output); recovery +1.90 ns; fast +2.04 ns, typical +1.37 ns | +0.068 ns (slice-4 accumulator); recovery +3.01 ns; fast +2.16 ns, typical +1.52 ns | +0.068 ns (the same path); recovery +3.00 ns; fast +2.16 ns, typical +1.52 ns | +0.049 ns (slice-1 accumulator); recovery +2.04 ns; fast +1.94 ns, typical +1.26 ns |
+| hold, both modes, slow, typical and fast corners | 0 ns | slow +0.107 ns, typical +0.048 ns, fast **-0.032 ns** (1 endpoint, slice-1 to slice-0 entry word); the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode | slow +0.130 ns, typical +0.072 ns, fast +0.030 ns; the same in shift mode | slow +0.104 ns, typical +0.069 ns, fast +0.012 ns; shift mode +0.079, +0.053 and +0.012 ns |
+| clock slew, typical corner | 150 ps | **194 ps** (3 pins of the slice-3 entry leaf) | 132 ps | 132 ps | 138 ps |
+| slew and load at the slow corner | Liberty limits | **3 slew misses** (slice-5 SRAM data inputs) | none | none | none |
+| static IR drop at 1.25 x peak power | 2% (1.6% at peak) | VDD 4.19 mV (0.35%) at peak, 5.24 mV (0.44%) at 1.25 x; VSS 5.76 mV (0.48%), 7.20 mV (0.60%); 112.6 mW | VDD 4.60 mV (0.38%) at peak, 5.75 mV (0.48%) at 1.25 x; VSS 5.69 mV (0.47%), 7.12 mV (0.59%); 111.2 mW | VDD 4.61 mV (0.38%) at peak, 5.76 mV (0.48%) at 1.25 x; VSS 5.71 mV (0.48%), 7.14 mV (0.59%); 111.5 mW | VDD 5.00 mV (0.42%) at the stream's power, 6.26 mV (0.52%) at 1.25 x; VSS 6.35 mV (0.53%), 7.94 mV (0.66%); 129.7 mW |
+| strap and via current density | 70% of the LEF limit | 34.7% (VSS Metal1 rail), 14.6% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 | 32.0% (VSS Metal1 rail), 14.4% on TopMetal2 | 42.6% (VSS Metal1 rail), 16.9% on TopMetal2 |
+| peak-workload power on the stream window (typical) | at most 85% of release 1.3's baseline (goal) | not measured | 159.3 mW (run 028's measurement of run 027's layout) | 159.6 mW (the same); VSS drop 7.83 mV (0.65%), current density 46.8% at 1.25 x | 129.7 mW (goal 135.7 mW) |
+| memory BIST on the final netlist | pass | pass (`+test=mbist` and the other 11 runs, synthesized and final netlists, 24 of 24) | pass (24 of 24) | pass (24 of 24) | pass (24 of 24) |
+| placed instances | about 31,000 (estimate) | 105,959 cells and 13 macros, without filler cells (antenna diodes included) | 105,102 cells and 13 macros | 105,354 cells and 13 macros (248 added by the ECO) | 114,871 cells (178 antenna diodes) and 13 macros |
+| utilization and die area | 56%; die at most 6.0 mm2 | 56.9%, 5.994 mm2 | 56.7%, 5.994 mm2 | 56.8%, 5.994 mm2 | 56.3%, 5.994 mm2 |
 
 Bench figures come from `signoff run signoff/mitosis_evp.toml` on the RTL of commit 4d524d1.
 In run 017's sign-off run the layout passes routing, DRC with the kit's main rules, LVS,
@@ -83,6 +86,11 @@ runs/017_current_density.png.
 The release 1.1 column is run 020's sign-off run, which ran the present bench and caught 27 of
 30 mutants. Its worst paths, layout and maps are runs/020_worst_paths.txt,
 runs/020_final_route.png, runs/020_ir_drop.png and runs/020_current_density.png.
+
+The main column is run 040's sign-off run, whose power window is the stream of the peak
+workload, so its IR-drop and current-density figures are taken at the stream's power; its
+layout and maps are runs/040_final_route.png, runs/040_ir_drop.png and
+runs/040_current_density.png.
 
 The release 1.2 column is run 025's sign-off run of `signoff/mitosis_evp_gap.toml`, with the
 bench on the patched RTL (runs/025_eco_third.rst); its layout picture, with the ECO's cells
@@ -136,52 +144,16 @@ Each item names the run that gave its figure.
   default mutant checks passed again on run 026's layouts of both releases (run 027): the same
   figures, 24 of 24 gate-level runs, 27 of 30 and 20 of 20 mutants with the three survivors
   above.
-- **Layout of main.** Run 034 builds main's RTL (commit 719cccd, both mends) with the sized tree
-  from an empty build folder to the detailed route (runs/034_mended_rtl.rst). Run 035 ran the ECO
-  on that routed layout in three passes and reached the sign-off command (runs/035_eco_opens.rst,
-  layout runs/035_eco_route.png). The command failed on 115 open nets (routing, parasitics and
-  LVS), on one hold miss of -0.013 ns from `u_regs.coef_wdata[17]` to an SRAM data input of
-  `u_ff_coef0` at the fast corner, and on 11 clock pins over 150 ps at the typical corner (up to
-  267 ps). DRC, bench, equivalence, gate-level bench, IR drop and power (129.6 mW on the stream,
-  goal 135.7 mW) passed; mutants and the goals check had not run. The ECO now takes the wires of
-  its nets off before its global route, sizes up clock buffers that drive a pin over 0.2 ns at
-  the slow corner, and ends with a pass at the fast corner for hold on `ctl_clk` paths. Run 036
-  found that fresh global routes for every net of a pass leave shorts (runs/036_eco_fresh_guides.rst),
-  so a net with unchanged pins keeps its guide from the routing session. Run 037, the ECO of
-  commit c3db0f8 on the same routed layout, read +0.055 ns setup and +0.026 ns hold on its own
-  extraction after its second pass, with no router marker on the pass's nets and two SRAM
-  inputs 0.004 ns over their slew limit (runs/037_eco_kept_guides.rst). After four passes its
-  sign-off run gave `SIGNOFF FAIL` with 24 checks passed: 60 nets had no wire (routing,
-  parasitics and LVS), all of them lost in the three passes that ran an antenna round, and 6
-  slice-5 addend registers read 175 ps of clock slew at the typical corner behind a buf_16
-  placed 230 um from them. Setup read +0.056 ns and hold +0.029 ns, and DRC, antennas, the
-  bench, equivalence, mutants, the gate-level bench, IR drop and power (129.6 mW on the
-  stream) passed. The ECO now ends with a last session (stage `5_7_last`) that moves such a
-  clock buffer to its sinks, routes every net left without a wire and stops with an error if
-  one stays open. Run 038 builds main again from an empty build folder with that session
-  (runs/038_clean_rebuild.rst). It repeats run 034 exactly up to the detailed route, which
-  ended 4 h 16 min after the start. Its first two ECO passes gave -0.075 ns and then +0.055 ns
-  setup (slow) with +0.026 ns hold (fast) in the flow's own extraction, at about 1 h 30 min a
-  pass, and its third pass was running when this README was written. A trial of the last session
-  on a prepared copy of the detailed route routed all 40 nets that it was given without a wire,
-  and the 13 that its antenna round left, with no marker on them and no open net at the end; the
-  move of a clock driver was not exercised there, since no clock pin was over 0.2 ns.
-  A `make signoff` of commit 4bccae1 on another machine stopped in the last session with 5 nets
-  without a wire and 7 router markers on its nets (`_017929_` first). Run 039 rebuilt the layout
-  (runs/039_clock_rule_off.rst). Its first ECO pass placed four diodes on `_017929_` and kept a
-  Metal2 short between that net and a clock net that the pass did not move. ECO routers also held
-  the clock rule's double spacing up to every clock pin, since they read those wires without
-  their TAPER segments (about 4,000 markers over the die in run 038). The ECO's routers now take
-  the rule off the wired clock nets for their run, and the last session routes the fourth pass's
-  marker nets again and takes the wire off every net on a marker of its own nets, ruled clock
-  nets included. Run 039's first pass then read no marker on the nets that it left alone and
-  took 42 minutes, and its second pass 39. A trial of the last session on a prepared copy of the
-  detailed route ended with no open net and no marker on its nets. A second trial, on the first
-  pass's database, moved a buf_16 clock driver to its sinks and then stopped as the reported run
-  did: a Metal2 short between `u_feature_store.u_slice6.addend[41]` and `net59783`, at a delay
-  cell's pin in the cluster around `_017929_`'s diodes, stayed through all three rounds. So
-  `make signoff` of main still stops at `5_7_last`, and a fix that gives the router room at such
-  a spot is open. No layout of release 1.3 or of the mends is signed off.
+- **Layout of main.** Main's RTL (commit 719cccd, both mends) with the sized tree passes the
+  sign-off command and the project's own checks in run 040 (runs/040_round_sessions.rst), at
+  commit 253b07a. That run began at the last ECO session in run 039's build folder, whose
+  earlier stages had inputs of the same content (runs/039_clock_rule_off.rst). No `make
+  signoff` of main from an empty build folder in one go has passed here yet; one takes about
+  5 h 30 min on this machine. Main's head differs from 253b07a in one comment of
+  flow/eco_last.tcl, so it would run the last session again. Runs 034 to 039 record the ECO
+  faults on the way (open nets after antenna rounds, the clock rule held at every clock pin,
+  and a short that the last session's rounds could not clear while they shared one router
+  session).
 - **ECO setup repair.** In run 033 the ECO's second pass stopped with signal 11 in
   `grt::GlobalRouter::addDirtyNet`, called from a pin swap of `repair_timing` in a session that
   had not run a global route yet (runs/033_eco_session.rst). The other passes swapped pins in the
@@ -244,8 +216,9 @@ Each item names the run that gave its figure.
 
 Release 1.3 recovers peak power on the same outline, pins, landings, macro placement and grid,
 with release 1.2's function built from the RTL (doc/plan.rst, Power; doc/design_review.rst,
-review of the power recovery). It is **not signed off**, and no layout of it has reached the
-sign-off command yet. Where it stands:
+review of the power recovery). It is **not a release yet**: main's layout passed sign-off in run 040, but the baseline
+is not measured on its own layout and the clock-tree skew target misses (Open items). Where it
+stands:
 
 | step | commit | state | record |
 |---|---|---|---|
@@ -263,6 +236,7 @@ sign-off command yet. Where it stands:
 | ECO with guides kept, clock buffer sizing and a fast-corner pass (runs 036, 037) | c3db0f8 | run 036 stopped in its first pass; run 037 `SIGNOFF FAIL`: 60 nets without a wire, 6 clock pins over 150 ps, +0.056 / +0.029 ns | runs/036_eco_fresh_guides.rst, runs/037_eco_kept_guides.rst |
 | last ECO session: a buf_16 clock driver moved to its sinks, every net without a wire routed, an error if one stays open (run 038) | 0775cd0 | run 038 from an empty folder: equal to run 034 up to the detailed route, two of four ECO passes done (+0.055 ns setup, +0.026 ns hold), last session run only as a trial, not signed off | runs/038_clean_rebuild.rst |
 | ECO routers with the clock rule off the wired clock nets; the last session routes the fourth pass's marker nets again and moves ruled clock wires off its markers (run 039) | f54bdd6, d796d1e | a `make signoff` of 4bccae1 elsewhere stopped in the last session (5 nets open, 7 markers); run 039's first pass: no marker on nets left alone, 42 min; a trial on the first pass's database stops on a 2-net short that three rounds keep; not signed off | runs/039_clock_rule_off.rst |
+| last ECO session: every routing round, and the clock-wire and timing step, in an openroad session of its own (run 040) | 253b07a | `SIGNOFF PASS` (28 checks) and every own check: setup +0.049 ns, hold +0.012 ns, 129.7 mW on the stream (goal 135.7 mW); run from the last ECO stage in run 039's folder; skew 1.144 ns against 0.5 ns (pending) | runs/040_round_sessions.rst |
 
 The power goal of `signoff/mitosis_evp.toml` is 135.7 mW, 85% of release 1.2's 159.6 mW on the
 stream, which stands for the baseline until the baseline's own sign-off run measures it. The
@@ -391,10 +365,9 @@ scripts' platform files in `$FLOW_HOME`.
                      # build/mitosis_evp/views/ with their read-back checks
     make signoff     # everything above from a clean checkout, the whole sign-off run on
                      # 8 cores and the project's own checks (release 1.1: 3 h 24 min in run 020;
-                     # main: 2 h 07 min to the detailed route and 42 min for the first of the
-                     # ECO's four passes in run 039). runs/signoff.csv holds main's bench
-                     # figures and release 1.1's layout figures, so the first whole run of
-                     # main needs SIGNOFF_FLAGS=--record
+                     # main: 2 h 07 min to the detailed route and 2 h 04 min for the ECO's
+                     # four passes in run 039, 30 min for the last ECO stage and 54 min from
+                     # there to the end of the own checks in run 040)
     make power-breakdown SIGNOFF_OUT=build/signoff/mitosis_evp
                      # sign-off's power run by group, unit, clock cell and tree level,
                      # with gate and register load shares (make power-breakdown-bad must fail)
