@@ -85,8 +85,8 @@ at 8 threads on 7 pinned cores, compared the content of every stage's inputs,
 found them unchanged up to ``5_6_eco.odb`` and began at ``5_7_last``
 (22:51). This is not one uninterrupted run from an empty folder: the stages
 before ``5_7_last`` come from run 039, whose inputs have the same content at
-253b07a. Commit f51d2ce changes only a comment of flow/eco_last.tcl, so a
-``make signoff`` at main's head would run ``5_7_last`` again.
+253b07a. Commit f51d2ce changes only a comment of flow/eco_last.tcl, so run 041
+below ran ``5_7_last`` again.
 
 ::
 
@@ -141,11 +141,28 @@ The layout is runs/040_final_route.png (the moved clock driver in red), and
 the IR and current-density maps are runs/040_ir_drop.png and
 runs/040_current_density.png.
 
+Run 041 at main's head
+----------------------
+
+``make signoff`` at commit 32d386f in the same folder (00:31 to 01:46, 8 threads
+on 8 pinned cores) ran the last ECO stage again, since the comment changed the
+content of its inputs. The stage repeated run 040's rounds (58 nets and 6
+markers, then 6 nets and none) and wrote a database of the same content, so
+make ran neither the final stage nor the GDS again. The sign-off run compared
+every figure with run 040's record::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mitosis_evp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    signoff: command 0, floorplan 0, scan_shift 0, four_state 0, current_density 0
+
+``.ci/run`` in a fresh clone of commit f51d2ce with an empty HOME, at 7 pinned
+cores, passed in about 22 minutes (``6 passed, 0 failed``).
+
 Not run
 -------
 
 * ``make signoff`` from an empty build folder at 253b07a or at main's head
-  (about 5 h here).
+  (about 5 h 30 min here).
 * The kit's extra DRC rules, as in the earlier runs of main.
 * The session's error after a fifth round that leaves a net, a marker or an
   antenna violation was not reached in any run of commit 253b07a, so that path

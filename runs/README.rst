@@ -46,6 +46,7 @@ run   record                 stage reached  WNS (ns) TNS (ns) hold (ns) overflow
 038   038_clean_rebuild      ECO pass 1     +0.055   0        +0.026    0        0 (b)  2.71 + 1.14 macros
 039   039_clock_rule_off     ECO pass 0     -0.074   -0.074   +0.017    0        2 (b)  2.71 + 1.14 macros
 040   040_round_sessions     GDS, sign-off  +0.049   0        +0.012    0        0      56.3% utilization
+041   040_round_sessions     GDS, sign-off  +0.049   0        +0.012    0        0      56.3% utilization
 ===== ====================== ============== ======== ======== ========= ======== ====== ==================
 
 Area is the synthesized cell area before scan and repair, plus the macros.
@@ -132,6 +133,9 @@ fourth pass was running when the table was written.
 Run 040 is ``make signoff`` at commit 253b07a in run 039's folder, which began at the last ECO
 session since every earlier stage's inputs had the same content; its row gives the sign-off run,
 setup at the slow corner and hold at the fast corner.
+Run 041 is ``make signoff`` at commit 32d386f in the same folder; it ran the last ECO session
+again, which wrote a database of the same content, and its sign-off run matched run 040's
+recorded figures.
 
 runs/signoff.csv holds the figures of ``mitosis_evp`` only, since
 ``make signoff`` on main builds no other level. Run 040 wrote them with ``--record``. The rows of

@@ -13,8 +13,8 @@ Release 1.2 (tag `v1.2`, commit 204712e) is the signed-off release. One `make si
 that commit, from a clean checkout in an empty build folder, gave `SIGNOFF PASS` for release 1.1
 (30 checks) and for release 1.2 (31 checks), with every own check passing (run 027,
 runs/027_one_signoff.rst). Release 1.3, a recovery of peak power, is under way on main and is
-**not a release yet** (Release 1.3 below). Main's layout gives `SIGNOFF PASS` (28 checks) with
-every own check passing in run 040 (runs/040_round_sessions.rst), which began at the last ECO
+**not a release yet** (Release 1.3 below). Main's layout gives `SIGNOFF PASS` with every own
+check passing in runs 040 and 041 (runs/040_round_sessions.rst), which began at the last ECO
 stage in an earlier run's build folder; no `make signoff` of main from an empty folder in one go
 has passed here yet. Main also mends two faults seen at the ports: a record
 that closes alone in its line now leaves within the latency target however many records of
@@ -149,8 +149,10 @@ Each item names the run that gave its figure.
   commit 253b07a. That run began at the last ECO session in run 039's build folder, whose
   earlier stages had inputs of the same content (runs/039_clock_rule_off.rst). No `make
   signoff` of main from an empty build folder in one go has passed here yet; one takes about
-  5 h 30 min on this machine. Main's head differs from 253b07a in one comment of
-  flow/eco_last.tcl, so it would run the last session again. Runs 034 to 039 record the ECO
+  5 h 30 min on this machine. Run 041, `make signoff` at commit 32d386f in the same folder,
+  ran the last ECO session again (a comment of flow/eco_last.tcl had changed), got a database
+  of the same content and `SIGNOFF PASS` with 29 checks, its figures matching run 040's record.
+  Runs 034 to 039 record the ECO
   faults on the way (open nets after antenna rounds, the clock rule held at every clock pin,
   and a short that the last session's rounds could not clear while they shared one router
   session).
